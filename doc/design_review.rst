@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements. The
+review worked concrete cases through it in three passes (ordinary operation,
+limits, errors and mode changes, and the budgets) and recomputed its budgets.
+Each finding below has a failing case, a severity, the fix now in the
+specification and the test or run that covers it. A serious finding needs its
+test or run before the unit it concerns is closed. Run names refer to the top
+testbench unless the shard testbench is named.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Eight INSERTs to eight shards with statuses read late. Five finish
+       within about 120 cycles, the four-entry status queue is full, and
+       ``eng_done`` cannot wait, so a status is lost.
+     - A command is dispatched only against a status credit (in flight plus
+       queued at most four). Each shard's status is held in a top register
+       until the queue takes it, one per cycle.
+     - ``commands``
+   * - DR-2
+     - serious
+     - DELETE K and INSERT K in consecutive slots to shard 3. ``eng_busy``
+       reaches the issue stage about six cycles late, so INSERT K enters a
+       busy engine.
+     - The top keeps an in-flight bit per shard, set at dispatch and cleared
+       when the status is queued. ``eng_busy`` holds off dispatch only during
+       the clear after reset.
+     - ``commands``, with the key port idle and at line rate
+   * - DR-3
+     - moderate
+     - Shard 2 holds its last response (tag 5, action 0x10) while shard 5
+       answers tag 6 with 0x01. The OR gives tag 7 and action 0x11.
+     - The top masks each shard's response fields with its ``rsp_valid``
+       before the OR.
+     - ``shards``, and the mutant draw on the mask
+   * - DR-4
+     - serious
+     - A hot flow is looked up while its own INSERT writes its bucket. Stale
+       misses wait up to 24 slots each for a re-probe, the buffer fills and
+       ``key_ready`` falls for 9 to 57 slots, against a margin of 6 slots per
+       1000 cycles.
+     - Non-lookup slots are paid from a token count (one per 24 slots). A
+       re-probe takes the next slot and may borrow. The engine stops writing
+       while re-probes are pending, which bounds the debt.
+     - ``workload`` (at least 952 lookups per 1000 cycles), ``reprobe``, the
+       pipeline model
+   * - DR-5
+     - serious
+     - A key waits in every cycle of the peak-load run, so a command placed
+       behind waiting keys never leaves the queue and no kickout runs.
+     - With a positive token count an engine grant or a command takes the slot
+       ahead of a waiting key, rotating. Slots with no acceptable key serve
+       this work without a token.
+     - ``workload``, INSERTs with kickouts during line-rate traffic
+   * - DR-6
+     - serious
+     - ``rst_n`` low for two ``clk`` cycles is missed by ``hclk`` in about 20%
+       of cases. The fabric keeps its write pointer, so old commands run
+       again, and ``CMD_GO`` gets OKAY for a few cycles after the core reset.
+     - Each side holds its reset indication until the other has seen it, and
+       the core also through the clear after reset. The ERROR window is
+       defined by the fabric's view, and commands accepted before it read back
+       ABORTED.
+     - ``core_reset``, ``fabric_reset``, one-cycle and long pulses with an
+       access in the first cycle after
+   * - DR-7
+     - moderate
+     - ``hresetn`` pulses during a 16-kickout INSERT A in the hot shard. The
+       late status of A enters the new queue under a number that a new command
+       reuses.
+     - At a fabric reset the core marks every command in flight and drops its
+       status. The interface says that such a command may still take effect.
+     - ``fabric_reset``, checking that the table holds A
+   * - DR-8
+     - moderate
+     - With a full stash, a new key whose buckets are full fails, although
+       one occupant has a free alternate slot.
+     - INSERT walks the path read-only and moves entries from the free end
+       backwards, new place first. An idle engine drains the stash by the same
+       walk.
+     - ``stash``, the command and table model
+   * - DR-9
+     - moderate
+     - K sits in the stash and DELETE J frees a slot in K's bucket. INSERT K
+       probes only the buckets and writes a second copy.
+     - The INSERT probe compares slots and stash and updates in place. DELETE
+       clears the entry wherever it is.
+     - ``stash``, the command and table model
+   * - DR-10
+     - serious
+     - The hot shard draws at least 32 mW in about 0.019 mm2, and the top
+       counts every copy at that power. A 50 um bump mesh fed at one point per
+       bump gives about 2.7% at 1.6 W/mm2, against the 1.6% then planned for
+       the top.
+     - The split is 0.4% in the shard and 2.0% at the top (2.4% at peak, 3.0%
+       at 1.25 times). The top uses wide M8 and M9 straps and feeds each bump
+       at several points under its pad.
+     - sign-off ``ir`` at both levels, the eight-position study
+   * - DR-11
+     - moderate
+     - A VDD and a VSS strap cannot both pass through a bump column's centre,
+       so a checkerboard bump centre lies on no strap and is rejected as a
+       feed point.
+     - The feed points are derived from the bump list as points on the bump's
+       own-net strap under its pad.
+     - top sign-off ``ir``, fed from the bump list
+   * - DR-12
+     - moderate
+     - ICGx1 drives the 25 fF SRAM clock pin with about 200 ps of transition
+       and 170 ps of delay at SS, against the 60 ps slew limit and the 250 ps
+       shard budget.
+     - The SRAM clock gate is an ICGx4, and the tree builder may add a buffer
+       after it. The branch is budgeted inside the shard's 250 ps.
+     - shard sign-off ``clocks``, the insertion and skew script
+   * - DR-13
+     - moderate
+     - About 4,400 hold and scan buffers are added after synthesis, while the
+       stash range moves only about 4,000 cells, so no stash depth can bring
+       the placed shard to 26,000 cells.
+     - The stash depth is set against the synthesized count, buffers and ties
+       aside, and the placed count is reported beside it. The way channels keep
+       room for hold buffers.
+     - the first synthesis and placement record in ``runs/``
+
+The review also recomputed and found sound the SRAM area (7,022 um2 per shard),
+the 64-bit action word, the latency of 10 cycles, every pipeline stage at SS
+with uncertainty and derates (worst about 450 to 520 ps of 775 ps), the spine
+hops (under 260 um), the port budgets, the shard edge pins on M5, the spine
+tracks, the 3:2 outline with 12 um channels, the split of the 600 ps insertion,
+the SLVT share, the 256-cycle clear after reset, the wildcard accept rule and
+the re-probe queue. The pin count was 226 then, and ``reprobe_req`` brings it
+to 227.
+
+Second review
+=============
+
+The changes made after the first review were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-14
+     - serious
+     - A walk runs into a cycle of slots, each victim's alternate bucket
+       holding the next, and returns to a slot already on its path. On the way
+       back that slot is moved twice, and an entry lands in a bucket that is
+       not one of its own, so its flow is lost.
+     - The walk never picks a slot already on its path. It takes the other
+       slot of the bucket, and if both are on the path it ends as if it had
+       found no free slot.
+     - the reference model, ``stash`` of both testbenches
+   * - DR-15
+     - serious
+     - ``rst_n`` alone while packets are between parser and classifier. The
+       classifier still delivers wildcard results for packets from before the
+       reset, and the top pairs them with the first new keys.
+     - None in the block, which cannot tell old results from new. The
+       interface requires the parser, classifier and action engine to discard
+       every packet in flight before ``key_ready`` rises.
+     - ``core_reset``
+   * - DR-16
+     - serious
+     - One request bit from a shard carried both a pending re-probe and a
+       waiting engine step. Treated as a re-probe, engine steps take slots
+       ahead of keys without tokens and the lookup rate falls. Treated as an
+       engine step, re-probes wait up to 24 slots and the buffer fills as in
+       DR-4. The level also falls several cycles late, so extra grants go out.
+     - A separate ``reprobe_req`` output. The top grants it the next slot and
+       pays ``eng_slot_req`` from tokens. After a grant it ignores that shard's
+       requests for the round trip, one grant per request seen.
+     - ``reprobe``, ``workload``
+
+DR-14 does not occur for every revisit. A bucket visited twice in different
+slots is safe, because its word is read again before each write. The loss needs
+the same slot twice, which the path rule excludes.
+
+DR-15 is a rule on the neighbours. The ``core_reset`` run must model a parser
+and classifier that follow it, and check that no result after the reset carries
+a wildcard action from before it.

@@ -1,0 +1,575 @@
+========================
+Jhelum-FLC specification
+========================
+
+Design
+======
+
+Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC. It holds the
+8,192 hottest flows in front of the DRAM flow table, and the chip has one
+instance. For every packet the parser sends a 128-bit flow key, and the block
+returns a 24-bit action with a 2-bit source code, in packet order. The exact
+result comes from a cuckoo hash table inside the block and is merged with the
+result of the wildcard classifier. Software inserts and deletes flows through a
+32-bit AHB-Lite port on the fabric clock. The process is ASAP7 and the core
+clock is 1.25 GHz at SS, 0.63 V, 100 C.
+
+The table is split into eight identical shards, ``u_shard0`` to ``u_shard7`` of
+the hardened partition ``flc_shard``. A shard is a cuckoo table of 2 ways x 256
+buckets x 2 slots with a flop stash of ``STASH_DEPTH`` entries (8 planned, 4 to
+12 allowed). The top, ``jhelum_flc``, hashes each key with two fixed H3
+functions. ``H3_0`` gives 11 bits, of which bits 10:8 select the shard and bits
+7:0 the way-0 bucket, and ``H3_1`` gives the way-1 bucket. Output bit j of an
+H3 function is the parity of the key ANDed with mask j. Both buckets of a key
+lie in the same shard, which lets a shard relocate entries without the top.
+
+The masks are constants in ``flc_h3_pkg``, written by ``scripts/gen_h3.py``
+from the seed 0x4A484C4D. We keep them fixed because each shard needs the
+bucket functions again to move victims, and eight copies of a programmable 128
+x 16 bucket matrix would cost about 16,000 flops.
+
+A lookup flows through the block as follows:
+
+* The key register at the west end of the spine accepts the key and allocates
+  its entry in the 32-entry result buffer. The entry index is the tag.
+* The key is hashed, and the request register at the spine centre broadcasts it
+  to all eight shards. Only the selected shard sees ``req_valid``.
+* The shard reads both buckets, compares the four slots and the stash, and
+  returns a response carrying the tag.
+* The top ORs the eight response buses, and the merger writes the exact result
+  into the buffer entry named by the tag.
+* Wildcard results arrive in packet order and fill the oldest entry that has
+  none.
+* The head entry leaves on the result port once both results are present.
+
+Pipeline
+========
+
+Edges are numbered from the rising ``clk`` edge that accepts the key (edge 0).
+Each edge in the table loads the register named.
+
+====  ==================  ====================================================
+Edge  Place               Register
+====  ==================  ====================================================
+0     top, west end       key register, tag allocated (issue)
+1     top, west end       hash register (``H3_0``, ``H3_1``)
+2     top, spine centre   request register, drives ``req_*`` of all shards
+3     shard S0            request registers at the shard edge
+4     shard S1            all six SRAMs sample the read, stash compare result
+5     shard S2            read data (4 x 128 key bits, 2 x 64 action bits)
+6     shard S3            response register, or a re-probe queue entry
+7     top, spine centre   return register (masked OR of eight responses)
+8     top, east end       merger input register
+9     top, east end       result buffer write
+10    top, east end       result output register, ``res_valid``
+====  ==================  ====================================================
+
+Between edges 3 and 4 the shard selects the SRAM address, enables and write
+data for the lookup, a re-probe or the engine. In the same cycle it compares
+the S0 key with the stash flops and registers the hit, index and action at
+edge 4. The stash compare and the SRAM read therefore see the same table, with
+all engine changes made at edges up to 3. The engine cannot write an SRAM at
+edge 4, because the lookup holds all six memories in that cycle.
+
+Between edges 5 and 6 the shard makes the four slot compares (valid bit and
+equal key), selects the action and runs the stale check. The priority is way 0
+slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1, then the stash. A key has at
+most one copy except for a few cycles during a move or a stash drain, and both
+copies then carry the same action. The slot compares take exactly one cycle
+from registered read data, as the requirements fix.
+
+The latency is 10 cycles, counted from the edge that accepts the key to the
+edge after which ``res_valid`` presents its result, with the wildcard result
+waiting and no re-probe. The limit is 13, and the three spare stages are kept
+for timing closure. Each issue slot carries one operation to one shard and all
+shards have the same fixed latency. At most one response is therefore on the
+return bus in a cycle, and the return path is a plain OR. The top masks each
+shard's response fields with its ``rsp_valid`` before the OR, because a
+response register that holds its last value would corrupt the response of the
+next shard.
+
+Re-probe window
+---------------
+
+A lookup is stale if the engine writes one of its two buckets, or changes the
+stash, at edge 5 or edge 6 of its timeline, that is after its read and up to
+its compare. A stale lookup that hits is answered as usual. A stale lookup that
+misses is not answered. It is written into the re-probe queue at edge 6 instead
+of the response register.
+
+Issue slots and throughput
+==========================
+
+The line rate fixes the lookup rate. A minimum Ethernet frame occupies 84 bytes
+(672 bits) on the wire, and 800 Gb/s of minimum frames needs::
+
+    800 Gb/s / 672 bit        = 1.19 G lookups/s
+    1.19 G/s / 1.25 G cycle/s = 0.952 lookups per cycle
+
+This is 952 lookups per 1000 cycles. The remaining slots carry commands, engine
+steps and re-probes.
+
+The issue stage sends one operation per slot at edge 0. A slot that carries no
+parser key is a non-lookup slot. ``key_ready`` is a flop output, and the
+arbiter reserves a slot by holding ``key_ready`` low in that cycle. A token
+count gains one token every 24 slots. It saturates at 4 and does not go below
+-4. The slot goes to the first of:
+
+1. a re-probe, when a shard raises ``reprobe_req``. It takes the next slot
+   ahead of any key and may borrow tokens.
+2. an engine grant (``eng_slot_req``) or an AHB command dispatch, when the
+   count is positive. These rotate between the shards and the command queue,
+   and each costs one token.
+3. a waiting key.
+
+A slot in which no key can be accepted (no ``key_valid``, or the buffer full)
+serves non-lookup work without a token.
+
+With a key always waiting, each slot taken ahead of a key costs a token and
+tokens arrive once per 24 slots. At least 23/24 of the slots therefore carry
+lookups, which is 958 per 1000 cycles against the 952 needed, a margin of 6
+slots per 1000 cycles. In a hot shard each engine step needs a paid grant. The
+re-probes that one engine write can cause (at most four, the queue depth) are
+borrowed and must be repaid before the next grant, which keeps the debt within
+the floor. The workload run measures the rate.
+
+A grant (``req_grant``) gives one shard one slot, for a re-probe or for one
+SRAM step of its engine. Inside the shard the re-probe queue head takes the
+grant first. A shard also uses, without a grant, any cycle in which S0 holds no
+request for it, but only for engine steps. A re-probe produces a response and
+needs a real slot on the return bus. The level requests ``reprobe_req`` and
+``eng_slot_req`` fall several cycles after the grant that serves them. After
+granting shard s, the top ignores both requests of s for the round trip of the
+grant and sends one grant per request seen.
+
+A command slot carries the command to the shard that ``H3_0[10:8]`` of its key
+selects. That slot also performs the probe read of both buckets and the stash
+at S1, and the probe needs no grant.
+
+Memories and the action word
+============================
+
+Each way of a shard has three SRAMs, six per shard and 48 in all. They are
+reached only through their wrappers.
+
+===================  ================  =======================================
+Wrapper              Macro             Content, addressed by bucket
+===================  ================  =======================================
+``flc_sram_key``     fakeram_256x128   key of slot 0 (one per way)
+``flc_sram_key``     fakeram_256x128   key of slot 1 (one per way)
+``flc_sram_action``  fakeram_256x64    action word of the bucket (one per way)
+===================  ================  =======================================
+
+The action word holds both slots' actions and valid bits and the bucket's
+version.
+
+=======  ============  ==========================================
+Bits     Field         Meaning
+=======  ============  ==========================================
+63:50    version       incremented on every write of the bucket
+49       valid1        slot 1 holds an entry
+48:25    action1       action of slot 1
+24       valid0        slot 0 holds an entry
+23:0     action0       action of slot 0
+=======  ============  ==========================================
+
+The macros are single port. Read data appears after the edge that samples
+``ce`` and holds until the next access. In a write cycle the read data is the
+old word. Because the fakeram has no write mask, a write of a bucket writes the
+whole action word, built from read data of the same bucket. The version is 14
+bits wide and wraps. The key SRAMs are never cleared, because a slot counts
+only while its valid bit is set.
+
+The fakeram simulation model of the kit ORs a write into the old word, and the
+testbenches use plain-write models in ``tb/models`` instead.
+
+A stash entry is a key, an action and a valid bit in flops.
+
+Insert engine and walk
+======================
+
+Each shard has one insert engine. It is the only writer of the table and stash,
+and it runs one command at a time. It uses an SRAM cycle when S0 holds no
+request for its shard, or when S0 holds a grant and the re-probe queue is
+empty. It does not write in a cycle that a lookup uses. Each write of a bucket
+is a read-modify-write of the action word and increments the version.
+
+INSERT of key N with action A goes through these steps:
+
+1. The probe of the command slot compares both buckets and the stash. If N is
+   in a slot, the action word is rewritten with A (status UPDATED). If N is in
+   the stash, the stash action is replaced (UPDATED). A key thus never gets a
+   second copy.
+2. Otherwise a free slot in either bucket takes N, in the order way 0 slot 0,
+   way 0 slot 1, way 1 slot 0, way 1 slot 1 (INSERTED).
+3. Otherwise the engine walks the cuckoo path, reading only.
+4. If the walk ends at a free slot, the path is moved and N goes into the first
+   path slot (INSERTED). If it does not, the last victim goes to a free stash
+   entry and the path is moved the same way (STASHED). If the stash is full as
+   well, the command ends with FULL and nothing is changed.
+
+The walk starts at way 0, bucket ``H3_0[7:0]`` of N. At each step it picks a
+victim slot in the current bucket and records bucket and slot on its path. The
+preferred slot is bit 0 of the kickout index. The walk never picks a slot that
+is already on its path. If the preferred slot is on the path it takes the
+other, and if both are, the walk ends as if it had found no free slot. The
+alternate bucket of the victim is in the other way, at the hash of that way for
+the victim key, which ``flc_bucket_hash`` computes. The engine reads that
+bucket, and if it has a free slot (the lowest one) the walk ends there. The
+path holds up to 16 kickouts.
+
+The path rule matters because a walk that comes back to a slot on its path
+would move that slot twice on the way back. An entry would then land in a
+bucket that is not one of its two, or on the only copy of another entry, and
+its flow would be lost.
+
+The moves run backwards from the free end. Each victim is read again from its
+current place together with the action word of its destination bucket. The two
+lie in different ways and take one read cycle together. In the next engine
+cycle the key goes into the key SRAM of the destination slot and the whole
+action word (valid set, the victim action, version + 1) into the action SRAM.
+The new key goes into the first path slot last. Every entry is written to its
+new place before its old place is overwritten, and no entry is ever absent from
+the table. A bucket that the path visits twice in different slots stays correct
+because its word is always read again before it is written.
+
+DELETE clears the entry wherever it is. In a slot it rewrites the action word
+with the valid bit clear (DELETED). In the stash it clears the entry (DELETED).
+A key that is in neither gives NOT_FOUND.
+
+The engine pulses ``eng_done`` for one cycle with ``eng_status`` when a command
+ends. ``eng_busy`` is high while a command runs and during the clear after
+reset.
+
+Stash and drain
+===============
+
+When no command is waiting or running, the engine re-inserts a valid stash
+entry by the same walk. The table copy is written first, and the stash entry is
+cleared at a later edge (at least one edge after the table write). Every lookup
+in flight sees at least one of the two copies. A drain walk that fails changes
+nothing and is not tried again until a DELETE has freed a slot. A command that
+arrives during a drain waits in the command register and starts when the drain
+ends, after at most one drain sequence.
+
+The stash depth sets only the table load at which INSERT starts to fail. The
+lookup rate does not depend on it.
+
+Re-probe
+========
+
+A stale miss enters the re-probe queue of its shard (4 entries of key, both
+buckets and tag). ``reprobe_req`` is high while the queue is not empty. The top
+gives the shard the next slot as a grant, and the queue head goes through S1 to
+S3 again as a lookup with the same fixed latency and its original tag.
+
+The engine makes no write while the queue holds an entry or a re-probe is
+between S1 and its compare. A re-probe is therefore never stale, and the few
+writes that can land before the first stale lookup reaches the queue cannot
+fill it (the pipeline model checks this). Each re-probe gets the next slot, and
+no lookup stays in the queue. A re-probed result reaches ``res_valid`` about 20
+cycles after its key (planned), and the buffer returns it in packet order.
+
+Merger and result buffer
+========================
+
+The buffer has 32 entries, allocated in packet order when a key is accepted.
+The exact result is written by tag at edge 9. A wildcard result is written into
+the oldest allocated entry that has none, and ``wc_ready`` (a flop) is high
+while such an entry exists. A wildcard result is thus accepted only for a
+packet whose key has been accepted. The head entry moves into the output
+register when both results are present, and the output register holds the
+result until ``res_ready``. ``key_ready`` falls when no entry is free. The
+merger prefers an exact hit, and the source codes are listed in the interface
+document.
+
+An entry is held from the acceptance of the key until both results are in and
+it has left. At one key per cycle the buffer holds one entry per cycle of the
+longest wait, which is 10 cycles for the exact result, about 20 with a
+re-probe, and up to 20 for the wildcard result, which the classifier delivers
+within 20 cycles. 32 entries cover this with about ten to spare, so
+``key_ready`` falls only under back-pressure on the result port.
+
+Clocking
+========
+
+=========  ========  =============================================
+Clock      Period    Use
+=========  ========  =============================================
+``clk``    800 ps    core, lookup path, shards (1.25 GHz)
+``hclk``   2.0 ns    AHB slave and fabric side of the crossing
+=========  ========  =============================================
+
+``hclk`` is asynchronous to ``clk``. In the ``shift`` mode both clocks run at
+10 ns. The uncertainty is 25 ps for setup and 8 ps for hold.
+
+The ``clk`` root is the south-centre pin. A trunk runs up the channel between
+``u_shard5`` and ``u_shard6`` to the spine centre, then east and west along the
+spine to the clock pin of each shard, in the centre of its spine edge, and to
+the register groups of the top. The insertion delay from the ``clk`` pin to any
+flop or SRAM clock pin is at most 600 ps and the skew at most 100 ps, both
+measured flat. The block thereby matches the parser, classifier and action
+engine. We plan 300 ps from the pin to the shard clock pins and 250 ps inside a
+shard, which leaves 50 ps. The flops of the top are delayed to match the shard
+flops. The SRAM clock branch, with its clock gate, is budgeted inside the 250
+ps of the shard. ``hclk`` has a small separate tree at the spine centre.
+
+Only three things cross between the clocks: the four-entry command queue
+(``hclk`` to ``clk``), the four-entry status queue (``clk`` to ``hclk``) and
+the reset indications. The queues pass Gray pointers, and each crossing bit
+goes through ``flc_sync``.
+
+Reset and clear after reset
+===========================
+
+No flop has an asynchronous reset, because no ASAP7 scan flop has one.
+``rst_n`` and ``hresetn`` each enter through ``flc_sync`` in their domain, and
+the shards get the synchronized ``rst_n``.
+
+Each side holds an indication of its reset until the other side has
+acknowledged it, and both directions pass through ``flc_sync``. The core holds
+its indication also until the clear after reset is done. While a side sees the
+other's indication, it holds its halves of both queues in reset. A pulse
+shorter than a period of the other clock therefore still clears both halves of
+both queues. The effect of each reset alone at the ports, including the aborted
+commands, is given in the interface document.
+
+After ``rst_n`` each shard writes action word 0 (valid bits and version 0) to
+all 256 buckets of both ways, one bucket per cycle. The clear takes 256 cycles.
+The stash, the re-probe queue, the result buffer and the top's in-flight bits
+are reset by ``rst_n`` directly. ``eng_busy`` stays high until the clear is
+done, and the top keeps ``key_ready`` and ``wc_ready`` low until every shard is
+done.
+
+Scan and clock gating
+=====================
+
+We use full scan. After synthesis an OpenDB script swaps the flops for
+``SDFHx`` cells, because ``scan_replace`` fails on ASAP7, and stitches the
+chains by location. Chains never mix ``clk`` and ``hclk``, and no chain ends on
+the first stage of a synchronizer.
+
+Each shard has four chains of about equal length, about 750 flops each
+(planned). The top has twelve chains.
+
+===============  =======================================================
+Top chain        Content
+===============  =======================================================
+0 to 3           chain c of ``u_shard0`` to ``u_shard3`` in series (north row)
+4 to 7           chain c-4 of ``u_shard4`` to ``u_shard7`` in series (south row)
+8 to 10          ``clk`` flops of the top
+11               ``hclk`` flops of the top
+===============  =======================================================
+
+In the RTL ``scan_out[11:8]`` and the shards' ``scan_out`` are tied to 0. The
+chains are stitched after synthesis.
+
+Clock gates are ICG cells behind ``flc_clock_gate``, with the SE pin on
+``scan_en``. Register banks use ICGx1. Each SRAM clock is gated by its access
+enable through an ICGx4, because an ICGx1 cannot drive the 25 fF SRAM clock pin
+within the 60 ps clock slew limit. The tree builder may add a buffer after it,
+inside the 250 ps of the shard. ``scan_en`` also blocks the SRAM chip enables
+to keep shifting from writing a memory.
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode
+both are 1 by case analysis. While ``test_mode`` is 1, ``key_ready``,
+``wc_ready`` and ``res_valid`` are forced low, and no lookup transfer happens
+during scan test.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 3:2. The shards stand in two rows of four
+on either side of the spine, which holds all top logic.
+
+* North row: ``u_shard0`` to ``u_shard3``, west to east.
+* South row: ``u_shard4`` to ``u_shard7``, west to east, mirrored about the x
+  axis. All shards face the spine with their pin edge.
+* The west end of the spine holds the key register and the hash. Keys enter on
+  the west edge at the spine.
+* The spine centre holds the request and return registers, the AHB slave and
+  the command logic.
+* The east end of the spine holds the merger and the result buffer. Results
+  leave on the east edge at the spine.
+
+The channels between the shards of a row are at most 12 um wide. The wildcard
+bus enters on the north edge near its east end and comes down the channel
+between ``u_shard2`` and ``u_shard3``. AHB, clocks, resets and scan enter on
+the south edge and come up the channel between ``u_shard5`` and ``u_shard6``.
+Both channels hold the repeaters of these buses.
+
+The shard pins lie on M5 along the spine edge. Inside a shard the six SRAMs
+stand in two facing pairs against the edge away from the spine, with a logic
+channel between the pin edges of each pair. One channel holds the way-0 read
+registers and compares, the other those of way 1. The key SRAM of slot 0 and
+the action SRAM of the same way stack in one column, facing the slot-1 key SRAM
+across the channel. The macros are oriented so that their address, enable and
+clock pins lie at the end towards the spine. Each way channel keeps room for
+the hold buffers on the SRAM inputs. The strip along the spine holds the
+request and response registers, the stash, the re-probe queue, the engine with
+its path registers and the bucket hash.
+
+Shards route signals on M1 to M6. Top signals use up to M7, and M8 and M9 carry
+only power.
+
+Power grid
+==========
+
+=======  ============================================================
+Level    Grid
+=======  ============================================================
+shard    M1 and M2 rails, M5 vertical and M6 horizontal straps over
+         logic and SRAMs (the SRAM supply pins are on M4). The M6
+         straps are the supply pins of the shard.
+top      M7 vertical straps joined to the shard M6 pins, and an M8
+         and M9 mesh with wide straps under the bump columns.
+=======  ============================================================
+
+The supply enters from bumps on a 50 um grid over the whole outline, VDD and
+VSS alternating in a checkerboard. Every bump column has a VDD and a VSS M9
+strap under it, and each bump lands on a strap of its net. A bump centre lies
+on neither strap. The sign-off feed points are derived from the bump list as
+several points under the pad footprint, on the M9 strap of the bump's net. The
+bump list (x, y, net) is a hand-off file.
+
+The IR limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at
+peak load. We share it as 0.4% inside the shard and 2.0% from the bumps to the
+shard pins and top cells, because the drops of the two levels add.
+
+Peak load is the ``workload`` run of the top testbench, with a key in each
+cycle, all hashing to one shard, while the engine of that shard runs kickouts.
+For IR analysis each 256x128 SRAM counts at no less than 5 mW and each 256x64
+at no less than 3 mW, the power when accessed in each cycle, and the sign-off
+configuration adds what the Liberty lacks. The SRAMs of the hot shard alone
+draw 4 x 5 + 2 x 3 = 26 mW. With its logic it draws at least 32 mW in about
+0.019 mm2, at least 1.7 W/mm2. The shard power is that of the hot copy, and the
+sign-off of the top counts all copies at it, which covers the eight positions
+at once. A separate script repeats the top analysis with the hot shard at each
+of the eight positions and the others at their idle power.
+
+Derived sizes and margins
+=========================
+
+None of the layout figures below has been measured yet. The real outline
+follows from the first synthesis.
+
+SRAM area per shard, from the LEF outlines (the Liberty areas are 1,375.9 and
+688.0 um2)::
+
+    fakeram_256x128   16.72 um x 84 um = 1,404.5 um2     x 4 = 5,617.9 um2
+    fakeram_256x64    16.72 um x 42 um =   702.2 um2     x 2 = 1,404.5 um2
+                                                        total  7,022.4 um2
+
+Shard and die outline (planned)::
+
+    cells    26,000 x about 0.13 um2        = about 3,400 um2
+    shard    (3,400 + 7,022) um2 / 0.54     = about 19,300 um2, about 120 x 160 um
+    width    4 x 120 um + 3 x 12 um          = 516 um, about 520 um with the edges
+    height   2 x 160 um + 30 um spine        = 350 um
+    ratio    520 / 350                       = 1.49, near 3:2
+
+The shard edge holds 227 pins on M5. The inputs are 177 request bits, ``clk``,
+``rst_n``, ``scan_en`` and four scan inputs, and the outputs are 31 response
+bits, 8 engine and re-probe bits and four scan outputs. The 120 um edge has
+2,500 M5 tracks at a 48 nm pitch.
+
+Timing margins:
+
+* Latency is 10 cycles against the limit of 13.
+* Clock insertion is planned at 300 + 250 = 550 ps against 600 ps.
+* The lookup rate is at least 958 per 1000 cycles against 952.
+
+The top port budgets give the outside share of a cycle. The inside share is the
+period less 25 ps of uncertainty and the outside share. The budgets are taken
+against the clock at the neighbours' flops, whose insertion matches the
+block's.
+
+==============  =======  ========  =========================================
+Interface       Outside  Inside    Register placement
+==============  =======  ========  =========================================
+key             320 ps   455 ps    key register at the west end, by the pins
+wildcard        400 ps   375 ps    east end, about 170 um from the pins
+result          360 ps   415 ps    output register at the east end
+AHB-Lite        1.0 ns   975 ps    AHB slave at the spine centre
+scan (shift)    5.0 ns   4.975 ns  chain ends at the south edge
+==============  =======  ========  =========================================
+
+All shard outputs come from flops and all shard inputs go to flops before any
+logic, which keeps the partition budgets simple. The shard keeps 40% of the
+period (320 ps) for the wire between a pin and its register, and the top gets
+the other 60% (480 ps) for its register and up to 260 um of spine wire, plus
+the mask and OR on the return path. The flat timing of the top checks this
+split.
+
+Planned size is 26,000 cells per shard and 16,000 for the top, 224,000 in all
+with 48 SRAMs. These are planned figures and will be corrected after the first
+synthesis. The stash depth is then set within 4 to 12 to bring the synthesized
+shard count, buffers and ties aside, nearest 26,000. One stash entry is about
+500 cells. Placement adds many hold buffers (about five on each of the about
+700 SRAM inputs of a shard) and repair buffers, and the placed count is
+reported beside the synthesized one.
+
+Vt rule
+=======
+
+At most 28% of the cells may be SLVT, for the leakage budget of the NIC. LVT
+and RVT are not limited. A project script counts the share over all levels,
+with all eight shard copies.
+
+Verification
+============
+
+The models and testbenches are written from this specification and the
+interface document. None of them has run yet.
+
+* A Python reference model of hashing, table, walk, stash and merger comes
+  before the RTL.
+* Two Murphi models, run by ``make model`` outside CI. One covers the command
+  and table protocol, the other the shard pipeline cycle by cycle with its
+  re-probe queue and grants. They check that a present key is never missed, no
+  entry is lost or duplicated, results leave in order, the re-probe queue never
+  overflows and nothing deadlocks. Each counterexample becomes a testbench run.
+* The top testbench ``tb/flc_tb.sv`` (top module ``flc_tb``) is self-checking
+  and is written by someone other than the author of the RTL. A run is selected
+  by ``+test=NAME``, ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+  watchdog.
+* The shard testbench ``tb/flc_shard_tb.sv`` (top module ``flc_shard_tb``)
+  serves unit work and a faster gate simulation.
+
+=================  ==========================================================
+Top run            Checks
+=================  ==========================================================
+``workload``       line rate into one shard while its engine runs kickouts,
+                   a hot flow whose bucket the engine writes, INSERTs that
+                   complete at line rate. Prints ``FIGURE lookups_per_kcycle``
+                   (at least 952) and gives the peak-load activity.
+``latency``        wildcard result waiting, no re-probe. Prints
+                   ``FIGURE latency_cycles``, the maximum (at most 13).
+``core_reset``     ``rst_n`` alone, one cycle and long, in mid-traffic, with an
+                   access in the first cycle after it ends
+``fabric_reset``   ``hresetn`` alone in the same way, also during a long INSERT
+``ahb``            register map, reset values and every error response
+``backpressure``   stalls on every handshake
+``commands``       eight back-to-back commands to eight shards with late status
+                   reads, and back-to-back commands on one key
+``shards``         lookups alternating between shards with different actions
+                   and tags
+``reprobe``        misses on buckets that the engine is writing
+``stash``          stash fill, drain, deletes, walks that meet their path
+``random``         random traffic and commands against the reference model
+=================  ==========================================================
+
+The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
+``stash``, ``reprobe``, ``reset`` and ``random``.
+
+Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
+Project scripts cover the rest:
+
+* scan shift simulation through all chains,
+* a short four-state Icarus run in which no control output (``key_ready``,
+  ``wc_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown after
+  reset,
+* flat timing of the top with all eight shards,
+* SLVT share, insertion delay and skew,
+* utilization, keep-outs, pin sides and channel widths,
+* the eight-position IR study.
