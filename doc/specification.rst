@@ -210,8 +210,11 @@ INSERT of key N with action A goes through these steps:
 
 The walk starts at way 0, bucket ``H3_0[7:0]`` of N. At each step it picks a
 victim slot in the current bucket and records bucket and slot on its path. The
-preferred slot is bit 0 of the kickout index. The walk never picks a slot that
-is already on its path. If the preferred slot is on the path it takes the
+preferred slot is bit 1 of the kickout index. Bit 0 would not serve, because
+the walk alternates ways and bit 0 then always equals the way, so every walk
+from a bucket would take the same slots and inserts would fail from about 75%
+load in the reference model (85 to 88% with bit 1). The walk never picks a slot
+that is already on its path. If the preferred slot is on the path it takes the
 other, and if both are, the walk ends as if it had found no free slot. The
 alternate bucket of the victim is in the other way, at the hash of that way for
 the victim key, which ``flc_bucket_hash`` computes. The engine reads that
@@ -248,7 +251,9 @@ When no command is waiting or running, the engine re-inserts a valid stash
 entry by the same walk. The table copy is written first, and the stash entry is
 cleared at a later edge (at least one edge after the table write). Every lookup
 in flight sees at least one of the two copies. A drain walk that fails changes
-nothing and is not tried again until a DELETE has freed a slot. A command that
+nothing and sets the entry's blocked bit. A DELETE of a table slot clears every
+blocked bit, and a new stash entry starts unblocked. The engine drains the
+lowest valid entry that is not blocked. A command that
 arrives during a drain waits in the command register and starts when the drain
 ends, after at most one drain sequence.
 
