@@ -19,12 +19,10 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/flc_shard.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/flc_shard.sdc"]
-vars = { MODE = "shift" }
 
 # PORT BUDGETS
 # The shard's inputs go straight into flops and its outputs come from flops, so each side of

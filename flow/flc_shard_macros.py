@@ -1,0 +1,93 @@
+import os
+import re
+import sys
+
+import odb
+
+source, target = sys.argv[1:3]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+micron = block.getDbUnitsPerMicron()
+halo = round(float(os.environ["MACRO_HALO"]) * micron)
+track = round(0.048 * micron)            # M4 pitch, the pitch of the SRAM pins
+site = round(0.054 * micron)
+
+# SRAMS BY WAY
+# The instance path carries the way and, for key memories, the slot
+# (g_way[0].u_way.g_key[1].u_sram.u_ram).
+rams = {}
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if not master.startswith("fakeram_"):
+        continue
+    name = inst.getName().replace("\\", "")
+    way = re.search(r"g_way\[(\d)\]", name)
+    if way is None:
+        sys.exit(f"flc_shard_macros: no way index in {name}")
+    if master == "fakeram_256x64":
+        role = "action"
+    else:
+        slot = re.search(r"g_key\[(\d)\]", name)
+        if slot is None:
+            sys.exit(f"flc_shard_macros: no slot index in {name}")
+        role = "key" + slot.group(1)
+    key = (int(way.group(1)), role)
+    if key in rams:
+        sys.exit(f"flc_shard_macros: {name} and {rams[key].getName()} share way {key[0]}, {role}")
+    rams[key] = inst
+expected = {(way, role) for way in (0, 1) for role in ("key0", "key1", "action")}
+if set(rams) != expected:
+    sys.exit(f"flc_shard_macros: found {sorted(rams)}, expected {sorted(expected)}")
+
+core = block.getCoreArea()
+ram_width = rams[(0, "key0")].getMaster().getWidth()
+channel = (core.dx() - 4 * ram_width) // 2
+channel -= channel % site
+
+
+# Puts a macro with its top edge at or just under top.
+def place(inst, orient, x, top):
+    inst.setOrient(orient)
+    height = inst.getMaster().getHeight()
+    # Pin centres sit 60 nm from the master's bottom edge plus multiples of the track, so a
+    # mirrored macro needs its bottom edge 24 nm off the track grid and an upright one on it.
+    offset = 0 if orient in ("R0", "MY") else round(0.024 * micron)
+    y = top - height
+    y -= (y - offset - core.yMin()) % track
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo,
+                          box.xMax() + halo, box.yMax() + halo, inst)
+    return box
+
+
+# COLUMNS
+# West to east: way 0 column (slot 0 key over the action memory) facing east, the channel
+# of way 0, the way 0 slot 1 key facing west, back to back with the way 1 slot 1 key facing
+# east, the channel of way 1, and the way 1 column facing west. Every address pin points
+# south, towards the spine.
+west = core.xMin()
+east = core.xMax() - ram_width
+middle = west + ram_width + channel
+column_top = core.yMax()
+
+placed = []
+key = place(rams[(0, "key0")], "R180", west, column_top)
+placed.append(place(rams[(0, "action")], "R180", west, key.yMin()))
+placed.append(key)
+placed.append(place(rams[(0, "key1")], "MX", middle, column_top))
+placed.append(place(rams[(1, "key1")], "R180", middle + ram_width, column_top))
+key = place(rams[(1, "key0")], "MX", east, column_top)
+placed.append(key)
+placed.append(place(rams[(1, "action")], "MX", east, key.yMin()))
+
+for (way, role), inst in sorted(rams.items()):
+    box = inst.getBBox()
+    print(f"flc_shard_macros: way {way} {role:6} {inst.getName()} {inst.getOrient()} "
+          f"({box.xMin() / micron:.3f}, {box.yMin() / micron:.3f}) to "
+          f"({box.xMax() / micron:.3f}, {box.yMax() / micron:.3f})")
+print(f"flc_shard_macros: channels {channel / micron:.3f} um wide")
+
+odb.write_db(db, target)
