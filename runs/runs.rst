@@ -1,0 +1,51 @@
+Run table
+=========
+
+Every run that reached a stage and decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM views and 25 ps setup
+uncertainty, in the flow's merged mode. Before the clock tree the clocks are ideal.
+Area is standard cells without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - flc_shard
+     - synthesis
+     - -38.4
+     - -61.1
+     - -14.5
+     - n/a
+     - n/a
+     - 2,437.5
+     - `shard synthesis <shard_synthesis.rst>`_
+   * - S2
+     - flc_shard
+     - placement, no setup repair
+     - -96
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - `shard placement <shard_placement.rst>`_
+   * - S3
+     - flc_shard
+     - placement
+     - +8.8
+     - 0.0
+     - +18.2
+     - n/a
+     - n/a
+     - 3,017.9
+     - `shard placement <shard_placement.rst>`_
