@@ -16,8 +16,8 @@ clock is 1.25 GHz at SS, 0.63 V, 100 C.
 
 The table is split into eight identical shards, ``u_shard0`` to ``u_shard7`` of
 the hardened partition ``flc_shard``. A shard is a cuckoo table of 2 ways x 256
-buckets x 2 slots with a flop stash of ``STASH_DEPTH`` entries (8 planned, 4 to
-12 allowed). The top, ``jhelum_flc``, hashes each key with two fixed H3
+buckets x 2 slots with a flop stash of ``STASH_DEPTH`` entries (12, within the
+allowed 4 to 12). The top, ``jhelum_flc``, hashes each key with two fixed H3
 functions. ``H3_0`` gives 11 bits, of which bits 10:8 select the shard and bits
 7:0 the way-0 bucket, and ``H3_1`` gives the way-1 bucket. Output bit j of an
 H3 function is the parity of the key ANDed with mask j. Both buckets of a key
@@ -465,13 +465,14 @@ SRAM area per shard, from the LEF outlines (the Liberty areas are 1,375.9 and
     fakeram_256x64    16.72 um x 42 um =   702.2 um2     x 2 = 1,404.5 um2
                                                         total  7,022.4 um2
 
-Shard and die outline (planned)::
+Shard and die outline, from the first synthesis (run S1 in runs/)::
 
-    cells    26,000 x about 0.13 um2        = about 3,400 um2
-    shard    (3,400 + 7,022) um2 / 0.54     = about 19,300 um2, about 120 x 160 um
-    width    4 x 120 um + 3 x 12 um          = 516 um, about 520 um with the edges
-    height   2 x 160 um + 30 um spine        = 350 um
-    ratio    520 / 350                       = 1.49, near 3:2
+    cells    14,101, 2,437.5 um2 of standard cells
+    shard    (2,437.5 + 7,022.4) um2 / 0.54  = 17,518 um2
+    core     115.884 x 151.2 um             = 17,522 um2
+    width    4 x 115.9 um + 3 x 12 um        = 500 um, about 505 um with the edges
+    height   2 x 152.3 um + 30 um spine      = 335 um
+    ratio    505 / 335                       = 1.51, near 3:2
 
 The shard edge holds 227 pins on M5. The inputs are 177 request bits, ``clk``,
 ``rst_n``, ``scan_en`` and four scan inputs, and the outputs are 31 response
@@ -506,13 +507,14 @@ the other 60% (480 ps) for its register and up to 260 um of spine wire, plus
 the mask and OR on the return path. The flat timing of the top checks this
 split.
 
-Planned size is 26,000 cells per shard and 16,000 for the top, 224,000 in all
-with 48 SRAMs. These are planned figures and will be corrected after the first
-synthesis. The stash depth is then set within 4 to 12 to bring the synthesized
-shard count, buffers and ties aside, nearest 26,000. One stash entry is about
-500 cells. Placement adds many hold buffers (about five on each of the about
-700 SRAM inputs of a shard) and repair buffers, and the placed count is
-reported beside the synthesized one.
+The plan gave 26,000 cells per shard and 16,000 for the top, 224,000 in all
+with 48 SRAMs. The first synthesis gave 14,101 shard cells (buffers and ties
+aside) at ``STASH_DEPTH`` 12, the largest allowed depth and the one nearest the
+plan. One stash entry costs about 530 cells, so no allowed depth reaches 26,000,
+and the planned shard size is corrected to about 14,100 synthesized cells. The
+placed shard holds 16,656 cells with its repair buffers (run S3). Hold buffers
+(about five on each of the about 700 SRAM inputs of a shard) come with the clock
+tree and are reported beside these counts then.
 
 Vt rule
 =======
