@@ -115,6 +115,18 @@ clean-level:
 shard-synth shard-floorplan shard-place shard-check shard-early:
 	$(MAKE) LEVEL=flc_shard $(subst shard-,,$@)
 
+# PICTURE
+picture: place
+	openroad -python -exit -no_init scripts/layout_boxes.py $(BUILD)/3_3_place.odb $(BUILD)/3_3_place.boxes
+	python3 scripts/layout_picture.py $(BUILD)/3_3_place.boxes $(BUILD)/3_3_place.png 480
+
+# PROTOCOL MODELS
+# Outside CI: each model runs for minutes and needs rumur.
+model:
+	model/murphi/run.sh
+
+.PHONY: picture model
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the shard through
 # placement with its floorplan check, and early constraint checks of both levels.
