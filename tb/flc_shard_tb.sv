@@ -14,6 +14,7 @@ module flc_shard_tb;
   localparam int COMMAND_LIMIT = 20000;  // cycles from dispatch to eng_done
   localparam int REPROBE_LIMIT = 400;    // cycles from a missing response to its re-probe answer
   localparam int MAX_ERRORS = 10;
+  localparam int LATE_TIMEOUT = 16;      // cycles without eng_slot_req before a late command goes anyway
 
   // SLOT KINDS
   localparam int SLOT_NONE = 0;
@@ -36,6 +37,22 @@ module flc_shard_tb;
   localparam int DO_GRANTS = 12;
   localparam int DO_REACT = 13;
   localparam int DO_NEED_REPROBES = 14;
+  localparam int DO_STARVE = 15;
+  localparam int DO_WATCH = 16;
+  localparam int DO_LATE = 17;
+  localparam int DO_PAIR = 18;
+
+  // LAST WRITE OF A COMMAND
+  localparam int WHERE_NONE = 0;
+  localparam int WHERE_STASH = 1;
+  localparam int WHERE_WAY0 = 2;
+  localparam int WHERE_WAY1 = 3;
+
+  // LOOKUP OUTCOMES
+  localparam int OUTCOME_PENDING = 0;
+  localparam int OUTCOME_HIT = 1;
+  localparam int OUTCOME_MISS = 2;
+  localparam int OUTCOME_DEFERRED = 3;
 
   // CLOCK, RESET AND DUT
   real period_ns = 0.8;
@@ -129,6 +146,10 @@ module flc_shard_tb;
   int slot_kind [64];
   int slot_tag [64];
   bit slot_reset [64];
+  int slot_key [64];
+  int slot_outcome [64];
+  int slot_judge [64];
+  logic [BUCKET_BITS-1:0] slot_judge_bucket [64];
 
   // OUTPUTS SEEN, BY EDGE
   bit seen_reprobe [64];
@@ -152,6 +173,22 @@ module flc_shard_tb;
   bit first_access;
   bit quiet;                              // no new random lookups, so those in flight can finish
   logic [63:0] random_state;
+
+  // STARVED TRAFFIC
+  bit starve;
+  int reprobe_holdoff;
+  int engine_holdoff;
+  int engine_grant_last;
+  int watch_first;                        // key index, or -1
+  int watch_second;
+  int watch_where;
+  int watch_phase;
+  int late_grants;
+  int late_idle;
+  bit late_next;
+  bit pair;                               // a second grant follows every engine grant
+  bit pair_next;
+  int windows_judged;
 
   // COMMAND
   bit command_pending;
@@ -201,8 +238,9 @@ module flc_shard_tb;
       return;
     end
     finished = 1'b1;
-    $display("flc_shard_tb %s: %0d cycles, %0d lookups, %0d deferred and re-probed, %0d commands, %0d resets",
-             test_name, cycle, lookups_sent, reprobe_answers, commands_done, resets_done);
+    $display("flc_shard_tb %s: %0d cycles, %0d lookups, %0d deferred and re-probed, %0d commands, %0d resets, %s",
+             test_name, cycle, lookups_sent, reprobe_answers, commands_done, resets_done,
+             $sformatf("%0d write windows judged", windows_judged));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -337,6 +375,19 @@ module flc_shard_tb;
     return code;
   endfunction
 
+  function automatic int word_where(int position);
+    case (words[position])
+      "none": return WHERE_NONE;
+      "stash": return WHERE_STASH;
+      "way0": return WHERE_WAY0;
+      "way1": return WHERE_WAY1;
+      default: begin
+        fatal($sformatf("case file place %s", words[position]));
+        return WHERE_NONE;
+      end
+    endcase
+  endfunction
+
   function automatic void add_step(int kind, int arg0, int arg1, int arg2, int arg3, int arg4, int arg5);
     if (step_count >= MAX_STEPS) begin
       fatal("case file has too many steps");
@@ -425,6 +476,10 @@ module flc_shard_tb;
         "grants": add_step(DO_GRANTS, words[1].atoi(), 0, 0, 0, 0, 0);
         "react": add_step(DO_REACT, words[1].atoi(), words[2].atoi(), 0, 0, 0, 0);
         "need": add_step(DO_NEED_REPROBES, 0, 0, 0, 0, 0, 0);
+        "starve": add_step(DO_STARVE, words[1].atoi(), 0, 0, 0, 0, 0);
+        "watch": add_step(DO_WATCH, word_key(1), word_key(2), word_where(3), 0, 0, 0);
+        "late": add_step(DO_LATE, words[1].atoi(), 0, 0, 0, 0, 0);
+        "pair": add_step(DO_PAIR, words[1].atoi(), 0, 0, 0, 0, 0);
         "end": ended = 1;
         default: fatal($sformatf("%s line %0d: unknown step %s", path, line_number, words[0]));
       endcase
@@ -507,6 +562,7 @@ module flc_shard_tb;
   function automatic void defer(int tag);
     int index = tag_key[tag];
     bit engine_active = command_active || (cycle - last_done <= 8) || (expected_stash > 0);
+    bit engine_cycle = 1'b0;
     if (!answer_allowed(index, tag_start[tag], tag_start[tag], 1'b0, '0)) begin
       error($sformatf("tag %0d key %0d (%032x) got no response although the model holds it (%s)",
                       tag, index, key_value[index], state_text(index)));
@@ -514,10 +570,71 @@ module flc_shard_tb;
     if (!engine_active) begin
       error($sformatf("tag %0d got no response while the engine was idle", tag));
     end
+
+    // The engine writes only in a cycle whose S0 holds no lookup or command.
+    for (int ahead = 1; ahead <= 2; ahead++) begin
+      int kind = slot_kind[(tag_start[tag] + ahead) & 63];
+      if (kind == SLOT_NONE || kind == SLOT_GRANT) begin
+        engine_cycle = 1'b1;
+      end
+    end
+    if (!engine_cycle) begin
+      error($sformatf("tag %0d got no response, but the two slots after it carried requests, %s",
+                      tag, "so no engine write fell in its stale window"));
+    end
     tag_deferred[tag] = 1'b1;
     tag_deadline[tag] = cycle + REPROBE_LIMIT;
     deferrals++;
     deferred_waiting++;
+  endfunction
+
+  // STALE WINDOW OF A LAST WRITE
+  // A miss goes to the re-probe queue exactly when a write at one of the two edges after its read changed
+  // one of its buckets or the stash.
+
+  function automatic void judge(int sent);
+    int index = slot_key[sent & 63];
+    int where = slot_judge[sent & 63];
+    logic [BUCKET_BITS-1:0] bucket = slot_judge_bucket[sent & 63];
+    bit stale = (where == WHERE_STASH) || (where == WHERE_WAY0 && key_bucket0[index] == bucket) ||
+                (where == WHERE_WAY1 && key_bucket1[index] == bucket);
+    string changed = "its bucket";
+
+    if (where == WHERE_STASH) begin
+      changed = "the stash";
+    end
+    slot_judge[sent & 63] = WHERE_NONE;
+    windows_judged++;
+    if (slot_outcome[sent & 63] == OUTCOME_MISS && stale) begin
+      error($sformatf("key %0d sent at edge %0d: miss answered, but the last write of the command changed %s",
+                      index, sent, changed));
+    end
+    if (slot_outcome[sent & 63] == OUTCOME_DEFERRED && !stale) begin
+      error($sformatf("key %0d sent at edge %0d: re-probed, but the last write of the command %s",
+                      index, sent, "left its buckets and the stash alone"));
+    end
+  endfunction
+
+  function automatic void judge_window();
+    int grant = engine_grant_last;
+    logic [BUCKET_BITS-1:0] bucket;
+
+    bucket = (watch_where == WHERE_WAY1) ? key_bucket1[command_key] : key_bucket0[command_key];
+
+    if (!starve || grant <= command_start) begin
+      error($sformatf("command on key %0d ended without an engine grant for its last write", command_key));
+      return;
+    end
+    for (int back = 1; back <= 2; back++) begin
+      int sent = grant - back;
+      if (slot_kind[sent & 63] == SLOT_LOOKUP) begin
+        slot_judge[sent & 63] = watch_where;
+        slot_judge_bucket[sent & 63] = bucket;
+        if (sent + 3 <= cycle) begin
+          judge(sent);
+        end
+      end
+    end
   endfunction
 
   function automatic void check_response();
@@ -530,11 +647,16 @@ module flc_shard_tb;
       if (rsp_valid && int'(rsp_tag) == tag) begin
         check_answer(tag, tag_start[tag]);
         free_tag(tag);
+        slot_outcome[sent] = rsp_hit ? OUTCOME_HIT : OUTCOME_MISS;
       end else begin
         if (rsp_valid) begin
           error($sformatf("response tag %0d, expected tag %0d", rsp_tag, tag));
         end
         defer(tag);
+        slot_outcome[sent] = OUTCOME_DEFERRED;
+      end
+      if (slot_judge[sent] != WHERE_NONE) begin
+        judge(cycle - 3);
       end
     end else if (rsp_valid) begin
       tag = int'(rsp_tag);
@@ -577,6 +699,13 @@ module flc_shard_tb;
         ST_DELETED: record_change(command_key, 1'b0, '0, command_start, cycle);
         default: ;
       endcase
+      if (watch_where != WHERE_NONE) begin
+        judge_window();
+      end
+      watch_first = -1;
+      watch_second = -1;
+      watch_where = WHERE_NONE;
+      watch_phase = 0;
       command_active = 1'b0;
       last_done = cycle;
       expected_stash = command_stash;
@@ -627,9 +756,13 @@ module flc_shard_tb;
     end
     for (int edge_index = 0; edge_index < 64; edge_index++) begin
       slot_kind[edge_index] = SLOT_NONE;
+      slot_judge[edge_index] = WHERE_NONE;
       seen_reprobe[edge_index] = 1'b0;
       seen_slot_req[edge_index] = 1'b0;
     end
+    watch_phase = 0;
+    late_next = 1'b0;
+    pair_next = 1'b0;
     tags_busy = 0;
     deferred_waiting = 0;
     command_active = 1'b0;
@@ -717,6 +850,114 @@ module flc_shard_tb;
     req_action = 24'(next_random());
   endfunction
 
+  function automatic void send_lookup(int slot, int index);
+    int tag = next_tag;
+    next_tag = (next_tag + 1) % TAGS;
+    req_valid = 1'b1;
+    req_op = OP_LOOKUP;
+    req_key = key_value[index];
+    req_bucket0 = key_bucket0[index];
+    req_bucket1 = key_bucket1[index];
+    req_tag = 5'(tag);
+    slot_kind[slot & 63] = SLOT_LOOKUP;
+    slot_tag[slot & 63] = tag;
+    slot_key[slot & 63] = index;
+    tag_busy[tag] = 1'b1;
+    tag_deferred[tag] = 1'b0;
+    tag_key[tag] = index;
+    tag_start[tag] = slot;
+    tags_busy++;
+    lookups_sent++;
+    if (measuring) begin
+      measure_lookups++;
+    end
+  endfunction
+
+  function automatic void send_command(int slot);
+    req_valid = 1'b1;
+    req_op = command_op;
+    req_key = key_value[command_key];
+    req_bucket0 = key_bucket0[command_key];
+    req_bucket1 = key_bucket1[command_key];
+    req_action = command_action;
+    slot_kind[slot & 63] = SLOT_COMMAND;
+    command_pending = 1'b0;
+    command_active = 1'b1;
+    command_start = slot;
+  endfunction
+
+  function automatic void send_grant(int slot);
+    req_grant = 1'b1;
+    slot_kind[slot & 63] = SLOT_GRANT;
+  endfunction
+
+  // Every slot carries a lookup unless a re-probe, an engine step or the command is due, and a level
+  // request is granted in the next slot. An engine write can then land only at the edge after a grant,
+  // and the two watched lookups just before each engine grant see it inside their stale window. A paired
+  // grant pops the first of them from the re-probe queue in the cycle that pushes the second.
+  function automatic void issue_starved(int slot);
+    bit want_reprobe = reprobe_req && cycle > reprobe_holdoff;
+    bit want_engine = eng_slot_req && cycle > engine_holdoff;
+    int index;
+
+    if (late_grants > 0) begin
+      late_idle = eng_slot_req ? 0 : late_idle + 1;
+      if (late_idle > LATE_TIMEOUT) begin
+        late_grants = 0;
+      end
+    end
+
+    if (pair_next || want_reprobe) begin
+      send_grant(slot);
+      reprobe_holdoff = slot;
+      pair_next = 1'b0;
+      watch_phase = 0;
+      return;
+    end
+
+    if (late_next) begin
+      late_next = 1'b0;
+      if (command_pending && !command_active) begin
+        send_command(slot);
+        return;
+      end
+    end
+
+    if (!want_engine) begin
+      watch_phase = 0;
+    end else if (watch_first >= 0 && watch_phase < 2) begin
+      send_lookup(slot, watch_phase == 0 ? watch_first : watch_second);
+      watch_phase++;
+      return;
+    end else begin
+      send_grant(slot);
+      engine_holdoff = slot;
+      engine_grant_last = slot;
+      pair_next = pair;
+      watch_phase = 0;
+      if (late_grants > 0) begin
+        late_grants--;
+        late_next = (late_grants == 0);
+      end
+      return;
+    end
+
+    if (command_pending && !command_active && late_grants == 0) begin
+      send_command(slot);
+      return;
+    end
+
+    if (tag_busy[next_tag]) begin
+      fatal("starved traffic ran out of tags");
+      return;
+    end
+    index = pick_key();
+    if (check_next < check_end) begin
+      check_next++;
+    end
+    send_lookup(slot, index);
+  endfunction
+
   function automatic void issue();
     int slot = cycle + 1;
     int view = cycle - view_delay;
@@ -726,11 +967,12 @@ module flc_shard_tb;
     bit command_ready;
     bit first_after_reset;
     int index;
-    int tag;
 
     drive_idle();
     slot_kind[slot & 63] = SLOT_NONE;
     slot_reset[slot & 63] = 1'b0;
+    slot_outcome[slot & 63] = OUTCOME_PENDING;
+    slot_judge[slot & 63] = WHERE_NONE;
 
     // The top's request register still holds a lookup at the first reset edge, which must be dropped.
     if (reset_remaining > 0) begin
@@ -769,6 +1011,10 @@ module flc_shard_tb;
 
     first_after_reset = first_access;
     first_access = 1'b0;
+    if (starve && !first_after_reset) begin
+      issue_starved(slot);
+      return;
+    end
     want_reprobe = view >= holdoff_until && view > clear_done_edge && seen_reprobe[view & 63];
     want_engine = view >= holdoff_until && view > clear_done_edge && seen_slot_req[view & 63];
     want_key = !tag_busy[next_tag] &&
@@ -779,27 +1025,16 @@ module flc_shard_tb;
       if (want_key) begin
         tokens--;
       end
-      req_grant = 1'b1;
-      slot_kind[slot & 63] = SLOT_GRANT;
+      send_grant(slot);
       holdoff_until = slot + 3;
     end else if ((want_engine || command_ready) && (!want_key || tokens > 0) && !first_after_reset) begin
       if (want_key) begin
         tokens--;
       end
       if (command_ready && (!want_engine || prefer_command)) begin
-        req_valid = 1'b1;
-        req_op = command_op;
-        req_key = key_value[command_key];
-        req_bucket0 = key_bucket0[command_key];
-        req_bucket1 = key_bucket1[command_key];
-        req_action = command_action;
-        slot_kind[slot & 63] = SLOT_COMMAND;
-        command_pending = 1'b0;
-        command_active = 1'b1;
-        command_start = slot;
+        send_command(slot);
       end else begin
-        req_grant = 1'b1;
-        slot_kind[slot & 63] = SLOT_GRANT;
+        send_grant(slot);
         holdoff_until = slot + 3;
       end
       prefer_command = !prefer_command;
@@ -808,28 +1043,9 @@ module flc_shard_tb;
       if (check_next < check_end) begin
         check_next++;
       end
-      tag = next_tag;
-      next_tag = (next_tag + 1) % TAGS;
-      req_valid = 1'b1;
-      req_op = OP_LOOKUP;
-      req_key = key_value[index];
-      req_bucket0 = key_bucket0[index];
-      req_bucket1 = key_bucket1[index];
-      req_tag = 5'(tag);
-      slot_kind[slot & 63] = SLOT_LOOKUP;
-      slot_tag[slot & 63] = tag;
-      tag_busy[tag] = 1'b1;
-      tag_deferred[tag] = 1'b0;
-      tag_key[tag] = index;
-      tag_start[tag] = slot;
-      tags_busy++;
-      lookups_sent++;
-      if (measuring) begin
-        measure_lookups++;
-      end
+      send_lookup(slot, index);
     end else if (spurious_grants > 0 && below(100) < spurious_grants) begin
-      req_grant = 1'b1;
-      slot_kind[slot & 63] = SLOT_GRANT;
+      send_grant(slot);
     end
   endfunction
 
@@ -990,6 +1206,24 @@ module flc_shard_tb;
           command_gap = step_arg[number][1];
         end
         DO_NEED_REPROBES: need_reprobes = 1'b1;
+        DO_STARVE: begin
+          starve = step_arg[number][0] != 0;
+          reprobe_holdoff = cycle + 1;
+          engine_holdoff = cycle + 1;
+          watch_phase = 0;
+        end
+        DO_WATCH: begin
+          watch_first = step_arg[number][0];
+          watch_second = step_arg[number][1];
+          watch_where = step_arg[number][2];
+          watch_phase = 0;
+        end
+        DO_LATE: begin
+          late_grants = step_arg[number][0];
+          late_idle = 0;
+          late_next = 1'b0;
+        end
+        DO_PAIR: pair = step_arg[number][0] != 0;
         default: ;
       endcase
     end
@@ -1075,6 +1309,20 @@ module flc_shard_tb;
     measure_lookups = 0;
     need_reprobes = 1'b0;
     finished = 1'b0;
+    starve = 1'b0;
+    reprobe_holdoff = 0;
+    engine_holdoff = 0;
+    engine_grant_last = -100;
+    watch_first = -1;
+    watch_second = -1;
+    watch_where = WHERE_NONE;
+    watch_phase = 0;
+    late_grants = 0;
+    late_idle = 0;
+    late_next = 1'b0;
+    pair = 1'b0;
+    pair_next = 1'b0;
+    windows_judged = 0;
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_busy[tag] = 1'b0;
       tag_deferred[tag] = 1'b0;
@@ -1082,6 +1330,8 @@ module flc_shard_tb;
     for (int edge_index = 0; edge_index < 64; edge_index++) begin
       slot_kind[edge_index] = SLOT_NONE;
       slot_reset[edge_index] = 1'b0;
+      slot_outcome[edge_index] = OUTCOME_PENDING;
+      slot_judge[edge_index] = WHERE_NONE;
       seen_reprobe[edge_index] = 1'b0;
       seen_slot_req[edge_index] = 1'b0;
     end

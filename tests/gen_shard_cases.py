@@ -99,6 +99,7 @@ class Script:
         for way in (0, 1):
             self.rng.shuffle(self.unused[way])
         self.reserved = [set(), set()]
+        self.watches = 0
 
     @property
     def model(self):
@@ -161,7 +162,7 @@ class Script:
         if any(other != shapes[0] for other in shapes[1:]):
             raise Ambiguous(self.name)
 
-    def command(self, op, key, action, expect):
+    def command(self, op, key, action, expect, settle=True):
         statuses = [getattr(model, op)(key, action) if op == "insert" else model.delete(key)
                     for model in self.models]
         if len(set(statuses)) != 1:
@@ -175,7 +176,7 @@ class Script:
             self.emit("insert", self.index[key], f"{action:06x}", STATUS_NAMES[status], self.model.stash_count())
         else:
             self.emit("delete", self.index[key], STATUS_NAMES[status], self.model.stash_count())
-        self.settle()
+        self.settle(settle)
         self.compare()
         return status
 
@@ -185,8 +186,9 @@ class Script:
     def delete(self, key, expect=None):
         return self.command("delete", key, 0, expect)
 
-    def settle(self):
+    def settle(self, wait=True):
         # Drains run between commands at times the ports do not show, so the testbench waits them out.
+        # A command sent without the wait starts only once the drain has ended.
         if not any(model.eligible() for model in self.models):
             return
         for model in self.models:
@@ -194,7 +196,44 @@ class Script:
             model.drain_all()
         work = max(model.work for model in self.models)
         cycles = (3 * work // 4 + 40) * 100 // (100 - DRAIN_DENSITY)
-        self.emit("wait", cycles, DRAIN_DENSITY, self.model.stash_count())
+        if wait:
+            self.emit("wait", cycles, DRAIN_DENSITY, self.model.stash_count())
+
+    # STALE WINDOW
+    # Under starved traffic the engine writes only at the edge after a grant. Before each engine grant the
+    # testbench looks up an absent key that shares both buckets of the command key and one that shares
+    # neither, in turns in either order, and at eng_done it checks which of the two went to the re-probe
+    # queue.
+
+    def starve(self, on):
+        self.emit("starve", int(on))
+
+    @staticmethod
+    def last_write(model, op, key):
+        trial = copy.deepcopy(model)
+        status = trial.insert(key, 0) if op == "insert" else trial.delete(key)
+        if status in (ST_FULL, ST_NOT_FOUND):
+            return "none"
+        if trial.last_path:
+            return "way0"
+        if trial.last_end[0] == "stash":
+            return "stash"
+        return f"way{trial.last_end[1]}"
+
+    def watched(self, op, key, expect=None, late=None, settle=True):
+        near = self.key(*buckets(key))
+        far = self.stray()
+        if any(mine == other for mine, other in zip(buckets(key), buckets(far))):
+            raise AssertionError(f"{self.name}: far key {far:032x} shares a bucket with {key:032x}")
+        # where the drain order decides the place, the window is not judged
+        places = {self.last_write(model, op, key) for model in self.models}
+        order = (far, near) if self.watches % 2 == 0 else (near, far)
+        self.watches += 1
+        self.emit("watch", self.index[order[0]], self.index[order[1]], places.pop() if len(places) == 1 else "none")
+        if late is not None:
+            self.emit("late", late)
+        action = self.action() if op == "insert" else 0
+        return self.command(op, key, action, expect, settle)
 
     def wait(self, cycles):
         self.emit("wait", cycles, -1, self.model.stash_count())
@@ -522,6 +561,28 @@ def run_stash(depth):
         if script.model.stash_count() == 0:
             break
     script.check()
+
+    # Each DELETE frees a slot that a stash entry drains into, and the next DELETE arrives one engine grant
+    # later in that drain than the one before. Only a key that sits in the same slot whichever entry
+    # drained first is deleted.
+    script.traffic(0)
+    for entry in list(script.model.stash):
+        if entry is not None:
+            script.delete(entry[0], expect=ST_DELETED)
+    group = script.family(9)
+    for number, key in enumerate(group):
+        script.insert(key, expect=ST_INSERTED if number < 4 else ST_STASHED)
+    script.check()
+    script.traffic(100, 50)
+    script.hot(group)
+    script.starve(True)
+    for late in (None, 1, 2, 3, 4):
+        places = [{model.find(key) for model in script.models} for key in group]
+        victim = next(key for key, place in zip(group, places) if len(place) == 1 and None not in place
+                      and next(iter(place))[0] == "slot")
+        script.watched("delete", victim, expect=ST_DELETED, late=late, settle=False)
+    script.starve(False)
+    script.check()
     return script
 
 
@@ -552,6 +613,36 @@ def run_reprobe(depth):
         script.hot([new_key] + keys + nearby)
         script.insert(new_key, expect=ST_INSERTED)
         script.check()
+
+    # the last write of each kind of command, with a watched miss on either side of it
+    script.traffic(0)
+    walk_key, walk_keys, walk_nearby, _ = script.chain(2)
+    single = script.family(3)
+    crowd = script.family(6)
+    for key in crowd[:4]:
+        script.insert(key, expect=ST_INSERTED)
+    script.traffic(100, 50)
+    script.hot(single + crowd + walk_keys + walk_nearby)
+    script.starve(True)
+    script.emit("pair", 1)
+    script.watched("insert", single[0], expect=ST_INSERTED)
+    script.watched("insert", single[1], expect=ST_INSERTED)
+    script.watched("insert", single[2], expect=ST_INSERTED)
+    script.watched("insert", single[2], expect=ST_UPDATED)
+    script.watched("delete", single[2], expect=ST_DELETED)
+    script.watched("insert", single[0], expect=ST_UPDATED)
+    script.watched("delete", single[0], expect=ST_DELETED)
+    script.watched("delete", single[0], expect=ST_NOT_FOUND)
+    script.watched("insert", walk_key, expect=ST_INSERTED)
+    script.watched("insert", crowd[4], expect=ST_STASHED)
+    stashed = next(entry[0] for entry in script.model.stash if entry is not None)
+    script.watched("insert", stashed, expect=ST_UPDATED)
+    script.watched("delete", stashed, expect=ST_DELETED)
+    script.watched("insert", crowd[5], expect=ST_STASHED)
+    script.watched("delete", crowd[4], expect=ST_DELETED)
+    script.emit("pair", 0)
+    script.starve(False)
+    script.check()
     script.emit("need", "reprobes")
     return script
 
