@@ -117,7 +117,8 @@ not depend on the partner's signal in the same cycle.
   arrives with the write data and decides between OKAY and ERROR. An ERROR
   response takes two cycles, the first with ``hreadyout`` 0 and ``hresp`` 1,
   the second with both 1. IDLE and BUSY transfers get OKAY and have no effect.
-  While ``hresetn`` is low, ``hreadyout`` is 1 and ``hresp`` is 0.
+  Around ``hresetn`` the slave differs from these rules as given under Fabric
+  reset alone.
 
 Results
 =======
@@ -253,14 +254,21 @@ shorter pulse may be missed. Either reset can be applied alone, in any state
 and during traffic. No port accepts a transfer while the logic behind it is in
 reset.
 
+Each reset reaches the logic through a two-flop synchronizer, so the logic acts
+on it two edges late. Below, edge 1 is the first rising edge of the reset's own
+clock that samples it low, and edge n is the last one.
+
 Core reset alone
 ----------------
 
-* The lookup ports accept nothing. ``key_ready``, ``wc_ready`` and
-  ``res_valid`` are low from the reset until the clear after reset is done,
-  which takes at least 256 cycles after ``rst_n`` rises. A key offered in the
-  first cycle with ``key_ready`` high is accepted.
-* Results of keys accepted before the reset are never returned, and a result
+* The lookup ports can still transfer a key, a wildcard result or a merged
+  result at ``clk`` edges 1 to 3. ``key_ready``, ``wc_ready`` and ``res_valid``
+  are low from edge 4 until the clear after reset is done, which takes at least
+  256 cycles after ``rst_n`` rises. The logic behind the ports enters reset at
+  edge 4, so the transfers at edges 1 to 3 are discarded with every other
+  packet in flight. A key offered in the first cycle with ``key_ready`` high
+  after the clear is accepted.
+* Results of keys accepted up to edge 3 are never returned, and a result
   waiting on the result port is dropped.
 * The block takes no wildcard result until a new key has been accepted, and
   it cannot tell a result left over from before the reset from a new one. The
@@ -286,18 +294,48 @@ left over from before the reset would otherwise be paired with a new packet.
 Fabric reset alone
 ------------------
 
-* While ``hresetn`` is low the slave ignores the bus. ``hreadyout`` is 1 and
-  ``hresp`` is 0.
-* Every register returns to its reset value. Sequence numbers restart at 0, and
-  ``STATUS`` reads 0 until a new command ends.
+The slave is in reset at ``hclk`` edges 3 to n + 2. The last two of these come
+after ``hresetn`` has risen, so the first two transfers after the reset still
+meet it. For the block the fabric reset therefore ends at edge n + 3, and a
+master must start no transfer that needs an effect before then. The slave's
+answer to an earlier transfer is defined below, so a master that ignores the
+rule is not stalled.
+
+* ``hreadyout`` is 1 and ``hresp`` is 0 after every edge from 3 to n + 2. The
+  one exception is an ERROR response whose first cycle began at edge 2. It
+  still gets its second cycle, with ``hresp`` 1, after edge 3.
+* A transfer whose address phase is at one of these edges ends at the next edge
+  with OKAY. A read of ``ID`` returns its value, a read of ``CMD_KEY0`` to
+  ``CMD_ACTION`` returns data written after ``hresetn`` rose or else 0, and
+  every other read returns 0. A write to ``CMD_KEY0`` to ``CMD_ACTION`` is
+  kept only if ``hresetn`` was high at its address phase. ``CMD_GO`` and every
+  transfer that would get ERROR have no effect.
+* A transfer whose address phase is at edge 1 or 2 meets the slave before its
+  reset and is served with the values from before it. The reset then clears
+  its write, unless the write came after ``hresetn`` rose. A ``CMD_GO`` at
+  edge 1 counts as queued at the reset, and one at edge 2 ends with OKAY after
+  its wait state and has no effect. Note that edge 2 of a one-cycle pulse is
+  the first cycle after ``hresetn`` rises.
+* Every register returns to its reset value, apart from the writes kept above.
+  Sequence numbers restart at 0, and ``STATUS`` reads 0 until a new command
+  ends.
 * The lookup path runs on without a break.
 * A command that was queued or in flight may still take effect. No status is
   returned for it, and its late status is never matched to a new sequence
   number.
-* A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
-  normally. It may get wait states (``hreadyout`` low) until the reset has
-  passed the synchronizer. A ``CMD_GO`` there follows the usual rules, and an
-  accepted command runs once the core has seen the end of the fabric reset.
+* From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``
+  and reads of ``CMD_INFO`` wait (``hreadyout`` low) until the reset handshake
+  with the core has ended. They are served at once if the fabric side sees the
+  core in reset. After the wait, ``CMD_GO`` follows the usual rules and an
+  accepted command runs normally.
+
+A transfer held by that wait ends no later than 9 ``hclk`` periods plus 5
+``clk`` periods after edge n, which is the 11th ``hclk`` edge after edge n at
+the nominal clocks. If ``hresetn`` was also low within the 8 ``hclk`` periods
+plus 10 ``clk`` periods before edge 1, the handshake of that earlier pulse must
+end first, and the bound is 12 ``hclk`` periods plus 10 ``clk`` periods (the
+16th edge at the nominal clocks). The bounds include one extra edge at each
+synchronizer for metastability.
 
 Both resets
 -----------

@@ -328,8 +328,15 @@ Reset and clear after reset
 ===========================
 
 No flop has an asynchronous reset, because no ASAP7 scan flop has one.
-``rst_n`` and ``hresetn`` each enter through ``flc_sync`` in their domain, and
-the shards get the synchronized ``rst_n``.
+``rst_n`` and ``hresetn`` each enter through ``flc_sync`` in their domain. In
+the core, the synchronized ``rst_n`` closes the lookup ports (``key_ready``,
+``wc_ready``, ``res_valid``), and one flop later it resets the rest of the
+logic, the shards included. A port can only close at the edge after the reset
+is seen, so a transfer taken at that edge must meet logic that is not yet in
+reset, and the reset one edge later discards it with the rest of the
+pipeline. The AHB slave has no such split. It keeps ``hreadyout`` high in
+reset and serves the two transfers that meet its late reset without wait
+states.
 
 Each side holds an indication of its reset until the other side has
 acknowledged it, and both directions pass through ``flc_sync``. The core holds
@@ -338,6 +345,26 @@ other's indication, it holds its halves of both queues in reset. A pulse
 shorter than a period of the other clock therefore still clears both halves of
 both queues. The effect of each reset alone at the ports, including the aborted
 commands, is given in the interface document.
+
+After a fabric reset, ``CMD_GO`` and ``CMD_INFO`` wait for the handshake, so
+that they see settled queues. The wait is bounded as follows, counting from
+edge n, the last ``hclk`` edge that samples ``hresetn`` low:
+
+* the fabric raises its indication when its synchronized reset acts, two edges
+  after the first edge that samples ``hresetn`` low and so at most 2 ``hclk``
+  periods after edge n;
+* the core takes it through ``flc_sync`` and answers through two more flops,
+  4 to 5 ``clk`` edges later;
+* the fabric sees the answer 2 to 3 ``hclk`` edges later, zeroes its pointers
+  at the next edge and lowers its indication at the edge after, which also
+  ends the wait.
+
+The wait therefore ends at most 7 ``hclk`` plus 5 ``clk`` periods after edge n,
+and a held ``CMD_GO`` ends 2 ``hclk`` periods later with its own wait state.
+If the answer to an earlier pulse is still high when the reset is seen, the
+fabric waits for it to fall first, which adds up to 3 ``hclk`` plus 5 ``clk``
+periods. After a long pulse the handshake is over before ``hresetn`` rises,
+and the wait ends at edge n + 3, the first edge out of reset.
 
 After ``rst_n`` each shard writes action word 0 (valid bits and version 0) to
 all 256 buckets of both ways, one bucket per cycle. The clear takes 256 cycles.

@@ -47,7 +47,7 @@ module flc_ahb_slave
 
   typedef enum logic [2:0] {
     PHASE_IDLE,        // no data phase, or an OKAY data phase without wait
-    PHASE_HOLD,        // address phase taken in or right after reset, served once settled
+    PHASE_HOLD,        // CMD_GO or CMD_INFO waits for the reset handshake to end
     PHASE_GO,          // CMD_GO waits one cycle for its write data
     PHASE_ERROR1,
     PHASE_ERROR2
@@ -57,8 +57,6 @@ module flc_ahb_slave
   phase_t      phase_next;
   logic        data_write;             // OKAY write to a command register ends this cycle
   logic [3:0]  data_index;
-  logic        data_hwrite;
-  logic        data_bad;
   logic        data_go;
   logic [31:0] key_word [4];
   logic [7:0]  next_sequence;
@@ -112,14 +110,20 @@ module flc_ahb_slave
   end
 
   // DATA PHASE
-  // After a fabric reset a transfer waits until the reset handshake with the core ends, so
-  // that it meets settled queues. If the core is seen in reset instead, it is served at once.
+  // hresetn reaches the slave two edges late, so the first two transfers after it rises still
+  // meet the reset. In reset hreadyout stays high and every transfer ends at once with OKAY.
+  // Reads return reset values and command register writes are taken, while CMD_GO and any
+  // transfer that would get ERROR are dropped. An ERROR response under way takes its second cycle.
+  // After the reset, CMD_GO and CMD_INFO wait until the handshake with the core ends, so that
+  // they see settled queues. If the core is seen in reset instead, they are served at once.
   logic hold;
+  logic waits;
   logic go_ok;
   logic read_start;
   logic write_next;
 
   assign hold = fabric_settling & ~core_in_reset;
+  assign waits = hold & (go | (~hwrite & (index == REG_INFO)));
 
   assign go_ok = ((hwdata[1:0] == OP_INSERT) | (hwdata[1:0] == OP_DELETE)) & (free_entries != '0);
 
@@ -128,18 +132,18 @@ module flc_ahb_slave
     read_start = 1'b0;
     write_next = 1'b0;
     command_push = 1'b0;
-    if (reset & (take | (phase == PHASE_HOLD))) begin
-      phase_next = PHASE_HOLD;
-    end else if (reset) begin
-      phase_next = PHASE_IDLE;
+    if (reset) begin
+      phase_next = (phase == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE;
+      read_start = take & ~bad & ~hwrite;
+      write_next = take & ~bad & ~go & hwrite;
     end else begin
       case (phase)
         PHASE_IDLE, PHASE_ERROR2: begin
           phase_next = PHASE_IDLE;
-          if (take & hold) begin
-            phase_next = PHASE_HOLD;
-          end else if (take & bad) begin
+          if (take & bad) begin
             phase_next = PHASE_ERROR1;
+          end else if (take & waits) begin
+            phase_next = PHASE_HOLD;
           end else if (take & go) begin
             phase_next = PHASE_GO;
           end else if (take) begin
@@ -148,16 +152,9 @@ module flc_ahb_slave
           end
         end
         PHASE_HOLD: begin
-          phase_next = PHASE_IDLE;
-          if (hold) begin
-            phase_next = PHASE_HOLD;
-          end else if (data_bad) begin
-            phase_next = PHASE_ERROR1;
-          end else if (data_go) begin
-            phase_next = PHASE_GO;
-          end else begin
-            read_start = ~data_hwrite;
-            write_next = data_hwrite;
+          if (~hold) begin
+            phase_next = data_go ? PHASE_GO : PHASE_IDLE;
+            read_start = ~data_go;
           end
         end
         PHASE_GO: begin
@@ -184,8 +181,6 @@ module flc_ahb_slave
     data_write <= write_next;
     if (take) begin
       data_index <= index;
-      data_hwrite <= hwrite;
-      data_bad <= bad;
       data_go <= go;
     end
   end
@@ -195,13 +190,18 @@ module flc_ahb_slave
 
   assign write_end = (phase == PHASE_IDLE) & data_write;
 
-  // The gates also open in reset, which clears the registers.
+  // The gates also open in reset, which clears the registers. A write ending at the same edge
+  // wins: if hresetn was already high at its address phase it is kept, and if not, the reset
+  // clears it at the next edge.
   for (genvar w = 0; w < 5; w++) begin : g_command_register
     logic register_clk;
+    logic written;
+
+    assign written = write_end & (data_index == w[3:0]);
 
     flc_clock_gate u_gate (
       .clk         (hclk),
-      .enable      (reset | (write_end & (data_index == w[3:0]))),
+      .enable      (reset | written),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -210,13 +210,13 @@ module flc_ahb_slave
       logic [31:0] stored;
 
       always_ff @(posedge register_clk) begin
-        stored <= reset ? '0 : hwdata;
+        stored <= written ? hwdata : '0;
       end
 
       assign key_word[w] = stored;
     end else begin : g_action
       always_ff @(posedge register_clk) begin
-        command_action <= reset ? '0 : hwdata[ACTION_BITS-1:0];
+        command_action <= written ? hwdata[ACTION_BITS-1:0] : '0;
       end
     end
   end
@@ -230,6 +230,7 @@ module flc_ahb_slave
   // register is written at the same edge that loads hrdata.
   logic [3:0]  read_index;
   logic        forward;
+  logic        read_cleared;           // in reset, a register may not be clear yet
   logic        status_ready;
   logic [31:0] status_read;
   logic [31:0] read_value;
@@ -276,8 +277,10 @@ module flc_ahb_slave
     endcase
   end
 
+  assign read_cleared = reset & ~forward & (read_index != REG_ID);
+
   always_ff @(posedge hclk) begin
-    hrdata <= read_start ? read_value : '0;
+    hrdata <= (read_start & ~read_cleared) ? read_value : '0;
   end
 
   // STATUS READ
@@ -328,6 +331,15 @@ module flc_ahb_slave
   end
 
   // INVARIANTS
-  table_room : assert property (@(posedge hclk) disable iff (reset) !command_push || table_valid != '1);
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  table_room : assert property (@(posedge hclk) disable iff (reset || !reset_seen) !command_push || table_valid != '1);
 
 endmodule

@@ -103,7 +103,23 @@ module flc_async_fifo #(
   assign read_data = entry[read_binary[1:0]];
 
   // INVARIANTS
-  push_when_full : assert property (@(posedge write_clk) disable iff (write_clear) !write_push || write_count != 3'd4);
-  pop_when_empty : assert property (@(posedge read_clk) disable iff (read_clear) !read_pop || !read_empty);
+  // Checked only after a clear, because simulation may start from random flop states.
+  logic write_clear_seen = 1'b0;
+  logic read_clear_seen = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
+      write_clear_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      read_clear_seen <= 1'b1;
+    end
+  end
+
+  push_when_full : assert property (@(posedge write_clk) disable iff (write_clear || !write_clear_seen) !write_push || write_count != 3'd4);
+  pop_when_empty : assert property (@(posedge read_clk) disable iff (read_clear || !read_clear_seen) !read_pop || !read_empty);
 
 endmodule

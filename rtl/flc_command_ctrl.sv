@@ -91,9 +91,6 @@ module flc_command_ctrl
         code[s] <= eng_status[s];
       end
     end
-
-    done_in_flight : assert property (@(posedge clk) disable iff (reset) !eng_done[s] || (in_flight[s] && !held[s]));
-    dispatch_idle : assert property (@(posedge clk) disable iff (reset) !dispatch_here || !in_flight[s]);
   end
 
   // CREDIT AND DISPATCH
@@ -145,6 +142,20 @@ module flc_command_ctrl
   end
 
   // INVARIANTS
-  status_room : assert property (@(posedge clk) disable iff (reset | ~core_active) !status_push || status_count < 3'd4);
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  status_room : assert property (@(posedge clk) disable iff (reset || !reset_seen || !core_active) !status_push || status_count < 3'd4);
+
+  for (genvar s = 0; s < SHARDS; s++) begin : g_check
+    done_in_flight : assert property (@(posedge clk) disable iff (reset || !reset_seen) !eng_done[s] || (in_flight[s] && !held[s]));
+    dispatch_idle : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(command_dispatch && head_shard == s) || !in_flight[s]);
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module flc_issue
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,       // one edge ahead of reset
   input  logic                   test_mode,
   input  logic                   clear_done,
 
@@ -219,13 +220,21 @@ module flc_issue
   assign key_room = (free_entries > (TAG_BITS + 1)'(1)) | release_entry | ((free_entries == (TAG_BITS + 1)'(1)) & ~accept);
   assign key_open = ~test_mode & clear_done & key_room;
 
+  // key_ready falls one edge before the logic enters reset, so a key taken at that edge is
+  // dropped by the reset that follows.
+  always_ff @(posedge clk) begin
+    if (reset | port_reset) begin
+      key_ready <= 1'b0;
+    end else begin
+      key_ready <= key_open & ~reserve;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      key_ready <= 1'b0;
       candidate_valid <= 1'b0;
       candidate_charged <= 1'b0;
     end else begin
-      key_ready <= key_open & ~reserve;
       candidate_valid <= next_valid;
       candidate_charged <= reserve & key_open;
     end
@@ -269,7 +278,16 @@ module flc_issue
   end
 
   // INVARIANTS
-  free_in_range : assert property (@(posedge clk) disable iff (reset) free_entries <= (TAG_BITS + 1)'(ENTRIES));
-  one_slot_use : assert property (@(posedge clk) disable iff (reset) !(accept && execute));
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  free_in_range : assert property (@(posedge clk) disable iff (reset || !reset_seen) free_entries <= (TAG_BITS + 1)'(ENTRIES));
+  one_slot_use : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(accept && execute));
 
 endmodule

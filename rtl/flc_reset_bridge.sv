@@ -76,8 +76,10 @@ module flc_reset_bridge (
   end
 
   // QUEUE CONTROL
+  // Settling ends at the edge that lowers the indication rather than one edge later. Both
+  // queues are empty by then, and the first push comes at least one edge after it.
   assign queue_clear = other_in_reset | (indication & acknowledged);
-  assign settling = request | indication;
+  assign settling = request | (indication & ~lower);
   assign active = ~settling & ~other_in_reset;
 
 endmodule

@@ -4,6 +4,7 @@ module flc_result_buffer
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,       // one edge ahead of reset
   input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic                   clear_done,
@@ -70,14 +71,22 @@ module flc_result_buffer
   assign wildcard_room = (wildcard_owed > (TAG_BITS + 1)'(1)) | allocate_east | ((wildcard_owed == (TAG_BITS + 1)'(1)) & ~wildcard_accept);
   assign wildcard_owed_next = wildcard_owed + (TAG_BITS + 1)'(allocate_east) - (TAG_BITS + 1)'(wildcard_accept);
 
+  // wc_ready and res_valid fall one edge before the logic enters reset, so a transfer at that
+  // edge is dropped by the reset that follows.
+  always_ff @(posedge clk) begin
+    if (reset | port_reset) begin
+      wc_ready <= 1'b0;
+    end else begin
+      wc_ready <= ~test_mode & clear_done & wildcard_room;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      wc_ready <= 1'b0;
       wildcard_owed <= '0;
       wildcard_pointer <= '0;
       wildcard_hold_valid <= 1'b0;
     end else begin
-      wc_ready <= ~test_mode & clear_done & wildcard_room;
       wildcard_owed <= wildcard_owed_next;
       if (wildcard_accept) begin
         wildcard_pointer <= wildcard_pointer + 1'b1;
@@ -156,9 +165,6 @@ module flc_result_buffer
         end
       end
     end
-
-    exact_once : assert property (@(posedge clk) disable iff (reset) !exact_write || !exact_done[i]);
-    wildcard_once : assert property (@(posedge clk) disable iff (reset) !wildcard_write || !wildcard_done[i]);
   end
 
   // HEAD AND MERGE
@@ -188,21 +194,42 @@ module flc_result_buffer
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
+    if (reset | port_reset) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= ~test_mode & (head_leaves | (res_valid & ~res_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
-      res_valid <= 1'b0;
       release_east <= 1'b0;
     end else begin
       if (head_leaves) begin
         head <= head + 1'b1;
       end
-      res_valid <= ~test_mode & (head_leaves | (res_valid & ~res_ready));
       release_east <= head_leaves;
     end
     if (head_leaves) begin
       res_action <= merged_action;
       res_src <= merged_src;
     end
+  end
+
+  // INVARIANTS
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_check
+    exact_once : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(merge_valid && merge_tag == i[TAG_BITS-1:0]) || !exact_done[i]);
+    wildcard_once : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(wildcard_hold_valid && wildcard_hold_index == i[TAG_BITS-1:0]) || !wildcard_done[i]);
   end
 
 endmodule

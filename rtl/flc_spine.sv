@@ -116,7 +116,16 @@ module flc_spine
   end
 
   // INVARIANTS
-  one_response : assert property (@(posedge clk) disable iff (reset) (rsp_valid & (rsp_valid - 1'b1)) == '0);
-  one_request : assert property (@(posedge clk) disable iff (reset) ((req_valid | req_grant) & ((req_valid | req_grant) - 1'b1)) == '0);
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_response : assert property (@(posedge clk) disable iff (reset || !reset_seen) (rsp_valid & (rsp_valid - 1'b1)) == '0);
+  one_request : assert property (@(posedge clk) disable iff (reset || !reset_seen) ((req_valid | req_grant) & ((req_valid | req_grant) - 1'b1)) == '0);
 
 endmodule

@@ -47,7 +47,9 @@ module jhelum_flc
 );
 
   // RESETS AND HANDSHAKES
-  logic core_reset;
+  logic core_port_reset;             // synchronized rst_n, closes the lookup ports
+  logic core_reset;                  // one edge later, for the logic behind them
+  logic core_release_ok;
   logic core_indication;
   logic core_acknowledge;
   logic core_queue_clear;
@@ -65,10 +67,10 @@ module jhelum_flc
   flc_reset_bridge u_core_reset (
     .clk               (clk),
     .reset_pin_n       (rst_n),
-    .release_ok        (clear_done),
+    .release_ok        (core_release_ok),
     .other_indication  (fabric_indication),
     .other_acknowledge (fabric_acknowledge),
-    .reset             (core_reset),
+    .reset             (core_port_reset),
     .indication        (core_indication),
     .acknowledge       (core_acknowledge),
     .other_in_reset    (fabric_in_reset),
@@ -76,6 +78,16 @@ module jhelum_flc
     .settling          (),
     .active            (core_active)
   );
+
+  // The lookup ports close at the first edge of the synchronized reset and the logic one edge
+  // later, so a transfer taken at that edge is discarded with the rest of the pipeline.
+  always_ff @(posedge clk) begin
+    core_reset <= core_port_reset;
+  end
+
+  // A pulse that comes just as the previous clear ends must not lower the indication while the
+  // logic is still entering reset.
+  assign core_release_ok = clear_done & ~core_reset;
 
   flc_reset_bridge u_fabric_reset (
     .clk               (hclk),
@@ -223,6 +235,7 @@ module jhelum_flc
   flc_issue u_issue (
     .clk              (clk),
     .reset            (core_reset),
+    .port_reset       (core_port_reset),
     .test_mode        (test_mode),
     .clear_done       (clear_done),
     .key_valid        (key_valid),
@@ -566,6 +579,7 @@ module jhelum_flc
   flc_result_buffer u_result (
     .clk           (clk),
     .reset         (core_reset),
+    .port_reset    (core_port_reset),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .clear_done    (clear_done),

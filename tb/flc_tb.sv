@@ -10,8 +10,9 @@ module flc_tb;
   // rst_n reaches the logic through a two-flop synchronizer. A transfer at the first two edges that sample
   // it low is taken before the reset acts and is discarded upstream, and from the third edge on the
   // logic behind the ports is in reset.
-  localparam int RESET_LAG = 2;
-  localparam int RELEASE_EDGES = 4;        // a transfer may end this many hclk edges after hresetn rises
+  localparam int RESET_LAG = 3;            // lookup ports may still transfer at clk edges 1 to 3 of rst_n low
+  localparam int FABRIC_RESET_LAG = 2;     // the slave is in reset from hclk edge 3 of hresetn low
+  localparam int RELEASE_EDGES = 11;       // a held CMD_GO or CMD_INFO read ends by this hclk edge after hresetn rises
   localparam int WC_LIMIT = 20;            // the classifier answers within this many cycles
   localparam int LATENCY_LIMIT = 13;
   localparam int PIPELINE_LATENCY = 10;
@@ -536,7 +537,7 @@ module flc_tb;
     if (!hresetn) begin
       if (fabric_low == 0) on_fabric_reset();
       fabric_low++;
-      if (fabric_low > RESET_LAG + 1 && (!hreadyout || hresp) && !fabric_reset_reported) begin
+      if (fabric_low > FABRIC_RESET_LAG + 1 && (!hreadyout || hresp) && !fabric_reset_reported) begin
         fail($sformatf("hreadyout %b hresp %b while hresetn is low, %0d edges after it fell", hreadyout, hresp,
                        fabric_low - 1));
         fabric_reset_reported = 1'b1;
@@ -559,7 +560,7 @@ module flc_tb;
       data_idle = 1'b0;
       data_ours <= 1'b0;
       other_waits = 0;
-      if (fabric_low > RESET_LAG + 1 && stray_queue.size() != 0) begin
+      if (fabric_low > FABRIC_RESET_LAG + 1 && stray_queue.size() != 0) begin
         // a master that ignores the reset, to check that the slave ignores the bus
         ahb_request_t stray;
         stray = stray_queue.pop_front();
