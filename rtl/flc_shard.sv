@@ -61,6 +61,8 @@ module flc_shard
   logic [STASH_DEPTH-1:0]         s1_stash_match;
   logic [ACTION_BITS-1:0]         s1_stash_action;
   logic                           s1_changed;
+  logic                           s1_reprobe;
+  logic                           s2_reprobe;
   logic                           s2_lookup;
   logic                           s2_probe;
   logic [KEY_BITS-1:0]            s2_key;
@@ -143,10 +145,11 @@ module flc_shard
 
   // SRAM ACCESS
   // A lookup, command probe or re-probe owns every SRAM in its cycle. The engine takes any
-  // other cycle, and writes only while no missed lookup can still join the re-probe queue.
+  // other cycle, and writes only while no missed lookup can still join the re-probe queue
+  // and no re-probe is between its read and its compare, so a re-probe is never stale.
   assign reprobe_issue = s0_grant & queue_not_empty;
   assign lookup_access = s0_valid | reprobe_issue;
-  assign write_allowed = ~queue_not_empty & ~(s2_lookup & s2_stale);
+  assign write_allowed = ~queue_not_empty & ~(s2_lookup & s2_stale) & ~s1_reprobe & ~s2_reprobe;
   assign engine_go = engine_request & ~lookup_access & (~engine_request_write | write_allowed);
 
   for (genvar w = 0; w < 2; w++) begin : g_access
@@ -163,8 +166,10 @@ module flc_shard
     if (!rst_n) begin
       s1_lookup <= 1'b0;
       s1_probe <= 1'b0;
+      s1_reprobe <= 1'b0;
     end else begin
       s1_lookup <= (s0_valid & ~s0_command) | reprobe_issue;
+      s1_reprobe <= reprobe_issue;
       s1_probe <= (s0_command & probe_use) | (engine_go & engine_request_probe);
     end
   end
@@ -193,8 +198,10 @@ module flc_shard
       s2_lookup <= 1'b0;
       s2_probe <= 1'b0;
       s2_stale <= 1'b0;
+      s2_reprobe <= 1'b0;
     end else begin
       s2_lookup <= s1_lookup;
+      s2_reprobe <= s1_reprobe;
       s2_probe <= s1_probe;
       s2_stale <= s1_lookup & s1_changed;
     end
