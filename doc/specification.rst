@@ -255,7 +255,9 @@ nothing and sets the entry's blocked bit. A DELETE of a table slot clears every
 blocked bit, and a new stash entry starts unblocked. The engine drains the
 lowest valid entry that is not blocked. A command that
 arrives during a drain waits in the command register and starts when the drain
-ends, after at most one drain sequence.
+ends, after at most one drain sequence. It then probes again, because the read
+from its own slot may predate the drain's writes (the message model shows an
+UPDATED status for a stash entry that the drain had just cleared otherwise).
 
 The stash depth sets only the table load at which INSERT starts to fail. The
 lookup rate does not depend on it.

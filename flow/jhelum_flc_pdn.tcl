@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # POWER LAYER RESISTANCE
 # The platform gives M8 and M9 no resistance, which stops any drop analysis (PSM-0021).
-# These are the extraction rules' values.
+# These are the extraction rules' values. The capacitance is M7's, because no signal
+# runs on these layers.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 

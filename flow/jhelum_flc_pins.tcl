@@ -24,14 +24,15 @@ set_io_pin_constraint -region right:$spine_bottom-$spine_top \
 
 # WILDCARD CHANNEL
 # The wildcard bus enters at the north end of the channel between u_shard2 and u_shard3.
-set_io_pin_constraint -region top:[edge u_shard2 xMax]-[edge u_shard3 xMin] \
+# Channel pins keep 0.5 um from the shards, whose outline blocks M5.
+set_io_pin_constraint -region top:[expr {[edge u_shard2 xMax] + 0.5}]-[expr {[edge u_shard3 xMin] - 0.5}] \
   -pin_names [concat wc_valid wc_ready wc_hit [bus wc_action 24]]
 
 # CENTRE CHANNEL
 # Clocks and resets enter at the south end of the channel between u_shard5 and u_shard6,
 # in its middle and on M5 tracks, with AHB, scan and test ports on both sides.
-set west [edge u_shard5 xMax]
-set east [edge u_shard6 xMin]
+set west [expr {[edge u_shard5 xMax] + 0.5}]
+set east [expr {[edge u_shard6 xMin] - 0.5}]
 set centre [expr {0.012 + 0.048 * round((($west + $east) / 2 - 0.012) / 0.048)}]
 set offset -0.144
 foreach name {rst_n clk hclk hresetn} {
