@@ -134,7 +134,10 @@ CI_OUT = build/ci
 ci:
 	python3 model/test_flc_model.py
 	signoff run signoff/flc_shard.toml --only lock,design,bench,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
+	signoff run signoff/jhelum_flc.toml --only lock,design,bench,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
 	$(MAKE) LEVEL=flc_shard place check early
 	scripts/check_floorplan_fails.sh build/flc_shard/3_3_place.odb
+	$(MAKE) LEVEL=jhelum_flc synth
+	signoff run signoff/jhelum_flc.toml --early build/jhelum_flc/1_synth.v --out $(CI_OUT)/jhelum_flc_early -j $(THREADS)
 
 .PHONY: ci
