@@ -2,7 +2,7 @@
 # func clocks and leaves scan_en and test_mode free, so that placement and repair also
 # see the shift paths and the registers behind the clock gates.
 set mode func
-foreach name {MODE SIGNOFF_MODE SDC_MODE} {
+foreach name {SIGNOFF_MODE SDC_MODE} {
   if {[info exists ::env($name)]} {
     set mode $::env($name)
     break

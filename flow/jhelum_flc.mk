@@ -48,15 +48,16 @@ views: shard-place
 synth: views
 
 # FLOORPLAN
-# First synthesis: 10,797 cells (10,198 without buffers and ties) in 1,815 um2, 3,633
-# of them flops. The scan swap adds 265 um2 and repair and hold buffers about a fifth
-# more, so the spine must take about 2,500 um2. A 30.24 um spine (112 rows) along the
-# 488 um die holds that at 17%, and the result buffer (1,743 flops, about 1,100 um2 with
-# its read mux) within 100 um of the east edge at about 45%. The height also carries the
-# buses. About 530 wires cross the spine between its west end and its centre (the hashed
-# request on its way in, the registered request on its way out, four shards' responses),
-# which take 15 um of the M4 and M6 tracks. With 11.124 um channels the die is
-# 488.268 x 329.4 um, 1.48 to 1.
+# Synthesis gives 10,958 cells (10,305 without buffers and ties) in 1,824 um2, 3,616 of
+# them flops. The scan swap adds 264 um2 and repair and hold buffers about a fifth more,
+# so the spine must take about 2,500 um2. A 30.24 um spine (112 rows) along the 497 um
+# die holds that at 17%, and the result buffer (1,743 flops, about 640 um2 once swapped,
+# and its read mux) in the east 150 um at about a quarter of its rows. The height also
+# carries the buses. About 530 wires cross the spine between its west end and its centre
+# (the hashed request on its way in, the registered request on its way out, four shards'
+# responses), which take 15 um of the M4 and M6 tracks. The die follows from the shard
+# outline in its abstract. With a 115.884 x 152.28 um shard and 11.124 um channels it is
+# 496.908 x 334.8 um, 1.48 to 1.
 CHANNEL = 11.2
 SPINE = 30.24
 outline = $(if $(wildcard $(SHARD_LEF)),$(shell python3 flow/jhelum_flc_outline.py $(1) $(SHARD_LEF) $(CHANNEL) $(SPINE)))
