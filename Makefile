@@ -1,6 +1,7 @@
 LEVEL ?= flc_shard
 BUILD ?= build/$(LEVEL)
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 
 include flow/$(LEVEL).mk
 

@@ -537,7 +537,9 @@ the mask and OR on the return path. The flat timing of the top checks this
 split.
 
 The plan gave 26,000 cells per shard and 16,000 for the top, 224,000 in all
-with 48 SRAMs. The first synthesis gave 14,101 shard cells (buffers and ties
+with 48 SRAMs. The top's first synthesis gave 10,305 cells (buffers and ties
+aside, run T1), so its planned size is corrected to about 10,300, and the whole
+block to about 123,000 synthesized cells with 48 SRAMs. The first synthesis gave 14,101 shard cells (buffers and ties
 aside) at ``STASH_DEPTH`` 12, the largest allowed depth and the one nearest the
 plan. One stash entry costs about 530 cells, so no allowed depth reaches 26,000,
 and the planned shard size is corrected to about 14,100 synthesized cells. The

@@ -49,3 +49,33 @@ Area is standard cells without SRAMs.
      - n/a
      - 3,017.9
      - `shard placement <shard_placement.rst>`_
+   * - S4
+     - flc_shard
+     - placement, re-probe window rule
+     - +3.0
+     - 0.0
+     - +18.3
+     - n/a
+     - n/a
+     - 3,029.3
+     - `protocol models <protocol_models.rst>`_
+   * - T1
+     - jhelum_flc
+     - synthesis
+     - -89.9
+     - -4,329.7
+     - -14.5
+     - n/a
+     - n/a
+     - 1,823.7
+     - `top placement <top_placement.rst>`_
+   * - T2
+     - jhelum_flc
+     - placement (estimate)
+     - -2.1
+     - -2.1
+     - +16.9
+     - n/a
+     - n/a
+     - 2,536.1
+     - `top placement <top_placement.rst>`_
