@@ -104,8 +104,10 @@ place: floorplan
 	  $(OPENROAD) flow/detail_place.tcl
 
 # CHECKS
+top_level = $(filter jhelum_flc,$(LEVEL))
 check: place
-	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/3_3_place.odb flow/$(LEVEL).mk
+	openroad -python -exit -no_init $(if $(top_level),scripts/check_floorplan_top.py,scripts/check_floorplan.py) \
+	  $(BUILD)/3_3_place.odb flow/$(LEVEL).mk
 
 early: place
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_3_place.odb --out $(BUILD)/early -j $(THREADS)
@@ -113,8 +115,10 @@ early: place
 clean-level:
 	rm -rf $(BUILD)
 
+# The shard's own folder and thread count are given on the command line, because the
+# environment carries this level's BUILD and a command line's THREADS into the sub-make.
 shard-synth shard-floorplan shard-place shard-check shard-early:
-	$(MAKE) LEVEL=flc_shard $(subst shard-,,$@)
+	$(MAKE) LEVEL=flc_shard BUILD=build/flc_shard THREADS=8 $(subst shard-,,$@)
 
 # PICTURE
 picture: place

@@ -1,3 +1,7 @@
+# THREADS
+# The top's placement runs beside the shard's, so it keeps to six threads.
+THREADS = 6
+
 # SYNTHESIS
 # The shards are hardened, so synthesis sees flc_shard only as the cell of its
 # Liberty view and keeps the eight copies as black boxes.
