@@ -115,10 +115,11 @@ early: place
 clean-level:
 	rm -rf $(BUILD)
 
-# The shard's own folder and thread count are given on the command line, because the
-# environment carries this level's BUILD and a command line's THREADS into the sub-make.
+# The shard's make starts from a clean environment, because this level's exported
+# settings (BUILD, SCAN_NOT_LAST and the rest) would otherwise change the shard's stages.
 shard-synth shard-floorplan shard-place shard-check shard-early:
-	$(MAKE) LEVEL=flc_shard BUILD=build/flc_shard THREADS=8 $(subst shard-,,$@)
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" TMPDIR="$${TMPDIR:-/tmp}" \
+	  $(MAKE) LEVEL=flc_shard $(subst shard-,,$@)
 
 # PICTURE
 picture: place
