@@ -16,6 +16,7 @@ module flc_tb;
   localparam int WC_LIMIT = 20;            // the classifier answers within this many cycles
   localparam int LATENCY_LIMIT = 13;
   localparam int PIPELINE_LATENCY = 10;
+  localparam int WC_WAITING = 6;           // a wildcard result taken this early waits for the exact one
   localparam real LOOKUP_FLOOR = 952.0;
 
   // CLOCKS AND RESETS
@@ -161,6 +162,8 @@ module flc_tb;
   int latency_min = 1000;
   int latency_max = 0;
   int late_results = 0;                // results later than the pipeline and the wildcard explain
+  longint last_taken = 0;              // edge that took the previous result
+  logic clean[logic [127:0]];          // absent keys whose buckets no command of the run writes
   int latency_count[64];
   int keys_in_fabric_reset = 0;
 
@@ -168,6 +171,8 @@ module flc_tb;
   logic traffic_on = 1'b0;
   logic powered = 1'b0;                // set once the block is out of its power-up reset
   int key_pct = 100;                   // chance of a key in a free cycle
+  int key_gap = 0;                     // idle cycles after each key
+  int gap_left = 0;
   int wc_delay_min = 2;
   int wc_delay_max = 10;
   int wc_hit_pct = 50;
@@ -238,6 +243,23 @@ module flc_tb;
       if (versions[key][i].until_cycle > at) versions[key][i].until_cycle = at;
   endfunction
 
+  // A key present in every version the lookup may see always hits, and a hit is never probed again.
+  // A clean absent key misses without going stale. Either leaves at the pipeline latency.
+  function automatic logic settled(logic [127:0] key, longint first, longint last);
+    logic present;
+    logic absent;
+    present = 1'b0;
+    absent = 1'b0;
+    if (versions.exists(key))
+      foreach (versions[key][i])
+        if (versions[key][i].from_cycle <= last && versions[key][i].until_cycle >= first) begin
+          if (versions[key][i].present) present = 1'b1;
+          else absent = 1'b1;
+        end
+    if (clean.exists(key)) return !present;
+    return present && !absent;
+  endfunction
+
   function automatic presence_t presence_of(logic [127:0] key);
     return presence.exists(key) ? presence[key] : ABSENT;
   endfunction
@@ -258,6 +280,7 @@ module flc_tb;
     packet_t packet;
     logic matched;
     int latency;
+    longint due;
     if (packets.size() == 0) begin
       fail($sformatf("result %06h source %02b with no key outstanding", action, src));
       return;
@@ -272,7 +295,20 @@ module flc_tb;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
     latency_count[latency < 63 ? latency : 63]++;
+    if (latency < PIPELINE_LATENCY)
+      fail($sformatf("key %032h (accepted at cycle %0d): result after %0d cycles, earlier than the pipeline", packet.key,
+                     packet.accepted, latency));
     if (latency > PIPELINE_LATENCY + 4 && latency > int'(packet.wc_taken - packet.accepted) + 4) late_results++;
+
+    // results leave in order, so a settled key is due at the pipeline latency or right behind the previous one
+    due = packet.accepted + PIPELINE_LATENCY + 1;
+    if (last_taken + 1 > due) due = last_taken + 1;
+    if (packet.wc_taken != 0 && packet.wc_taken <= packet.accepted + WC_WAITING && result_first > due
+        && settled(packet.key, packet.accepted, cycle))
+      fail($sformatf("key %032h (shard %0d, accepted at cycle %0d): %s %0d cycles late with the wildcard result waiting",
+                     packet.key, shard_of(packet.key), packet.accepted, clean.exists(packet.key) ? "clean miss" : "hit",
+                     result_first - due));
+    last_taken = cycle;
 
     matched = 1'b0;
     if (!versions.exists(packet.key)) begin
@@ -415,7 +451,11 @@ module flc_tb;
     if (core_reset_cycles > 0) core_reset_cycles--;
 
     if (!key_valid || key_ready) begin
-      if (traffic_on && (script.size() != 0 || chance(STREAM_KEY, key_pct))) begin
+      if (key_valid && key_ready) gap_left = key_gap;
+      if (gap_left > 0) begin
+        gap_left--;
+        key_valid <= 1'b0;
+      end else if (traffic_on && (script.size() != 0 || chance(STREAM_KEY, key_pct))) begin
         key_valid <= 1'b1;
         key_data <= next_key();
       end else begin
@@ -823,8 +863,8 @@ module flc_tb;
     histogram = "";
     foreach (latency_count[i]) if (latency_count[i] != 0) histogram = {histogram, $sformatf(" %0d:%0d", i, latency_count[i])};
     $display("latency in cycles, with counts:%s", histogram);
-    $display("run %s: %0d keys, %0d results, %0d statuses, latency %0d to %0d cycles, most outstanding %0d",
-             test_name, accepted_count, result_count, statuses_taken, latency_min, latency_max, max_outstanding);
+    $display("run %s: %0d cycles, %0d keys, %0d results, %0d statuses, latency %0d to %0d cycles, most outstanding %0d",
+             test_name, cycle, accepted_count, result_count, statuses_taken, latency_min, latency_max, max_outstanding);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d failed checks)", errors);
     $finish;
@@ -1111,6 +1151,49 @@ module flc_tb;
     if (found == 0) fail($sformatf("case section %s is empty", section));
   endtask
 
+  // The registers, CMD_GO and a STATUS read in one burst. A refused CMD_GO goes the usual way, which
+  // reads statuses until the queue has room.
+  task automatic issue_case(int index);
+    logic [1:0] op;
+    int first;
+    int go;
+    op = case_op[index] == "insert" ? OP_INSERT : OP_DELETE;
+    first = ahb_pushed;
+    go = push_command(case_key[index], case_action[index], op, case_code[index]);
+    value_status = request(ADDR_STATUS, 1'b0, '0);
+    value_status.kind = KIND_STATUS;
+    void'(ahb_push(value_status));
+    ahb_wait(go);
+    for (int id = first; id < go; id++)
+      if (ahb_error[id]) fail("ERROR while loading the command registers");
+    if (ahb_seq[go] < 0) issue_quiet(op, case_key[index], case_action[index], case_code[index]);
+  endtask
+
+  // Issues the commands of a section in rounds of one per shard, so that the engines work side by side.
+  // Each shard keeps the order of the file. With grouped set, each shard's commands go out back to back.
+  task automatic run_spread(string section, logic grouped);
+    int order[8][$];
+    int left;
+    left = 0;
+    foreach (case_key[i])
+      if (case_section[i] == section && case_op[i] != "lookup") begin
+        order[shard_of(case_key[i])].push_back(i);
+        left++;
+      end
+    if (left == 0) fail($sformatf("case section %s is empty", section));
+    if (grouped) begin
+      foreach (order[s]) foreach (order[s][n]) issue_case(order[s][n]);
+    end else begin
+      for (int round = 0; left > 0; round++)
+        foreach (order[s])
+          if (round < order[s].size()) begin
+            issue_case(order[s][round]);
+            left--;
+          end
+    end
+    collect(20000, section);
+  endtask
+
   task automatic bring_up();
     logic saw_not_ready;
     wait (rst_n && hresetn);
@@ -1150,10 +1233,25 @@ module flc_tb;
     if (rate < LOOKUP_FLOOR) fail($sformatf("%s: %0.1f lookups per 1000 cycles, below %0.0f", what, rate, LOOKUP_FLOOR));
   endtask
 
+  // Every command must finish while the keys keep coming.
+  task automatic await_commands(int seqs[$], longint start);
+    forever begin
+      int waiting;
+      waiting = 0;
+      foreach (seqs[i]) if (seqs[i] >= 0 && commands[seqs[i]].active) waiting++;
+      if (waiting == 0) break;
+      if (cycle - start > 25000) begin
+        fail($sformatf("%0d commands unfinished after %0d cycles of line-rate traffic", waiting, cycle - start));
+        break;
+      end
+      wait_cycles(24);
+      poll_statuses(2);
+    end
+  endtask
+
   // Kickout chains in one hot shard, run by INSERTs while keys of that shard arrive every cycle.
   // The measured window runs from the first CMD_GO to the status of the last INSERT.
-  task automatic hot_shard_traffic(string path, int hot_percent, logic with_deletes);
-    int setup[$];
+  task automatic hot_shard_traffic(string path, int hot_percent);
     int inserts[$];
     int seqs[$];
     logic [127:0] keys[$];
@@ -1166,7 +1264,6 @@ module flc_tb;
 
     load_case(path);
     case_indices("traffic", "insert", inserts);
-    case_indices("setup", "insert", setup);
     hot = shard_of(case_key[inserts[0]]);
     foreach (case_key[i])
       if (shard_of(case_key[i]) != hot) fail($sformatf("%s: key %032h outside shard %0d", path, case_key[i], hot));
@@ -1190,25 +1287,7 @@ module flc_tb;
       issue(OP_INSERT, case_key[inserts[i]], case_action[inserts[i]], case_code[inserts[i]], seq);
       seqs.push_back(seq);
     end
-    if (with_deletes)
-      for (int i = 0; i < 3; i++) begin
-        issue(OP_DELETE, case_key[setup[2 * i]], '0, ST_DELETED, seq);
-        seqs.push_back(seq);
-      end
-
-    // every INSERT must finish while the keys keep coming
-    forever begin
-      int waiting;
-      waiting = 0;
-      foreach (seqs[i]) if (seqs[i] >= 0 && commands[seqs[i]].active) waiting++;
-      if (waiting == 0) break;
-      if (cycle - start > 25000) begin
-        fail($sformatf("%0d commands unfinished after %0d cycles of line-rate traffic", waiting, cycle - start));
-        break;
-      end
-      wait_cycles(24);
-      poll_statuses(2);
-    end
+    await_commands(seqs, start);
     stop = cycle;
     report_rate(path, start, accepted_start, stop);
     $display("FIGURE window_start_ns %0.1f", start_ns);
@@ -1220,12 +1299,105 @@ module flc_tb;
   endtask
 
   task automatic run_workload();
-    hot_shard_traffic("tests/cases/top_workload.txt", 25, 1'b0);
+    hot_shard_traffic("tests/cases/top_workload.txt", 25);
   endtask
 
+  // Commands of one section and shard while keys of that shard arrive. At line rate the lookup rate is
+  // measured from the first CMD_GO to the last status.
+  task automatic hot_phase(string section, int shard, ref longint window_cycles, ref longint window_keys);
+    int seqs[$];
+    int seq;
+    longint start;
+    longint accepted_start;
+    real rate;
+
+    set_traffic(100, 1, 3, 0, 100);
+    wait_cycles(200);
+    start = cycle;
+    accepted_start = accepted_count;
+    late_results = 0;
+    foreach (case_key[i])
+      if (case_section[i] == section && shard_of(case_key[i]) == shard) begin
+        issue(case_op[i] == "insert" ? OP_INSERT : OP_DELETE, case_key[i], case_action[i], case_code[i], seq);
+        seqs.push_back(seq);
+      end
+    await_commands(seqs, start);
+
+    note($sformatf("shard %0d %s: %0d keys in %0d cycles, %0d results later than the pipeline", shard, section,
+                   accepted_count - accepted_start, cycle - start, late_results));
+    if (key_gap == 0) begin
+      rate = real'(accepted_count - accepted_start) * 1000.0 / real'(cycle - start);
+      if (rate < LOOKUP_FLOOR)
+        fail($sformatf("shard %0d %s: %0.1f lookups per 1000 cycles, below %0.0f", shard, section, rate, LOOKUP_FLOOR));
+      window_cycles += cycle - start;
+      window_keys += accepted_count - accepted_start;
+    end
+    drain($sformatf("shard %0d %s", shard, section));
+  endtask
+
+  // Each shard in turn is the hot one. Its first chain runs at line rate among lookups that go stale.
+  // The second runs among stored and clean keys only, with a key every other cycle, so that no result
+  // may come back late and a buffer entry written twice shows as a result that leaves early.
   task automatic run_reprobe();
-    hot_shard_traffic("tests/cases/top_reprobe.txt", 50, 1'b1);
-    if (late_results == 0) note("no result came back late, so no lookup was seen to re-probe");
+    logic [127:0] keys[$];
+    logic [3:0] code;
+    longint window_cycles;
+    longint window_keys;
+    int reprobed;
+
+    watchdog_cycles = 80000;
+    load_case("tests/cases/top_reprobe.txt");
+    run_spread("setup", 1'b0);
+    run_spread("nearset", 1'b0);
+    case_keys("setup", "", keys);
+    case_keys("nearset", "", keys);
+    sweep(keys, "chain setup");
+    foreach (case_key[i]) if (case_section[i] inside {"clean", "near"}) clean[case_key[i]] = 1'b1;
+
+    window_cycles = 0;
+    window_keys = 0;
+    reprobed = 0;
+    for (int s = 0; s < 8; s++) begin
+      pool.delete();
+      hot_pool.delete();
+      keys.delete();
+      foreach (case_key[i]) begin
+        if (shard_of(case_key[i]) != s) continue;
+        keys.push_back(case_key[i]);
+        if (case_section[i] inside {"hot", "hit"}) hot_pool.push_back(case_key[i]);
+        else pool.push_back(case_key[i]);
+      end
+      hot_pct = 85;
+      hot_phase("traffic", s, window_cycles, window_keys);
+      reprobed += late_results;
+
+      pool.delete();
+      hot_pool.delete();
+      // stored keys on the written buckets three times as often as clean keys
+      foreach (case_key[i])
+        if (shard_of(case_key[i]) == s && case_section[i] inside {"steady", "clean"})
+          repeat (case_section[i] == "steady" ? 3 : 1) pool.push_back(case_key[i]);
+      hot_pct = 0;
+      key_gap = 1;
+      hot_phase("quiet", s, window_cycles, window_keys);
+
+      // Single DELETEs, each while only the clean key in the bucket one bit away from the written one is
+      // looked up, so that every bit of the bucket compare in the stale check is seen.
+      set_traffic(100, 1, 3, 0, 100);
+      foreach (case_key[i])
+        if (case_section[i] == "near" && case_op[i] == "lookup" && shard_of(case_key[i]) == s) begin
+          if (i == 0 || case_op[i - 1] != "delete") fail("near case: a lookup without its DELETE");
+          pool.delete();
+          pool.push_back(case_key[i]);
+          wait_cycles(4);
+          run_command(OP_DELETE, case_key[i - 1], '0, case_code[i - 1], code);
+        end
+      drain($sformatf("shard %0d near writes", s));
+      key_gap = 0;
+      sweep(keys, $sformatf("shard %0d after the kickouts", s));
+    end
+    $display("FIGURE lookups_per_kcycle %0.1f", real'(window_keys) * 1000.0 / real'(window_cycles));
+    if (reprobed == 0) fail("no lookup came back late, so none was probed again");
   endtask
 
   task automatic run_latency();
@@ -1282,6 +1454,17 @@ module flc_tb;
     while (script.size() != 0) @(posedge clk);
     drain("shards with stalls");
     sweep(all, "shards");
+
+    // each bucket bit of H3_0 and H3_1 decides whether the last of five keys finds a free slot
+    wc_stall_pct = 0;
+    ready_mode = 0;
+    load_case("tests/cases/top_shards.txt");
+    run_spread("hash0", 1'b0);
+    run_spread("hash1", 1'b0);
+    all.delete();
+    case_keys("hash0", "", all);
+    case_keys("hash1", "", all);
+    sweep(all, "hash cases");
   endtask
 
   task automatic run_commands();
@@ -1628,90 +1811,60 @@ module flc_tb;
     shadow_valid = 1'b0;
   endtask
 
+  // One section of the stash cases in every shard, then idle cycles for the drains it starts, then
+  // lookups of the keys of the named sections.
+  task automatic stash_stage(string section, logic grouped, int idle, string swept);
+    logic [127:0] keys[$];
+    string names[$];
+    run_spread(section, grouped);
+    wait_cycles(idle);
+    names.push_back(section);
+    if (swept != section) names.push_back(swept);
+    foreach (names[n]) case_keys(names[n], "", keys);
+    sweep(keys, $sformatf("stash cases, %s", section));
+  endtask
+
   task automatic run_stash();
     logic [127:0] keys[$];
-    logic [127:0] section_keys[$];
-    logic [127:0] full_key;
-    logic [127:0] newest;
-    logic [127:0] stashed;
-    logic [23:0] full_action;
-    logic [3:0] code;
-    int fill[$];
-    int update[$];
-    int depth;
 
+    watchdog_cycles = 150000;
     load_case("tests/cases/top_stash.txt");
     foreach (case_key[i]) keys.push_back(case_key[i]);
     foreach (keys[i]) pool.push_back(keys[i]);
     set_traffic(40, 1, 12, 0, 100);
 
-    // walks that come back to a bucket or a slot of their own path
-    run_section("revisit", 1'b1);
-    case_keys("revisit", "", section_keys);
-    sweep(section_keys, "revisit");
-    section_keys.delete();
-    run_section("ring", 1'b1);
-    case_keys("ring", "", section_keys);
-    sweep(section_keys, "ring");
-    section_keys.delete();
-
-    // a closed bucket pair fills the stash, whatever its depth, then refuses
-    set_traffic(40, 1, 12, 0, 100);
-    case_indices("fill", "insert", fill);
-    depth = 0;
-    full_key = '0;
-    foreach (fill[n]) begin
-      int i = fill[n];
-      run_command(OP_INSERT, case_key[i], case_action[i], case_code[i], code);
-      if (case_code[i] != CODE_ANY) continue;
-      if (code == ST_STASHED) begin
-        depth++;
-        newest = case_key[i];
-      end else begin
-        if (code != ST_FULL) fail($sformatf("stash fill: INSERT returned %s", code_name(code)));
-        full_key = case_key[i];
-        full_action = case_action[i];
-        break;
-      end
-    end
-    note($sformatf("stash took %0d entries", depth));
-    if (full_key == 0) fail("stash never filled");
-    if (depth < 4 || depth > 12) fail($sformatf("stash depth %0d outside 4 to 12", depth));
-    case_keys("fill", "", section_keys);
-    sweep(section_keys, "stash fill");
-
-    // The newest key sits in way-0 slot 0. After its DELETE the idle engine drains one stash entry
-    // into that slot, so the refused key now goes to the stash.
-    run_command(OP_DELETE, newest, '0, ST_DELETED, code);
-    wait_cycles(300);
-    run_command(OP_INSERT, full_key, full_action, ST_STASHED, code);
-    sweep(section_keys, "stash drain");
-    section_keys.delete();
-
-    // one kickout into a slot freed by a DELETE, with the stash full
-    run_section("kickout", 1'b1);
-    case_keys("kickout", "", section_keys);
-    sweep(section_keys, "kickout with a full stash");
-    section_keys.delete();
+    // walks that come back to a bucket or a slot of their own path, and one cut at the last kickout
+    stash_stage("revisit", 1'b0, 0, "revisit");
+    stash_stage("ring", 1'b0, 0, "ring");
+    stash_stage("laps", 1'b0, 0, "laps");
+    stash_stage("loop", 1'b0, 300, "loop");
+    stash_stage("limit", 1'b0, 300, "limit");
 
     // a stashed key, a DELETE in its bucket and its INSERT back to back, then exactly one copy
-    run_section("stashed", 1'b1);
-    case_indices("update", "", update);
-    if (update.size() != 4) begin
-      fail("stash case: update section must hold four commands");
-      stop_requested = 1'b1;
-      return;
-    end
-    stashed = case_key[update[1]];
-    issue_quiet(OP_DELETE, case_key[update[0]], '0, case_code[update[0]]);
-    issue_quiet(OP_INSERT, stashed, case_action[update[1]], case_code[update[1]]);
-    collect(2000, "stashed key update");
-    repeat (16) section_keys.push_back(stashed);
-    sweep(section_keys, "updated stashed key");
-    run_command(OP_DELETE, stashed, '0, case_code[update[2]], code);
-    sweep(section_keys, "deleted stashed key");
-    run_command(OP_DELETE, stashed, '0, case_code[update[3]], code);
+    stash_stage("stashed", 1'b0, 300, "stashed");
+    stash_stage("update", 1'b1, 0, "stashed");
+    stash_stage("gone", 1'b0, 0, "stashed");
+
+    // a closed bucket pair fills the stash and refuses, then every entry is updated, two are deleted and
+    // taken again, and a DELETE in the pair lets the lowest entry drain
+    stash_stage("fill", 1'b0, 0, "fill");
+    stash_stage("renew", 1'b0, 0, "fill");
+    stash_stage("unstash", 1'b0, 0, "fill");
+    stash_stage("drain", 1'b0, 600, "fill");
+    stash_stage("refill", 1'b0, 0, "unstash");
+
+    // one kickout into a slot freed by a DELETE, with the stash full
+    stash_stage("kickout", 1'b0, 0, "kickout");
     sweep(keys, "stash cases");
+  endtask
+
+  // DELETEs of absent keys until the next CMD_GO takes the given sequence number
+  task automatic advance_sequence(logic [7:0] target);
+    while (next_seq != target) begin
+      issue_quiet(OP_DELETE, random_key(STREAM_SOFT), '0, ST_NOT_FOUND);
+      if (outstanding > 4) poll_statuses(2);
+    end
+    collect(3000, "sequence numbers");
   endtask
 
   task automatic run_core_reset();
@@ -1741,6 +1894,10 @@ module flc_tb;
     wait_cycles(100);
 
     for (int pulse = 0; pulse < 2; pulse++) begin
+      // The aborted commands carry sequence numbers 51h to 54h, then ABh to ADh, so that every bit
+      // of the numbers kept for them is seen at both values.
+      advance_sequence(pulse == 0 ? 8'h51 : 8'hAB);
+
       // commands in flight and queued when the reset comes
       if (pulse == 0) begin
         case_indices("long", "insert", longs);
