@@ -352,8 +352,17 @@ module flc_shard
   );
 
   // INVARIANTS
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(s0_valid && s0_grant));
       assert (!lookup_access || (way_write == '0 && !stash_change));
       assert (!(s1_lookup && s1_probe));

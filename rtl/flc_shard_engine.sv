@@ -714,8 +714,17 @@ module flc_shard_engine
   end
 
   // INVARIANTS
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!command_valid || (!command_pending && state != START && state != CLEAR));
       assert (!probe_done || state == PROBE_WAIT);
       assert ((stash_select & (stash_select - 1'b1)) == '0);

@@ -78,8 +78,17 @@ module flc_shard_reprobe
 
   // INVARIANTS
   // The engine stops writing while the queue holds an entry, which bounds it to two.
+  // Checked only after a reset, because simulation may start from random flop states.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && occupied[DEPTH-1]));
       assert (!(pop && !occupied[0]));
     end
