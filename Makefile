@@ -1,5 +1,5 @@
 LEVEL ?= flc_shard
-BUILD ?= build/$(LEVEL)
+BUILD = build/$(LEVEL)
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -117,9 +117,10 @@ clean-level:
 
 # The shard's make starts from a clean environment, because this level's exported
 # settings (BUILD, SCAN_NOT_LAST and the rest) would otherwise change the shard's stages.
+CLEAN_MAKE = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" \
+  TMPDIR="$${TMPDIR:-/tmp}" $(MAKE)
 shard-synth shard-floorplan shard-place shard-check shard-early:
-	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" TMPDIR="$${TMPDIR:-/tmp}" \
-	  $(MAKE) LEVEL=flc_shard $(subst shard-,,$@)
+	$(CLEAN_MAKE) LEVEL=flc_shard $(subst shard-,,$@)
 
 # PICTURE
 picture: place
@@ -141,9 +142,9 @@ ci:
 	python3 model/test_flc_model.py
 	signoff run signoff/flc_shard.toml --only lock,design,bench,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
 	signoff run signoff/jhelum_flc.toml --only lock,design,bench,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
-	$(MAKE) LEVEL=flc_shard place check early
+	$(CLEAN_MAKE) LEVEL=flc_shard place check early
 	scripts/check_floorplan_fails.sh build/flc_shard/3_3_place.odb
-	$(MAKE) LEVEL=jhelum_flc synth
+	$(CLEAN_MAKE) LEVEL=jhelum_flc synth
 	signoff run signoff/jhelum_flc.toml --early build/jhelum_flc/1_synth.v --out $(CI_OUT)/jhelum_flc_early -j $(THREADS)
 
 .PHONY: ci
