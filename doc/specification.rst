@@ -558,7 +558,8 @@ Verification
 ============
 
 The models and testbenches are written from this specification and the
-interface document. None of them has run yet.
+interface document. The runs that gave the figures below are recorded in
+runs/.
 
 * A Python reference model of hashing, table, walk, stash and merger comes
   before the RTL.
@@ -591,9 +592,12 @@ Top run            Checks
 ``commands``       eight back-to-back commands to eight shards with late status
                    reads, and back-to-back commands on one key
 ``shards``         lookups alternating between shards with different actions
-                   and tags
-``reprobe``        misses on buckets that the engine is writing
-``stash``          stash fill, drain, deletes, walks that meet their path
+                   and tags, and a designed collision for every bucket bit of
+                   both hashes
+``reprobe``        misses on buckets that the engine is writing, with each
+                   shard hot in turn
+``stash``          stash fill, drain, deletes, walks that meet their path,
+                   in all eight shards at once
 ``random``         random traffic and commands against the reference model
 =================  ==========================================================
 
@@ -601,7 +605,13 @@ The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Project scripts cover the rest:
+Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 15 of
+20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. The
+survivors change only the bucket version bits, which no output reads, path
+entries that are rewritten before they are read, the order between shards
+that the interface leaves free, or which cycle the engine uses.
+Project scripts cover the rest (the floorplan and scan check of both placed
+levels exists, the others come with the clock tree and routing):
 
 * scan shift simulation through all chains,
 * a short four-state Icarus run in which no control output (``key_ready``,
