@@ -180,6 +180,13 @@ whole action word, built from read data of the same bucket. The version is 14
 bits wide and wraps. The key SRAMs are never cleared, because a slot counts
 only while its valid bit is set.
 
+A bucket's version changes exactly when the engine writes the bucket. A lookup
+in flight therefore needs no second read of the version to see that its bucket
+changed: the shard compares the engine's write addresses of the two edges after
+the lookup's read with the lookup's buckets, which gives the same answer one
+cycle sooner. No logic reads the version back, so it is visible only in the
+SRAM contents (for a memory dump or a later software read path).
+
 The fakeram simulation model of the kit ORs a write into the old word, and the
 testbenches use plain-write models in ``tb/models`` instead.
 
