@@ -2,9 +2,9 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-![placed shard](runs/pictures/flc_shard_placed.png)
+![placed top](runs/pictures/jhelum_flc_placed.png)
 
-The placed shard (run S3): SRAMs in blue, stash cells green, engine orange, re-probe queue purple. The spine edge, with every signal pin on M5, is at the bottom.
+The placed top (run T2): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed shard is in `runs/pictures/flc_shard_placed.png`.
 
 ## Targets and results
 
@@ -14,11 +14,14 @@ Figures come from the commit that adds this table. Timing before the clock tree 
 |---|---|---|---|
 | Lookup rate | at least 952 per 1000 cycles | 957.6 | top bench, workload |
 | Key to merged result | at most 13 cycles | 10 | top bench, latency |
-| Core clock at SS, shard | 800 ps, WNS from -40 ps at this stage | +8.8 ps placed | S3 |
-| Core clock at SS, top | 800 ps, WNS from -40 ps at this stage | open | |
-| Shard utilization | 54% | 54.0% at synthesis, 57.3% placed | S3 |
-| SLVT share | at most 28% | 0% in the shard | S3 |
-| Shard size | 26,000 cells planned | 14,101 synthesized at STASH_DEPTH 12 | S1 |
+| Core clock at SS, shard | 800 ps, WNS from -40 ps at this stage | +3.0 ps placed | S4 |
+| Core clock at SS, top | 800 ps, WNS from -40 ps at this stage | -2.1 ps placed (estimate) | T2 |
+| Shard utilization | 54% | 54.0% at synthesis, 57.4% placed | S4 |
+| SLVT share | at most 28% | 0% in the shard, 5.0% of the top's cells | S4, T2 |
+| Channels between shards | at most 12 um | 11.124 um | T2 |
+| Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
+| Shard size | 26,000 cells planned | 14,147 synthesized at STASH_DEPTH 12 | S4 |
+| Top size | 16,000 cells planned | 10,305 synthesized | T1 |
 | Insertion and skew | 600 ps and 100 ps | no clock tree yet | |
 | Static IR drop | 3% at 1.25 x peak load | not analysed yet | |
 | Hold at FF | met | not analysed yet | |
@@ -26,12 +29,19 @@ Figures come from the commit that adds this table. Timing before the clock tree 
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the reference model, the whole RTL of both levels, the shard bench (seven runs pass), the shard's flow through placement on its designed floorplan with scan flops and clock gates.
+Closed at this commit:
+- the specification, interface, integration notes and review table (DR-1 to DR-13 and three cases of a second review);
+- the Python reference model and both Murphi models (`make model`, outside CI);
+- the whole RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind its wrapper;
+- both benches: every run passes, and sign-off's mutant bars are met at both levels (shard 28/30 and 19/20, top 27/30 and 15/20);
+- both levels synthesized and placed on their designed floorplans with scan flops and clock gates, placed timing within 5% of the period, and a floorplan and scan check of each placed level (`make LEVEL=... check`).
 
-Open, each listed in `signoff/pending` where sign-off judges it:
-- Two runs of the top bench, `core_reset` and `fabric_reset`, fail on the RTL.
-- The top's placement and its timing.
-- Clock trees, routing, GDS, hand-off views, IR drop and the full sign-off run at both levels.
+Open:
+- clock trees, routing, GDS and the hand-off views beyond the placed shard's abstract and timing views;
+- IR drop, hold at the fast corner, and the full sign-off run at both levels;
+- the project's own scripts for scan shift, the four-state reset run, flat timing, SLVT share, insertion and skew, and the eight-position IR study.
+
+Nothing is signed off. `signoff/pending` is empty because every check that has been run passes; the checks not yet run need the routed layouts.
 
 ## Layout
 
