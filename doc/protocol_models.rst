@@ -211,7 +211,10 @@ Counterexamples
 ===============
 
 Each counterexample is kept as a variant constant, so that it can be run
-again. The test column gives the case that the shard testbench must contain.
+again. The test column names the shard testbench run that holds the case.
+The late-command sweep of ``stash`` sends a DELETE at each step of a drain,
+and ``reprobe`` and ``stash`` check after every engine grant that a miss is
+re-probed exactly when the write touched its bucket or the stash.
 
 .. list-table::
    :header-rows: 1
