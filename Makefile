@@ -13,6 +13,11 @@ ss_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.g
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+ff_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -28,6 +33,7 @@ SYNTH_VT ?= LVT RVT
 ALL_VT ?= LVT RVT SLVT
 SYNTH_LIBS = $(call ss_libs,$(SYNTH_VT))
 LIB_FILES = $(call ss_libs,$(ALL_VT))
+FAST_LIB_FILES = $(call ff_libs,$(ALL_VT))
 CELL_LEFS = $(call cell_lefs,$(ALL_VT))
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ABC_DELAY ?= 700
@@ -63,7 +69,7 @@ OPENROAD_VERSION := $(shell openroad -version)
 settings = $(foreach name,$(1),$(name)=$($(name)))
 COMMON = flow/common.tcl $(SDC) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIBS) $(SETRC)
 
-.PHONY: synth floorplan place check early clean-level
+.PHONY: synth floorplan place cts check early clean-level
 .PHONY: shard-synth shard-floorplan shard-place shard-check shard-early
 
 # SYNTHESIS
@@ -103,6 +109,28 @@ place: floorplan
 	  flow/detail_place.tcl $(COMMON) $(BUILD)/3_2_stitch.odb -- \
 	  $(OPENROAD) flow/detail_place.tcl
 
+# CLOCK TREE
+# The build session loads both corners for hold repair. The reports take one corner each,
+# and the insertion and skew check fails the target after the report is assembled.
+CTS_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT
+cts: place
+	@$(STAGE) $(BUILD)/4_1_cts.odb "$(OPENROAD_VERSION) $(call settings,$(CTS_SETTINGS))" \
+	  flow/cts.tcl $(COMMON) $(FAST_LIB_FILES) $(BUILD)/3_3_place.odb -- \
+	  env FAST_LIB_FILES="$(FAST_LIB_FILES)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) $(OPENROAD) flow/cts.tcl
+	@$(STAGE) $(BUILD)/4_cts_SS.rpt "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
+	  flow/cts_report.tcl $(COMMON) $(BUILD)/4_1_cts.odb -- \
+	  env CORNER=SS $(OPENROAD) flow/cts_report.tcl
+	@$(STAGE) $(BUILD)/4_cts_FF.rpt "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
+	  flow/cts_report.tcl $(COMMON) $(FAST_LIB_FILES) $(BUILD)/4_1_cts.odb -- \
+	  env CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) flow/cts_report.tcl
+	@DATABASE=$(BUILD)/4_1_cts.odb openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl \
+	  > $(BUILD)/4_cts_clock.log 2>&1; status=$$?; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/4_cts_clock.log > $(BUILD)/4_cts_clock.rpt; \
+	  cat $(BUILD)/4_cts_build.rpt $(BUILD)/4_cts_clock.rpt $(BUILD)/4_cts_SS.rpt $(BUILD)/4_cts_FF.rpt > $(BUILD)/4_cts.rpt; \
+	  cat $(BUILD)/4_cts_clock.rpt; exit $$status
+
 # CHECKS
 top_level = $(filter jhelum_flc,$(LEVEL))
 check: place
@@ -133,6 +161,16 @@ model:
 	model/murphi/run.sh
 
 .PHONY: picture model
+
+# RESET AND VT CHECKS
+# slvt reads the placed databases as they are and never runs the flow.
+xcheck:
+	scripts/reset_xcheck.sh
+
+slvt:
+	openroad -python -exit -no_init scripts/slvt_share.py build/jhelum_flc/3_3_place.odb build/flc_shard/3_3_place.odb
+
+.PHONY: xcheck slvt
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the shard through

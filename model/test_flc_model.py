@@ -38,11 +38,11 @@ def test_hash_masks():
     assert model.H3_SEED == 0x4A484C4D
 
     package = (ROOT / "rtl" / "flc_h3_pkg.sv").read_text()
-    for name, masks in (("H3_0_MASK", model.H3_0_MASK), ("H3_1_MASK", model.H3_1_MASK)):
-        block = package[package.index(name):]
-        block = block[:block.index("};")]
-        rows = [int(value, 16) for value in re.findall(r"128'h([0-9a-fA-F]+)", block)]
-        assert list(reversed(rows)) == masks, f"{name} differs between flc_h3.json and flc_h3_pkg.sv"
+    for name, masks in (("h3_0_mask", model.H3_0_MASK), ("h3_1_mask", model.H3_1_MASK)):
+        block = package[package.index(f"function automatic logic [127:0] {name}"):]
+        block = block[:block.index("endfunction")]
+        rows = {int(index): int(value, 16) for index, value in re.findall(r"(\d+): return 128'h([0-9a-fA-F]+)", block)}
+        assert [rows.get(index) for index in range(len(masks))] == masks, f"{name} differs between flc_h3.json and flc_h3_pkg.sv"
 
     # single-bit keys pick out one column of the matrix
     for bit in range(model.KEY_BITS):

@@ -133,7 +133,7 @@ module flc_ahb_slave
     write_next = 1'b0;
     command_push = 1'b0;
     if (reset) begin
-      phase_next = (phase == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE;
+      phase_next = phase_t'((phase == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE);
       read_start = take & ~bad & ~hwrite;
       write_next = take & ~bad & ~go & hwrite;
     end else begin
@@ -153,7 +153,7 @@ module flc_ahb_slave
         end
         PHASE_HOLD: begin
           if (~hold) begin
-            phase_next = data_go ? PHASE_GO : PHASE_IDLE;
+            phase_next = phase_t'(data_go ? PHASE_GO : PHASE_IDLE);
             read_start = ~data_go;
           end
         end

@@ -9,8 +9,8 @@ module flc_bucket_hash
 );
 
   for (genvar j = 0; j < BUCKET_BITS; j++) begin : g_bit
-    assign bucket0[j] = ^(key & H3_0_MASK[j]);
-    assign bucket1[j] = ^(key & H3_1_MASK[j]);
+    assign bucket0[j] = ^(key & h3_0_mask(j));
+    assign bucket1[j] = ^(key & h3_1_mask(j));
   end
 
 endmodule

@@ -37,7 +37,7 @@ module flc_command_ctrl
   logic [2:0] hashed_shard;
 
   for (genvar j = 0; j < 3; j++) begin : g_shard_hash
-    assign hashed_shard[j] = ^(command_key & H3_0_MASK[8 + j]);
+    assign hashed_shard[j] = ^(command_key & h3_0_mask(8 + j));
   end
 
   always_ff @(posedge clk) begin

@@ -31,11 +31,11 @@ module flc_hash
   logic [7:0]  h3_1;
 
   for (genvar j = 0; j < 11; j++) begin : g_h3_0
-    assign h3_0[j] = ^(issue_key & H3_0_MASK[j]);
+    assign h3_0[j] = ^(issue_key & h3_0_mask(j));
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_h3_1
-    assign h3_1[j] = ^(issue_key & H3_1_MASK[j]);
+    assign h3_1[j] = ^(issue_key & h3_1_mask(j));
   end
 
   // SHARD DECODE

@@ -18,11 +18,11 @@ def masks(rng, width):
 
 
 def sv_masks(name, values):
-    lines = [f"  localparam logic [{len(values) - 1}:0][127:0] {name} = {{"]
-    for j in reversed(range(len(values))):
-        comma = "," if j else ""
-        lines.append(f"    128'h{values[j]:032x}{comma}  // bit {j}")
-    lines.append("  };")
+    # A function rather than a packed-array parameter, because Icarus cannot read those.
+    lines = [f"  function automatic logic [127:0] {name}(input int index);", "    case (index)"]
+    for j, value in enumerate(values):
+        lines.append(f"      {j}: return 128'h{value:032x};")
+    lines += ["      default: return '0;", "    endcase", "  endfunction"]
     return lines
 
 
@@ -37,9 +37,9 @@ def main():
         "package flc_h3_pkg;",
         "",
     ]
-    text += sv_masks("H3_0_MASK", h3_0)
+    text += sv_masks("h3_0_mask", h3_0)
     text.append("")
-    text += sv_masks("H3_1_MASK", h3_1)
+    text += sv_masks("h3_1_mask", h3_1)
     text += [
         "",
         "endpackage",

@@ -299,7 +299,7 @@ module flc_shard_tb;
   function automatic logic [BUCKET_BITS-1:0] hash_bucket0(logic [KEY_BITS-1:0] key);
     logic [BUCKET_BITS-1:0] bucket;
     for (int bit_index = 0; bit_index < BUCKET_BITS; bit_index++) begin
-      bucket[bit_index] = ^(key & H3_0_MASK[bit_index]);
+      bucket[bit_index] = ^(key & h3_0_mask(bit_index));
     end
     return bucket;
   endfunction
@@ -307,7 +307,7 @@ module flc_shard_tb;
   function automatic logic [BUCKET_BITS-1:0] hash_bucket1(logic [KEY_BITS-1:0] key);
     logic [BUCKET_BITS-1:0] bucket;
     for (int bit_index = 0; bit_index < BUCKET_BITS; bit_index++) begin
-      bucket[bit_index] = ^(key & H3_1_MASK[bit_index]);
+      bucket[bit_index] = ^(key & h3_1_mask(bit_index));
     end
     return bucket;
   endfunction
@@ -315,7 +315,7 @@ module flc_shard_tb;
   function automatic int hash_shard(logic [KEY_BITS-1:0] key);
     logic [2:0] shard;
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      shard[bit_index] = ^(key & H3_0_MASK[8 + bit_index]);
+      shard[bit_index] = ^(key & h3_0_mask(8 + bit_index));
     end
     return int'(shard);
   endfunction

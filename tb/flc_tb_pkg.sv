@@ -92,14 +92,14 @@ package flc_tb_pkg;
   function automatic logic [10:0] hash0(logic [127:0] key);
     /*verilator no_inline_task*/
     logic [10:0] value;
-    for (int j = 0; j < 11; j++) value[j] = ^(key & H3_0_MASK[j]);
+    for (int j = 0; j < 11; j++) value[j] = ^(key & h3_0_mask(j));
     return value;
   endfunction
 
   function automatic logic [7:0] hash1(logic [127:0] key);
     /*verilator no_inline_task*/
     logic [7:0] value;
-    for (int j = 0; j < 8; j++) value[j] = ^(key & H3_1_MASK[j]);
+    for (int j = 0; j < 8; j++) value[j] = ^(key & h3_1_mask(j));
     return value;
   endfunction
 

@@ -1,0 +1,34 @@
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
