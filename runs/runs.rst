@@ -79,3 +79,23 @@ Area is standard cells without SRAMs.
      - n/a
      - 2,536.1
      - `top placement <top_placement.rst>`_
+   * - S5
+     - flc_shard
+     - placement, assertion guards and H3 functions
+     - +7.9
+     - 0.0
+     - +18.6
+     - n/a
+     - n/a
+     - 2,998.5
+     - `top placement <top_placement.rst>`_
+   * - T3
+     - jhelum_flc
+     - placement on the S5 views (estimate)
+     - -22.7
+     - -1,242.7
+     - +16.7
+     - n/a
+     - n/a
+     - 2,530.5
+     - `top placement <top_placement.rst>`_

@@ -32,6 +32,18 @@ estimates::
      - -2.1 (-13.8 in a repeat at another thread count)
      - 5.0%
 
+After the shard was placed again (run S5, same function, a new netlist after the
+assertion guards), the top was rebuilt on the new shard views with unchanged
+settings (run T3)::
+
+    stage 3_place, level jhelum_flc, mode merged, corner SS
+    setup WNS -22.7 ps, TNS -1242.7 ps, hold WNS 16.7 ps (ideal clocks)
+    SLVT 954 of 12931 cells (7.4%)
+
+Every violating endpoint is a bit of the issue register ``issue_key``. The spread
+between -2.1 ps and -22.7 ps on the same top RTL shows how sensitive that one path
+is to where placement puts the issue logic.
+
 Density 0.55 spread the spine's logic along its length, which shortened the key and
 result paths, and letting repair use SLVT sped up the few cells on them. The worst
 paths are RTL structure and are the first candidates for a spare latency cycle if

@@ -4,7 +4,7 @@ Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cach
 
 ![placed top](runs/pictures/jhelum_flc_placed.png)
 
-The placed top (run T2): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed shard is in `runs/pictures/flc_shard_placed.png`.
+The placed top (run T2, whose floorplan T3 keeps): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed shard is in `runs/pictures/flc_shard_placed.png`.
 
 ## Targets and results
 
@@ -14,13 +14,13 @@ Figures come from the commit that adds this table. Timing before the clock tree 
 |---|---|---|---|
 | Lookup rate | at least 952 per 1000 cycles | 957.6 | top bench, workload |
 | Key to merged result | at most 13 cycles | 10 | top bench, latency |
-| Core clock at SS, shard | 800 ps, WNS from -40 ps at this stage | +3.0 ps placed | S4 |
-| Core clock at SS, top | 800 ps, WNS from -40 ps at this stage | -2.1 ps placed (estimate) | T2 |
-| Shard utilization | 54% | 54.0% at synthesis, 57.4% placed | S4 |
-| SLVT share | at most 28% | 0% in the shard, 5.0% of the top's cells | S4, T2 |
+| Core clock at SS, shard | 800 ps, WNS from -40 ps at this stage | +7.9 ps placed | S5 |
+| Core clock at SS, top | 800 ps, WNS from -40 ps at this stage | -22.7 ps placed (estimate; -2.1 ps in T2) | T3 |
+| Shard utilization | 54% | 54.0% at synthesis, 57.2% placed | S5 |
+| SLVT share | at most 28% over all levels | 0.65% (0% in the shard, 7.4% of the top's own cells) | S5, T3, `make slvt` |
 | Channels between shards | at most 12 um | 11.124 um | T2 |
 | Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
-| Shard size | 26,000 cells planned | 14,147 synthesized at STASH_DEPTH 12 | S4 |
+| Shard size | 26,000 cells planned | 14,083 synthesized at STASH_DEPTH 12 | S5 |
 | Top size | 16,000 cells planned | 10,305 synthesized | T1 |
 | Insertion and skew | 600 ps and 100 ps | no clock tree yet | |
 | Static IR drop | 3% at 1.25 x peak load | not analysed yet | |
