@@ -39,7 +39,7 @@ Closed at this commit:
 Open:
 - clock trees, routing, GDS and the hand-off views beyond the placed shard's abstract and timing views;
 - IR drop, hold at the fast corner, and the full sign-off run at both levels;
-- the project's own scripts for scan shift, the four-state reset run, flat timing, SLVT share, insertion and skew, and the eight-position IR study.
+- the project's own scripts for scan shift, flat timing, insertion and skew, and the eight-position IR study (the four-state reset run, `make xcheck`, and the SLVT share, `make slvt`, exist and pass).
 
 Nothing is signed off. `signoff/pending` is empty because every check that has been run passes; the checks not yet run need the routed layouts.
 
