@@ -26,3 +26,10 @@ SCAN_CHAINS = clk:0,1,2,3
 
 # PLACEMENT
 PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# BUFx12 trunk and BUFx4 to BUFx12 branches, all LVT like the flops. The hold margin
+# covers the 4 to 6 ps by which flat timing of the top reads hold inside a shard worse.
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+HOLD_MARGIN = 6

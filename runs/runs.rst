@@ -99,3 +99,13 @@ Area is standard cells without SRAMs.
      - n/a
      - 2,530.5
      - `top placement <top_placement.rst>`_
+   * - S6
+     - flc_shard
+     - clock tree, setup and hold repair
+     - -55.1
+     - -158.8
+     - -1.8 (FF)
+     - n/a
+     - n/a
+     - not kept
+     - `shard clock tree <shard_clock_tree.rst>`_

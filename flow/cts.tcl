@@ -1,0 +1,88 @@
+source flow/common.tcl
+
+# SLOW AND FAST VIEWS
+# Both corners are loaded here, so that hold repair also sees the fast cells against the
+# SRAM inputs. The fakerams have one view, read at both corners.
+read_db $build/3_3_place.odb
+define_corners slow fast
+suppress_message STA 1212
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_constraints
+source $::env(SETRC)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+
+# CLOCK WIRES
+# The platform's clock estimate is 51 ohm/um. The tree is routed on M5, which has 19.
+set_wire_rc -clock -layer M5
+
+# TREE
+# Each SRAM clock pin is the only load of its ICGx4, so the builder skips that net and
+# balances the gate with the SRAM behind it. The SRAMs then stay within the flops' spread.
+# Taking the pins off during the build, as for SRAMs on a plain clock net, clocked them
+# about 50 ps ahead of the flops here. The kit's dummy load cell has no layout (CTS-0118),
+# so balancing uses buffers only.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -dont_use_dummy_load
+
+# CONSTRAINTS ON THE BUILT TREE
+# Sourced again so that the port budgets count from the propagated mean register arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# SLVT is free from here on.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# LEGALIZATION
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# TREE AND HOLD BUFFER COUNTS
+set block [ord::get_db_block]
+set tree_buffers 0
+set delay_buffers 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  switch -glob [$inst getName] {
+    clkbuf_* { incr tree_buffers }
+    delaybuf_* { incr delay_buffers }
+    hold* { incr hold_buffers }
+  }
+}
+set sram_inputs 0
+set sram_buffers 0
+set sram_distance 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$pin getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    incr sram_inputs
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} continue
+    incr sram_buffers
+    lassign [$pin getAvgXY] ok x y
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+    set sram_distance [expr {max($sram_distance, $distance)}]
+  }
+}
+set file [open $build/4_cts_build.rpt w]
+puts $file "clock tree: $tree_buffers buffers and $delay_buffers delay buffers ($::env(CTS_ROOT_BUFFER) root, $::env(CTS_BUFFERS))"
+puts $file "hold repair: $hold_buffers buffers (margin $::env(HOLD_MARGIN) ps, slow and fast corners)"
+puts $file [format "SRAM inputs driven by a hold buffer: %d of %d, at most %.1f um from the pin" $sram_buffers $sram_inputs $sram_distance]
+close $file
+
+# CHECKS
+estimate_parasitics -placement
+check_constraints
+write_db $build/4_1_cts.odb
