@@ -22,7 +22,7 @@ Figures come from the commit that adds this table. Timing before the clock tree 
 | Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
 | Shard size | 26,000 cells planned | 14,083 synthesized at STASH_DEPTH 12 | S5 |
 | Top size | 16,000 cells planned | 10,305 synthesized | T1 |
-| Insertion and skew | 600 ps and 100 ps | no clock tree yet | |
+| Insertion and skew | 600 ps and 100 ps from `clk` | shard's first tree: 340 ps (over its planned 250 ps share) and 56 ps; no top tree yet | S6 |
 | Static IR drop | 3% at 1.25 x peak load | not analysed yet | |
 | Hold at FF | met | not analysed yet | |
 | Sign-off | SIGNOFF PASS at both levels | not signed off | |
@@ -37,7 +37,7 @@ Closed at this commit:
 - both levels synthesized and placed on their designed floorplans with scan flops and clock gates, placed timing within 5% of the period, and a floorplan and scan check of each placed level (`make LEVEL=... check`).
 
 Open:
-- clock trees, routing, GDS and the hand-off views beyond the placed shard's abstract and timing views;
+- the clock trees (the shard's first tree misses its insertion share and setup, run S6), routing, GDS and the hand-off views beyond the placed shard's abstract and timing views;
 - IR drop, hold at the fast corner, and the full sign-off run at both levels;
 - the project's own scripts for scan shift, flat timing, insertion and skew, and the eight-position IR study (the four-state reset run, `make xcheck`, and the SLVT share, `make slvt`, exist and pass).
 
@@ -65,5 +65,7 @@ The project needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Python 3, KL
 
 - Test (what CI runs): `make ci`
 - A level through placement: `make LEVEL=flc_shard place`, `make LEVEL=jhelum_flc place`
-- Floorplan and scan check of the placed shard: `make LEVEL=flc_shard check`
+- Floorplan and scan check of a placed level: `make LEVEL=flc_shard check`, `make LEVEL=jhelum_flc check`
+- Shard clock tree with its insertion and skew check: `make LEVEL=flc_shard cts`
+- Four-state reset run and SLVT share: `make xcheck`, `make slvt`
 - Protocol models: `make model`
