@@ -59,7 +59,7 @@ Nothing is signed off. `signoff/pending` is empty because every check that has b
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Python 3, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI).
+The project needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog (for `make xcheck`), Python 3, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI).
 
 ## Commands
 
