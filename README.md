@@ -41,7 +41,7 @@ Open:
 - IR drop, hold at the fast corner, and the full sign-off run at both levels;
 - the project's own scripts for scan shift, flat timing, insertion and skew, and the eight-position IR study (the four-state reset run, `make xcheck`, and the SLVT share, `make slvt`, exist and pass).
 
-Nothing is signed off. `signoff/pending` is empty because every check that has been run passes; the checks not yet run need the routed layouts.
+Nothing is signed off. Every sign-off check run so far passes; `signoff/pending` lists the one miss of the project's own scripts (the shard's clock insertion), and the checks not yet run need the routed layouts.
 
 ## Layout
 
