@@ -8,7 +8,7 @@ The placed top (run T2, whose floorplan T3 keeps): eight shards in two rows, the
 
 ## Targets and results
 
-Figures come from the commit that adds this table. Timing before the clock tree uses ideal clocks; the top's timing rests on the placed shard's views and is an estimate.
+Figures come from the tree of commit c50bfe3 (the RTL, benches and flow settings there; later commits change only documents). Timing before the clock tree uses ideal clocks; the top's timing rests on the placed shard's views and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
