@@ -84,6 +84,7 @@ module flc_shard
   logic                           stale;
   logic                           answer;
   logic                           push;
+  logic                           push_enable;
   logic [4:0]                     choice;                // way 0 slot 0 first, stash last
   logic [ACTION_BITS-1:0]         hit_action;
 
@@ -261,6 +262,7 @@ module flc_shard
     stale = s2_stale | s2_changed;
     answer = s2_lookup & (hit_any | ~stale);
     push = s2_lookup & ~hit_any & stale;
+    push_enable = s2_lookup & stale;
 
     choice[0] = slot_hit[0][0];
     choice[1] = slot_hit[0][1] & ~slot_hit[0][0];
@@ -295,6 +297,7 @@ module flc_shard
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (push),
+    .push_enable  (push_enable),
     .push_key     (s2_key),
     .push_bucket0 (s2_bucket[0]),
     .push_bucket1 (s2_bucket[1]),

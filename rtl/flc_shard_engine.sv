@@ -118,7 +118,6 @@ module flc_shard_engine
   // WRITE DATA
   logic [ACTION_BITS-1:0]                 write_action;
   logic                                   key_load;
-  logic                                   key_clock;
   logic [KEY_BITS-1:0]                    key_next;
   logic                                   word_load;
   logic                                   word_clock;
@@ -176,10 +175,28 @@ module flc_shard_engine
 
   always_ff @(posedge command_clock) begin
     pending_delete <= command_delete;
-    pending_key <= command_key;
     pending_action <= command_action;
     pending_bucket0 <= command_bucket0;
     pending_bucket1 <= command_bucket1;
+  end
+
+  // The key takes two more gates of 64 flops each, to keep every branch of the tree short.
+  for (genvar s = 0; s < KEY_BITS / 64; s++) begin : g_command_key
+    logic        slice_clock;
+    logic [63:0] slice_q;
+
+    flc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (command_valid),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
+      slice_q <= command_key[s * 64 +: 64];
+    end
+
+    assign pending_key[s * 64 +: 64] = slice_q;
   end
 
   // PROBE RESULT
@@ -302,15 +319,22 @@ module flc_shard_engine
                   | ((state == MOVE_WRITE) & go & (move_index == '0));
   assign key_next = ((state == WALK_DATA) | move_data) ? victim_key : entry_key;
 
-  flc_clock_gate u_key_gate (
-    .clk         (clk),
-    .enable      (key_load),
-    .test_enable (scan_en),
-    .gated_clk   (key_clock)
-  );
+  for (genvar s = 0; s < KEY_BITS / 64; s++) begin : g_write_key
+    logic        slice_clock;
+    logic [63:0] slice_q;
 
-  always_ff @(posedge key_clock) begin
-    write_key <= key_next;
+    flc_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_load),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
+      slice_q <= key_next[s * 64 +: 64];
+    end
+
+    assign write_key[s * 64 +: 64] = slice_q;
   end
 
   assign word_load = (state == START) | (state == FINAL_DATA) | (move_data & ~target_stash);

@@ -7,6 +7,7 @@ module flc_shard_reprobe
   input  logic                      scan_en,
 
   input  logic                      push,
+  input  logic                      push_enable,    // early superset of push
   input  logic [KEY_BITS-1:0]       push_key,
   input  logic [BUCKET_BITS-1:0]    push_bucket0,
   input  logic [BUCKET_BITS-1:0]    push_bucket1,
@@ -30,36 +31,49 @@ module flc_shard_reprobe
   logic [DEPTH-1:0]                 shift;
   logic [DEPTH-1:0]                 target;
   logic [DEPTH-1:0]                 entry_enable;
-  logic [DEPTH-1:0]                 entry_clock;
   logic [ENTRY_BITS-1:0]            push_entry;
 
   assign push_entry = {push_key, push_bucket0, push_bucket1, push_tag};
 
   // ENTRY CONTROL
-  // The data select depends on pop and occupancy only, so the late push decision drives
-  // nothing but the clock gate enables.
+  // The gates open on push_enable, an early superset of push that leaves out the tag
+  // compare, because the compare arrives too late for an enable clocked at the root of
+  // the tree. A slot loaded without a push stays free, so its contents never matter.
   assign occupied_above = {1'b0, occupied[DEPTH-1:1]};
   assign occupied_below = {occupied[DEPTH-2:0], 1'b1};
   assign shift = occupied_above & {DEPTH{pop}};
   assign target = pop ? (occupied & ~occupied_above) : (~occupied & occupied_below);
-  assign entry_enable = shift | (target & {DEPTH{push}});
+  assign entry_enable = shift | (target & {DEPTH{push_enable}});
 
   // ENTRIES
+  // Each gate clocks at most 64 flops, which keeps its branch of the tree short.
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = (ENTRY_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic [ENTRY_BITS-1:0] entry_q;
+    logic [ENTRY_BITS-1:0] entry_next;
 
-    flc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_enable[k]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[k])
-    );
+    assign entry_next = shift[k] ? entry[(k + 1) % DEPTH] : push_entry;
 
-    always_ff @(posedge entry_clock[k]) begin
-      entry_q <= shift[k] ? entry[(k + 1) % DEPTH] : push_entry;
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE_BITS;
+      localparam int WIDTH = (ENTRY_BITS - LOW < SLICE_BITS) ? ENTRY_BITS - LOW : SLICE_BITS;
+      logic             slice_clock;
+      logic [WIDTH-1:0] slice_q;
+
+      flc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_enable[k]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock) begin
+        slice_q <= entry_next[LOW +: WIDTH];
+      end
+
+      assign entry[k][LOW +: WIDTH] = slice_q;
     end
-
-    assign entry[k] = entry_q;
   end
 
   // OCCUPANCY

@@ -26,20 +26,30 @@ module flc_shard_stash
 
   logic [DEPTH-1:0][KEY_BITS-1:0]    entry_key;
   logic [DEPTH-1:0][ACTION_BITS-1:0] entry_action;
-  logic [DEPTH-1:0]                  key_clock;
   logic [DEPTH-1:0]                  action_clock;
 
   // ENTRIES
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
-    logic [KEY_BITS-1:0]    key_q;
     logic [ACTION_BITS-1:0] action_q;
 
-    flc_clock_gate u_key_gate (
-      .clk         (clk),
-      .enable      (load[j]),
-      .test_enable (scan_en),
-      .gated_clk   (key_clock[j])
-    );
+    // Two gates of 64 flops for the key keep each branch of the tree short.
+    for (genvar s = 0; s < KEY_BITS / 64; s++) begin : g_key_slice
+      logic        slice_clock;
+      logic [63:0] slice_q;
+
+      flc_clock_gate u_key_gate (
+        .clk         (clk),
+        .enable      (load[j]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock) begin
+        slice_q <= write_key[s * 64 +: 64];
+      end
+
+      assign entry_key[j][s * 64 +: 64] = slice_q;
+    end
 
     flc_clock_gate u_action_gate (
       .clk         (clk),
@@ -48,15 +58,10 @@ module flc_shard_stash
       .gated_clk   (action_clock[j])
     );
 
-    always_ff @(posedge key_clock[j]) begin
-      key_q <= write_key;
-    end
-
     always_ff @(posedge action_clock[j]) begin
       action_q <= write_action;
     end
 
-    assign entry_key[j] = key_q;
     assign entry_action[j] = action_q;
 
     always_ff @(posedge clk) begin
