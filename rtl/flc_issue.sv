@@ -260,6 +260,9 @@ module flc_issue
   end
 
   // KEY REGISTER
+  // The key, action and op select on accept alone, so the late key_valid reaches their
+  // 154 flops through one gate. In a cycle with neither a key nor a command they carry the
+  // command's fields, which nothing reads without a valid.
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_lookup <= 1'b0;
@@ -272,9 +275,9 @@ module flc_issue
     end
     issue_shard <= candidate_shard;
     issue_tag <= allocate_pointer;
-    issue_key <= command_dispatch ? command_key : key_data;
-    issue_action <= command_dispatch ? command_action : '0;
-    issue_op <= command_dispatch ? command_op : OP_LOOKUP;
+    issue_key <= accept ? key_data : command_key;
+    issue_action <= accept ? '0 : command_action;
+    issue_op <= accept ? OP_LOOKUP : command_op;
   end
 
   // INVARIANTS
