@@ -114,11 +114,12 @@ place: floorplan
 # and the insertion and skew check fails the target after the report is assembled.
 CTS_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
   HOLD_MARGIN
+CTS_SCRIPT ?= flow/cts.tcl
 cts: place
 	@$(STAGE) $(BUILD)/4_1_cts.odb "$(OPENROAD_VERSION) $(call settings,$(CTS_SETTINGS))" \
-	  flow/cts.tcl $(COMMON) $(FAST_LIB_FILES) $(BUILD)/3_3_place.odb -- \
+	  $(CTS_SCRIPT) $(COMMON) $(FAST_LIB_FILES) $(BUILD)/3_3_place.odb -- \
 	  env FAST_LIB_FILES="$(FAST_LIB_FILES)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl
+	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) $(CTS_SCRIPT)
 	@$(STAGE) $(BUILD)/4_cts_SS.rpt "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
 	  flow/cts_report.tcl $(COMMON) $(BUILD)/4_1_cts.odb -- \
 	  env CORNER=SS $(OPENROAD) flow/cts_report.tcl

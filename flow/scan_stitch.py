@@ -88,10 +88,22 @@ for domain, ports in chains.items():
                 output.connect(odb.dbNet_create(block, flop.getName() + "_QN"))
             previous = output.getNet()
 
-        # The port was tied low in the RTL, so it leaves the tie net for the last flop.
-        scan_out, _ = port_net(f"scan_out[{port}]")
+        # The port was tied low in the RTL, so it leaves the tie net for the last flop. The
+        # old net keeps the port's name, so its buffer goes too, or the netlist would show two
+        # drivers on the port.
+        scan_out, tied = port_net(f"scan_out[{port}]")
         scan_out.disconnect()
         scan_out.connect(previous)
+        if not any(iterm.isInputSignal() for iterm in tied.getITerms()):
+            for iterm in list(tied.getITerms()):
+                if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "TIE")):
+                    feed = iterm.getInst().findITerm("A")
+                    upstream = feed.getNet() if feed is not None else None
+                    odb.dbInst_destroy(iterm.getInst())
+                    if upstream is not None and not upstream.getITerms() and not upstream.getBTerms():
+                        odb.dbNet_destroy(upstream)
+            if not tied.getITerms():
+                odb.dbNet_destroy(tied)
         print(f"scan_stitch: chain {port} ({domain}) has {len(chain)} flops, "
               f"from {chain[0].getName()} to {chain[-1].getName()}")
 
