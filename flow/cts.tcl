@@ -21,6 +21,22 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROU
 # The platform's clock estimate is 51 ohm/um. The tree is routed on M5, which has 19.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATE VT
+# The gates are part of the tree's delay, so they may take the tree buffers' Vt.
+if {$::env(CLOCK_GATE_VT) ne ""} {
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\d+_ASAP7_75t)_[A-Z]+$} $name -> base]} {
+      set master [$db findMaster ${base}_$::env(CLOCK_GATE_VT)]
+      if {$master eq "NULL"} {
+        utl::error FLW 4 "no clock gate ${base}_$::env(CLOCK_GATE_VT)"
+      }
+      $inst swapMaster $master
+    }
+  }
+}
+
 # TREE
 # Each SRAM clock pin is the only load of its ICGx4, so the builder skips that net and
 # balances the gate with the SRAM behind it. The SRAMs then stay within the flops' spread.

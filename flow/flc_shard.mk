@@ -28,8 +28,11 @@ SCAN_CHAINS = clk:0,1,2,3
 PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# BUFx12 trunk and BUFx4 to BUFx12 branches, all LVT like the flops. The hold margin
-# covers the 4 to 6 ps by which flat timing of the top reads hold inside a shard worse.
-CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# BUFx12 trunk and BUFx4 to BUFx12 branches. With LVT buffers and the RVT gates that
+# synthesis gives, the tree took 367 ps (run S7), so both move to SLVT: about 770 cells,
+# 4% of the shard. The hold margin covers the 4 to 6 ps by which flat timing of the top
+# reads hold inside a shard worse.
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CLOCK_GATE_VT = SL
 HOLD_MARGIN = 6

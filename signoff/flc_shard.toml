@@ -50,3 +50,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["eng_status[3]"]
+reason = "status codes share one four-bit field with the top, which alone writes code 6 and up, so a shard's top bit is always low"
