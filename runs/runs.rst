@@ -109,3 +109,23 @@ Area is standard cells without SRAMs.
      - n/a
      - not kept
      - `shard clock tree <shard_clock_tree.rst>`_
+   * - S7
+     - flc_shard
+     - clock tree, 64-flop gates
+     - -5.3
+     - -12.6
+     - +0.1
+     - n/a
+     - n/a
+     - not kept
+     - `shard clock tree <shard_clock_tree.rst>`_
+   * - S8
+     - flc_shard
+     - clock tree, SLVT tree and gates
+     - -1.5
+     - -1.8
+     - +2.1 (FF)
+     - n/a
+     - n/a
+     - not kept
+     - `shard clock tree <shard_clock_tree.rst>`_

@@ -45,3 +45,63 @@ Diagnosis:
 Next: split the large gated banks so that no ICGx1 drives more than about 64 flops
 and register the re-probe gate enables, then build the tree again. Nothing here is
 routed or extracted, and sign-off's clocks check has not run.
+
+Second and third runs
+---------------------
+
+Two RTL changes went in before the next tree (runs S7 and S8). Each gate clocks at most
+64 flops, so the 128-bit keys of the stash, the engine's command and write registers
+and the 149-bit re-probe entries are split over two or three gates with the same
+enable. The re-probe gates open on ``s2_lookup & stale``, an early superset of the push
+that leaves out the tag compare. A slot loaded without a push stays free, so nothing
+that a port can see changes. Both benches pass all their runs.
+
+With the LVT tree and the RVT gates that synthesis gives (S7), setup came within 5 ps,
+but the smaller gated nets still got two buffer levels each and the tree grew deeper::
+
+    clock tree: 673 buffers and 23 delay buffers
+    insertion max 367.0 ps, min 261.2 ps
+    skew 66.7 ps
+    setup WNS -5.3 ps (SS), hold WNS +0.1 ps (SS)
+
+S8 moves the tree buffers and the clock gates to SLVT (``CLOCK_GATE_VT = SL``, 690
+tree cells and 82 gates, 4% of the shard)::
+
+    clock tree: 672 buffers and 18 delay buffers (BUFx12_ASAP7_75t_SL root)
+    hold repair: 1584 buffers (margin 6 ps, slow and fast corners)
+    insertion max 294.0 ps, min 213.3 ps (limit 250 ps, block limit 600 ps)
+    skew 51.7 ps (limit 100 ps)
+    setup WNS -1.5 ps, TNS -1.8 ps (SS)
+    hold WNS +2.1 ps (FF, session of its own)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gates and tree
+     - Insertion (ps)
+     - Skew (ps)
+     - SS setup WNS (ps)
+     - Hold buffers
+   * - S6
+     - up to 169 flops a gate, LVT
+     - 339.9
+     - 56.4
+     - -55.1
+     - 2,036
+   * - S7
+     - up to 64 flops a gate, LVT
+     - 367.0
+     - 66.7
+     - -5.3
+     - 2,229
+   * - S8
+     - up to 64 flops a gate, SLVT tree and gates
+     - 294.0
+     - 51.7
+     - -1.5
+     - 1,584
+
+The shard still takes 44 ps more than its planned 250 ps share of the 600 ps insertion,
+so the top's trunk must stay under about 300 ps. That share is the plan's, and the
+specification's bar of 600 ps is judged flat across both levels. S8 goes on to routing.
