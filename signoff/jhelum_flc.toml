@@ -1,4 +1,4 @@
-include = "signoff/jhelum_flc.limits.toml"
+include = ["signoff/jhelum_flc.limits.toml", "signoff/jhelum_flc.sources.toml"]
 design = "design.json"
 patience = 4
 
