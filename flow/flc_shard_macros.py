@@ -41,6 +41,12 @@ if set(rams) != expected:
     sys.exit(f"flc_shard_macros: found {sorted(rams)}, expected {sorted(expected)}")
 
 core = block.getCoreArea()
+m4_grid = block.findTrackGrid(db.getTech().findLayer("M4"))
+if m4_grid is None or m4_grid.getNumGridPatternsY() == 0:
+    sys.exit("flc_shard_macros: no M4 tracks")
+track_origin, _, track_step = m4_grid.getGridPatternY(0)
+if track_step != track:
+    sys.exit(f"flc_shard_macros: M4 tracks step {track_step}, expected {track}")
 ram_width = rams[(0, "key0")].getMaster().getWidth()
 channel = (core.dx() - 4 * ram_width) // 2
 channel -= channel % site
@@ -50,11 +56,16 @@ channel -= channel % site
 def place(inst, orient, x, top):
     inst.setOrient(orient)
     height = inst.getMaster().getHeight()
-    # Pin centres sit 60 nm from the master's bottom edge plus multiples of the track, so a
-    # mirrored macro needs its bottom edge 24 nm off the track grid and an upright one on it.
-    offset = 0 if orient in ("R0", "MY") else round(0.024 * micron)
+    # Pin centres sit 60 nm from the master's bottom edge plus multiples of the track. The
+    # bottom edge is set so that they fall on the M4 tracks, counted from the tracks' own
+    # origin: off by 12 nm, every pin missed its track and the router found no access.
+    pin = round(0.060 * micron)
+    if orient in ("R0", "MY"):
+        offset = -pin
+    else:
+        offset = pin - height
     y = top - height
-    y -= (y - offset - core.yMin()) % track
+    y -= (y - offset - track_origin) % track
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
