@@ -182,6 +182,10 @@ module flc_tb;
   int stretch_left = 0;
   int hot_pct = 0;
   int fresh_pct = 0;                   // chance of a key that was never stored
+  int burst_length = 0;                // mean run of hot keys between two pool keys, each followed by an idle cycle
+  int burst_limit = 0;
+  int burst_count = 0;
+  logic gap_after = 1'b0;
   logic [127:0] pool[$];
   logic [127:0] hot_pool[$];
   logic [127:0] script[$];             // keys sent in this order ahead of the pools
@@ -346,6 +350,14 @@ module flc_tb;
 
   function automatic logic [127:0] next_key();
     if (script.size() != 0) return script.pop_front();
+    if (burst_length > 0 && hot_pool.size() != 0 && pool.size() != 0) begin
+      if (burst_count == 0) burst_limit = random_range(STREAM_KEY, burst_length - 3, burst_length + 3);
+      burst_count++;
+      if (burst_count <= burst_limit) return hot_pool[random_range(STREAM_KEY, 0, hot_pool.size() - 1)];
+      burst_count = 0;
+      gap_after = 1'b1;
+      return pool[random_range(STREAM_KEY, 0, pool.size() - 1)];
+    end
     if (hot_pool.size() != 0 && chance(STREAM_KEY, hot_pct))
       return hot_pool[random_range(STREAM_KEY, 0, hot_pool.size() - 1)];
     if (pool.size() == 0 || chance(STREAM_KEY, fresh_pct)) return random_key(STREAM_KEY);
@@ -451,7 +463,10 @@ module flc_tb;
     if (core_reset_cycles > 0) core_reset_cycles--;
 
     if (!key_valid || key_ready) begin
-      if (key_valid && key_ready) gap_left = key_gap;
+      if (key_valid && key_ready) begin
+        gap_left = key_gap + int'(gap_after);
+        gap_after = 1'b0;
+      end
       if (gap_left > 0) begin
         gap_left--;
         key_valid <= 1'b0;
@@ -1398,6 +1413,78 @@ module flc_tb;
     end
     $display("FIGURE lookups_per_kcycle %0.1f", real'(window_keys) * 1000.0 / real'(window_cycles));
     if (reprobed == 0) fail("no lookup came back late, so none was probed again");
+    pair_phase();
+  endtask
+
+  // Stash updates in two shards among absent flows of both. Every stash write makes the misses in
+  // flight go stale. The updates of the two shards leave the command queue together, so that their
+  // re-probe queues are busy at once. In the second half most keys go to the first shard and the
+  // other shard's keys come in bursts, each followed by an idle cycle. The first shard's engine then
+  // waits for a grant, which can arrive right after a free cycle in which it wrote.
+  task automatic pair_phase();
+    logic [127:0] keys[$];
+    int order[8][$];
+    int first;
+    int rounds;
+
+    run_spread("pairset", 1'b0);
+    case_keys("pairset", "", keys);
+    sweep(keys, "pair setup");
+    wait_cycles(300);
+
+    pool.delete();
+    hot_pool.delete();
+    first = -1;
+    foreach (case_key[i])
+      if (case_section[i] == "pair") begin
+        if (first < 0) first = shard_of(case_key[i]);
+        order[shard_of(case_key[i])].push_back(i);
+      end
+    foreach (case_key[i])
+      if (case_section[i] == "pairhot") begin
+        if (shard_of(case_key[i]) == first) hot_pool.push_back(case_key[i]);
+        else pool.push_back(case_key[i]);
+      end
+    rounds = order[first].size();
+    foreach (order[s]) if (order[s].size() != 0 && order[s].size() != rounds) fail("pair case: unequal updates");
+    foreach (case_key[i]) if (case_section[i] == "solo" && shard_of(case_key[i]) != first) fail("solo case: wrong shard");
+    hot_pct = 50;
+    set_traffic(100, 1, 3, 0, 100);
+
+    // Four statuses are left unread, so that a round's two CMD_GOs wait in the command queue until two
+    // STATUS reads free their credits back to back.
+    for (int round = 0; round < rounds; round++) begin
+      foreach (order[s])
+        if (order[s].size() != 0)
+          issue_quiet(OP_INSERT, case_key[order[s][round]], case_action[order[s][round]], case_code[order[s][round]]);
+      if (round < 2) begin
+        wait_cycles(200);
+        continue;
+      end
+      wait_cycles(20);
+      poll_statuses(2);
+      wait_cycles(150);
+    end
+
+    // The first shard's updates alone, so that no command of the other shard frees a cycle. Its stored
+    // keys join the absent ones, so that a result returned under a wrong tag shows.
+    foreach (case_key[i])
+      if (case_section[i] == "pairset" && shard_of(case_key[i]) == first) hot_pool.push_back(case_key[i]);
+    burst_length = 10;
+    foreach (case_key[i])
+      if (case_section[i] == "solo") begin
+        issue_quiet(OP_INSERT, case_key[i], case_action[i], case_code[i]);
+        wait_cycles(20);
+        poll_statuses(1);
+        wait_cycles(100);
+      end
+    burst_length = 0;
+    collect(4000, "pair updates");
+    drain("pairs");
+    keys.delete();
+    case_keys("pairset", "", keys);
+    case_keys("pairhot", "", keys);
+    sweep(keys, "pairs");
   endtask
 
   task automatic run_latency();

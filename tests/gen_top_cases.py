@@ -134,6 +134,9 @@ def hot_traffic(name, seed, shard, lengths, hot_misses, description):
 # RE-PROBE CASES
 
 REPROBE_CHAINS = [(5, 7), (7, 5), (5, 5), (9, 3), (3, 9), (5, 7), (7, 3), (3, 7)]
+PAIR_SHARDS = (1, 7)
+PAIR_UPDATES = 24
+SOLO_UPDATES = 64
 
 
 def near_writes(case, shard):
@@ -212,6 +215,24 @@ def reprobe_cases(seed):
         for _ in range(4):
             case.lookup("miss", case.key(shard))
         near_writes(case, shard)
+
+    # stashed keys in two shards, updated back to back
+    for shard in PAIR_SHARDS:
+        a, b = case.bucket(shard, 0), case.bucket(shard, 1)
+        for _ in range(4):
+            case.insert("pairset", case.key(shard, a, b), code=ST_INSERTED)
+        case.insert("pairset", case.key(shard, a, b), code=ST_STASHED)
+        stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
+        if len(stashed) != 1:
+            raise AssertionError("pair case leaves no single key in the stash")
+        for _ in range(PAIR_UPDATES):
+            case.insert("pair", stashed[0], code=ST_UPDATED)
+        for _ in range(16):
+            case.lookup("pairhot", case.key(shard))
+        if shard == PAIR_SHARDS[0]:
+            solo = stashed[0]
+    for _ in range(SOLO_UPDATES):
+        case.insert("solo", solo, code=ST_UPDATED)
     case.write("top_reprobe.txt", "Kickout chains in every shard with stale, hit and clean lookups around them.")
 
 
