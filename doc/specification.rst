@@ -125,6 +125,11 @@ count gains one token every 24 slots. It saturates at 4 and does not go below
 A slot in which no key can be accepted (no ``key_valid``, or the buffer full)
 serves non-lookup work without a token.
 
+``key_valid`` arrives late in the cycle and must reach the 154 flops of the
+issue register. The register's key, action and op therefore select on the
+accepted key alone. In a slot that carries neither a key nor a command they hold
+the command's fields, which nothing reads without a valid.
+
 With a key always waiting, each slot taken ahead of a key costs a token and
 tokens arrive once per 24 slots. At least 23/24 of the slots therefore carry
 lookups, which is 958 per 1000 cycles against the 952 needed, a margin of 6
@@ -323,10 +328,12 @@ spine to the clock pin of each shard, in the centre of its spine edge, and to
 the register groups of the top. The insertion delay from the ``clk`` pin to any
 flop or SRAM clock pin is at most 600 ps and the skew at most 100 ps, both
 measured flat. The block thereby matches the parser, classifier and action
-engine. We plan 300 ps from the pin to the shard clock pins and 250 ps inside a
-shard, which leaves 50 ps. The flops of the top are delayed to match the shard
-flops. The SRAM clock branch, with its clock gate, is budgeted inside the 250
-ps of the shard. ``hclk`` has a small separate tree at the spine centre.
+engine. We planned 300 ps from the pin to the shard clock pins and 250 ps inside
+a shard, which leaves 50 ps. The shard's tree, with SLVT buffers and gates, takes
+about 280 ps, so the trunk must stay near 250 ps. The flops of the top are
+delayed to match the shard flops. The SRAM clock branch, with its clock gate, is
+budgeted inside the shard's share. ``hclk`` has a small separate tree at the
+spine centre.
 
 Only three things cross between the clocks: the four-entry command queue
 (``hclk`` to ``clk``), the four-entry status queue (``clk`` to ``hclk``) and
@@ -406,7 +413,12 @@ In the RTL ``scan_out[11:8]`` and the shards' ``scan_out`` are tied to 0. The
 chains are stitched after synthesis.
 
 Clock gates are ICG cells behind ``flc_clock_gate``, with the SE pin on
-``scan_en``. Register banks use ICGx1. Each SRAM clock is gated by its access
+``scan_en``. Register banks use ICGx1, and no gate clocks more than 64 flops,
+because the branch behind a larger bank set the shard's insertion delay. A wider
+register is split over several gates with one enable. An enable must be settled
+early in the cycle, since the gates sit near the root of the tree. The re-probe
+queue therefore opens its gates on an early superset of the push, which leaves
+out the tag compare. A slot loaded without a push stays free. Each SRAM clock is gated by its access
 enable through an ICGx4, because an ICGx1 cannot drive the 25 fF SRAM clock pin
 within the 60 ps clock slew limit. The tree builder may add a buffer after it,
 inside the 250 ps of the shard. ``scan_en`` also blocks the SRAM chip enables
