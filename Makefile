@@ -4,6 +4,7 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/$(LEVEL).mk
+top_level = $(filter jhelum_flc,$(LEVEL))
 
 # KIT VIEWS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -25,6 +26,15 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SETRC = $(PLATFORM_DIR)/setRC.tcl
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+corner_cells = $(foreach vt,$(ALL_VT),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(call kit_corner,$(1))_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(call kit_corner,$(1))_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(call kit_corner,$(1))_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(call kit_corner,$(1))_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(call kit_corner,$(1))_nldm_211120.lib.gz)
 
 # SYNTHESIS SETTINGS
 # Synthesis and placement use LVT and RVT. SLVT is kept for the repair after the clock
@@ -70,7 +80,8 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 COMMON = flow/common.tcl $(SDC) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIBS) $(SETRC)
 
 .PHONY: synth floorplan place cts check early clean-level
-.PHONY: shard-synth shard-floorplan shard-place shard-check shard-early
+.PHONY: route final handoff abstract
+.PHONY: shard-synth shard-floorplan shard-place shard-check shard-early shard-cts shard-route shard-final shard-handoff
 
 # SYNTHESIS
 synth:
@@ -110,30 +121,133 @@ place: floorplan
 	  $(OPENROAD) flow/detail_place.tcl
 
 # CLOCK TREE
-# The build session loads both corners for hold repair. The reports take one corner each,
-# and the insertion and skew check fails the target after the report is assembled.
+# The build session loads both corners for hold repair. The reports take one corner each.
+# The shard's insertion and skew script measures the shard alone; the top's tree stage
+# writes its own arrivals, and flat timing judges both levels together.
+CLOCK_GATE_VT ?=
+CTS_LEVEL_SETTINGS ?=
+fast_macro_only = $(filter-out $(MACRO_LIBS),$(FAST_MACRO_LIBS))
 CTS_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
-  HOLD_MARGIN
+  HOLD_MARGIN CLOCK_GATE_VT $(CTS_LEVEL_SETTINGS)
 CTS_SCRIPT ?= flow/cts.tcl
 cts: place
 	@$(STAGE) $(BUILD)/4_1_cts.odb "$(OPENROAD_VERSION) $(call settings,$(CTS_SETTINGS))" \
-	  $(CTS_SCRIPT) $(COMMON) $(FAST_LIB_FILES) $(BUILD)/3_3_place.odb -- \
-	  env FAST_LIB_FILES="$(FAST_LIB_FILES)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) $(CTS_SCRIPT)
+	  $(CTS_SCRIPT) $(COMMON) $(FAST_LIB_FILES) $(fast_macro_only) $(BUILD)/3_3_place.odb -- \
+	  env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+	  CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_GATE_VT=$(CLOCK_GATE_VT) $(OPENROAD) $(CTS_SCRIPT)
 	@$(STAGE) $(BUILD)/4_cts_SS.rpt "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
 	  flow/cts_report.tcl $(COMMON) $(BUILD)/4_1_cts.odb -- \
 	  env CORNER=SS $(OPENROAD) flow/cts_report.tcl
 	@$(STAGE) $(BUILD)/4_cts_FF.rpt "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/cts_report.tcl $(COMMON) $(FAST_LIB_FILES) $(BUILD)/4_1_cts.odb -- \
-	  env CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) flow/cts_report.tcl
+	  flow/cts_report.tcl $(COMMON) $(FAST_LIB_FILES) $(fast_macro_only) $(BUILD)/4_1_cts.odb -- \
+	  env CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" MACRO_LIBS="$(FAST_MACRO_LIBS)" $(OPENROAD) flow/cts_report.tcl
+ifeq ($(top_level),)
 	@DATABASE=$(BUILD)/4_1_cts.odb openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl \
 	  > $(BUILD)/4_cts_clock.log 2>&1; status=$$?; \
 	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/4_cts_clock.log > $(BUILD)/4_cts_clock.rpt; \
 	  cat $(BUILD)/4_cts_build.rpt $(BUILD)/4_cts_clock.rpt $(BUILD)/4_cts_SS.rpt $(BUILD)/4_cts_FF.rpt > $(BUILD)/4_cts.rpt; \
-	  cat $(BUILD)/4_cts_clock.rpt; exit $$status
+	  cat $(BUILD)/4_cts_clock.rpt; \
+	  if [ $$status -ne 0 ]; then echo "cts: the tree misses the share above; the flow goes on, and make signoff repeats the check"; fi
+else
+	@cat $(BUILD)/4_cts_build.rpt $(BUILD)/4_cts_SS.rpt $(BUILD)/4_cts_FF.rpt > $(BUILD)/4_cts.rpt
+	@head -n 30 $(BUILD)/4_cts_build.rpt
+endif
+
+# MACRO VIEWS BY CORNER
+# A hardened block has a Liberty view for each corner. The fakerams have one.
+corner_macro_libs ?= $(MACRO_LIBS)
+FAST_MACRO_LIBS ?= $(call corner_macro_libs,fast)
+
+# ROUTING
+# Spare capacity by layer at global route, judged by the overflow there. A layer above
+# the level's top layer is skipped. M8 and M9 carry only supply straps at the top, so
+# their resistance matters only to drop analysis.
+ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.15
+ROUTE_ITERATIONS ?= 64
+# Decaps and fillers are placed ahead of detailed routing. The filler placement takes the
+# flavour of each gap's neighbours, so every flavour in use is listed.
+DECAP_CELLS ?= $(foreach vt,$(ALL_VT),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(subst VT,,$(vt))))
+FILL_CELLS ?= $(foreach vt,$(ALL_VT),FILLER_ASAP7_75t_$(subst VT,,$(vt)) FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)))
+POWER_LAYER_RC = $(if $(top_level),M8 8.4e-3 M9 8.9e-3)
+ROUTE_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENTS \
+  POWER_LAYER_RC
+DETAIL_ROUTE_SETTINGS = SDC_MODE THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
+ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+  ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
+  RCX_RULES=$(RCX_RULES) DECAP_CELLS="$(DECAP_CELLS)" FILL_CELLS="$(FILL_CELLS)"
+ROUTE_INPUTS = flow/route_common.tcl $(COMMON) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(RCX_RULES)
+route: cts
+	@$(STAGE) $(BUILD)/5_1_grt.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
+	  flow/global_route.tcl $(ROUTE_INPUTS) $(BUILD)/4_1_cts.odb -- \
+	  $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
+	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
+	  $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
+	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt | grep -v '^ \|^-\|^$$' | head -n 12
+
+# GDS
+# The stream step is ORFS's. KLayout finds the LEF files that the technology file names
+# relative to the DEF's folder, so the .lyt is written beside the DEF: from elsewhere the
+# signal vias are lost with a warning only. The fakerams have no layout and stay empty.
+KLAYOUT_VERSION := $(shell klayout -v)
+GDS_ALLOW_EMPTY ?= fakeram_.*
+BLOCK_GDS ?=
+STREAM = $(FLOW_HOME)/util/def2stream.py
+
+# FINAL
+final: route
+	@$(STAGE) $(BUILD)/6_final.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE POWER_LAYER_RC)" \
+	  flow/final.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb -- \
+	  $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
+	@$(STAGE) $(BUILD)/klayout.lyt "$(call settings,TECH_LEF CELL_LEFS MACRO_LEFS)" \
+	  $(KLAYOUT_TECH) $(FLOW_HOME)/util/generate_klayout_tech.py -- \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/klayout.lyt \
+	  --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	@$(STAGE) $(BUILD)/6_final.gds "$(KLAYOUT_VERSION) $(call settings,TOP GDS_ALLOW_EMPTY)" \
+	  $(STREAM) $(BUILD)/klayout.lyt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(BLOCK_GDS) $(BUILD)/6_final.def -- \
+	  env GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.gds \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(STREAM)
+	@cat $(BUILD)/6_final.rpt | grep -v '^ \|^-\|^$$' | head -n 6
+
+# HAND-OFF VIEWS
+# The abstract keeps the routed shapes, each bloated a little, instead of blocking every
+# layer in use. Each Liberty corner is written in a session of its own, from the routed
+# parasitics and an SDC without the driving cell. Arguments: folder, cell, database,
+# SPEF, SDC and the function that lists a corner's Liberty files.
+define view_stages
+	@$(STAGE) $(1)/$(2).lef "$(OPENROAD_VERSION)" flow/shard_views.tcl $(3) -- \
+	  env VIEW=lef VIEW_DB=$(3) $(OPENROAD) flow/shard_views.tcl
+	@$(STAGE) $(1)/$(2)_slow.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
+	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),slow) -- \
+	  env VIEW=slow VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),slow)" $(OPENROAD) flow/shard_views.tcl
+	@$(STAGE) $(1)/$(2)_typical.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
+	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),typical) -- \
+	  env VIEW=typical VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),typical)" $(OPENROAD) flow/shard_views.tcl
+	@$(STAGE) $(1)/$(2)_fast.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
+	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),fast) -- \
+	  env VIEW=fast VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),fast)" $(OPENROAD) flow/shard_views.tcl
+endef
+level_view_libs = $(call corner_cells,$(1)) $(call corner_macro_libs,$(1))
+abstract: final
+	$(call view_stages,$(BUILD),$(TOP),$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,$(SDC),level_view_libs)
+
+# HAND-OFF
+# Named after the level, for chip integration. The top adds its bump list.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_EXTRA ?=
+handoff: abstract
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
+	@cp $(BUILD)/6_final.v $(HANDOFF)/$(TOP).v
+	@cp $(BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
+	@cp $(BUILD)/6_final.sdc $(HANDOFF)/$(TOP).sdc
+	@cp $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib $(HANDOFF)/
+	@$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/)
+	@ls -l $(HANDOFF)
 
 # CHECKS
-top_level = $(filter jhelum_flc,$(LEVEL))
 check: place
 	openroad -python -exit -no_init $(if $(top_level),scripts/check_floorplan_top.py,scripts/check_floorplan.py) \
 	  $(BUILD)/3_3_place.odb flow/$(LEVEL).mk
@@ -148,7 +262,7 @@ clean-level:
 # settings (BUILD, SCAN_NOT_LAST and the rest) would otherwise change the shard's stages.
 CLEAN_MAKE = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" \
   TMPDIR="$${TMPDIR:-/tmp}" $(MAKE)
-shard-synth shard-floorplan shard-place shard-check shard-early:
+shard-synth shard-floorplan shard-place shard-check shard-early shard-cts shard-route shard-final shard-handoff:
 	$(CLEAN_MAKE) LEVEL=flc_shard $(subst shard-,,$@)
 
 # PICTURE
@@ -169,21 +283,74 @@ xcheck:
 	scripts/reset_xcheck.sh
 
 slvt:
-	openroad -python -exit -no_init scripts/slvt_share.py build/jhelum_flc/3_3_place.odb build/flc_shard/3_3_place.odb
+	openroad -python -exit -no_init scripts/slvt_share.py build/jhelum_flc/6_final.odb build/flc_shard/6_final.odb
 
-.PHONY: xcheck slvt
+# OWN CHECKS OF THE FINAL LEVELS
+# scan shifts through every chain of the final netlist, the top's through the eight shards.
+scan:
+	scripts/scan_shift.sh $(BUILD)/6_final.v $(if $(top_level),build/flc_shard/6_final.v)
+
+# flat times the top with all eight shards, in both modes at SS and FF.
+FLAT_SRAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+flat:
+	SS_LIB_FILES="$(LIB_FILES) $(FLAT_SRAM_LIBS)" FF_LIB_FILES="$(FAST_LIB_FILES) $(FLAT_SRAM_LIBS)" \
+	  scripts/flat_timing.sh
+
+# clock-share measures the routed shard's tree against its planned share.
+clock-share:
+	DATABASE=build/flc_shard/6_final.odb SPEF=build/flc_shard/6_final.spef \
+	  LIB_FILES="$(LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" SDC=constraints/flc_shard.sdc SETRC=$(SETRC) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+
+# sources checks that the committed feed points follow the bump list and the grid.
+sources: bumps
+	openroad -python -exit -no_init scripts/power_sources.py $(BUILD)/bumps.csv $(BUILD)/2_4_grid.odb \
+	  $(BUILD)/sources.toml
+	@cmp -s $(BUILD)/sources.toml signoff/jhelum_flc.sources.toml || \
+	  { echo "signoff/jhelum_flc.sources.toml differs from $(BUILD)/sources.toml" >&2; exit 1; }
+
+# ir-study moves the hot shard through the eight positions on the final top.
+ir-study:
+	DATABASE=$(BUILD)/6_final.odb OUT=$(BUILD)/ir_study openroad -exit -no_init -threads 4 scripts/ir_study.tcl
+
+.PHONY: scan flat clock-share sources ir-study
+
+# SIGN-OFF
+# Both levels from the committed files to GDS and hand-off views, sign-off of the shard
+# and then of the top, and the project's own checks. Every step runs even when an
+# earlier one fails, and the target fails at the end if any did.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS = "LEVEL=flc_shard check" "LEVEL=jhelum_flc check" "LEVEL=flc_shard scan" \
+  "LEVEL=jhelum_flc scan" "LEVEL=jhelum_flc flat" "LEVEL=flc_shard clock-share" \
+  "LEVEL=jhelum_flc sources" "LEVEL=jhelum_flc ir-study" xcheck slvt
+signoff:
+	@status=0; \
+	$(CLEAN_MAKE) LEVEL=flc_shard handoff || status=1; \
+	$(CLEAN_MAKE) LEVEL=jhelum_flc handoff || status=1; \
+	signoff run signoff/flc_shard.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/jhelum_flc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== make $$check"; $(CLEAN_MAKE) $$check || { echo "== make $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Function checks of both levels, the shard through
-# placement with its floorplan check, and early constraint checks of both levels.
+# The README's test command: function checks of both levels with coverage and mutants,
+# the shard through placement with its floorplan and early constraint checks, and the
+# scan shift through the placed shard's chains. The top needs the routed shard's views,
+# so make signoff builds it.
 CI_OUT = build/ci
 ci:
 	python3 model/test_flc_model.py
-	signoff run signoff/flc_shard.toml --only lock,design,bench,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
-	signoff run signoff/jhelum_flc.toml --only lock,design,bench,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
+	signoff run signoff/flc_shard.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
+	signoff run signoff/jhelum_flc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
 	$(CLEAN_MAKE) LEVEL=flc_shard place check early
 	scripts/check_floorplan_fails.sh build/flc_shard/3_3_place.odb
-	$(CLEAN_MAKE) LEVEL=jhelum_flc synth
-	signoff run signoff/jhelum_flc.toml --early build/jhelum_flc/1_synth.v --out $(CI_OUT)/jhelum_flc_early -j $(THREADS)
+	DATABASE=build/flc_shard/3_3_place.odb NETLIST=$(CI_OUT)/flc_shard_placed.v \
+	  openroad -exit -no_init scripts/write_netlist.tcl
+	SCAN_OUT=$(CI_OUT)/scan scripts/scan_shift.sh $(CI_OUT)/flc_shard_placed.v
+	scripts/scan_shift_fails.sh $(CI_OUT)/flc_shard_placed.v
 
 .PHONY: ci

@@ -13,41 +13,28 @@ MACROS =
 SDC = constraints/jhelum_flc.sdc
 
 # SHARD VIEWS
-# Written from the placed shard, one openroad session a corner. The kit has only a
-# typical view of the SRAMs, so every corner reads that one.
+# Written from the routed shard, its extracted parasitics and its SDC, one openroad
+# session a corner. The kit has only a typical view of the SRAMs, so every corner reads
+# that one.
 SHARD_BUILD = build/flc_shard
-SHARD_DB = $(SHARD_BUILD)/3_3_place.odb
+SHARD_DB = $(SHARD_BUILD)/6_final.odb
+SHARD_SPEF = $(SHARD_BUILD)/6_final.spef
 SHARD_SDC = constraints/flc_shard.sdc
 SHARD_LEF = $(SHARD_BUILD)/flc_shard.lef
 shard_lib = $(SHARD_BUILD)/flc_shard_$(1).lib
-corner_libs = $(foreach vt,$(ALL_VT),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+shard_view_libs = $(call corner_cells,$(1)) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
 # The Makefile sets the kit's macro views after reading this file, so the
 # shard's own views need override.
 override MACRO_LEFS = $(SHARD_LEF)
 override MACRO_LIBS = $(call shard_lib,slow)
+corner_macro_libs = $(call shard_lib,$(1))
+BLOCK_GDS = $(SHARD_BUILD)/6_final.gds
+HANDOFF_EXTRA = $(BUILD)/bumps.csv
 
 .PHONY: views
-views: shard-place
-	@$(STAGE) $(SHARD_LEF) "$(OPENROAD_VERSION)" flow/shard_views.tcl $(SHARD_DB) -- \
-	  env VIEW=lef SHARD_DB=$(SHARD_DB) $(OPENROAD) flow/shard_views.tcl
-	@$(STAGE) $(call shard_lib,slow) "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(SHARD_DB) $(SHARD_SDC) $(call corner_libs,SS) -- \
-	  env VIEW=slow SHARD_DB=$(SHARD_DB) SHARD_SDC=$(SHARD_SDC) VIEW_LIBS="$(call corner_libs,SS)" \
-	  $(OPENROAD) flow/shard_views.tcl
-	@$(STAGE) $(call shard_lib,typical) "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(SHARD_DB) $(SHARD_SDC) $(call corner_libs,TT) -- \
-	  env VIEW=typical SHARD_DB=$(SHARD_DB) SHARD_SDC=$(SHARD_SDC) VIEW_LIBS="$(call corner_libs,TT)" \
-	  $(OPENROAD) flow/shard_views.tcl
-	@$(STAGE) $(call shard_lib,fast) "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(SHARD_DB) $(SHARD_SDC) $(call corner_libs,FF) -- \
-	  env VIEW=fast SHARD_DB=$(SHARD_DB) SHARD_SDC=$(SHARD_SDC) VIEW_LIBS="$(call corner_libs,FF)" \
-	  $(OPENROAD) flow/shard_views.tcl
+views: shard-final
+	$(call view_stages,$(SHARD_BUILD),flc_shard,$(SHARD_DB),$(SHARD_SPEF),$(SHARD_SDC),shard_view_libs)
 
 synth: views
 
@@ -92,3 +79,31 @@ bumps: floorplan
 	  openroad -python -exit -no_init flow/jhelum_flc_bumps.py $(BUILD)/2_4_grid.odb $(BUILD)/bumps.csv
 
 place: bumps
+
+# CLOCK TREE
+# The clk trunk runs from the pin up the channel to the spine centre and out to a buffer
+# in front of each shard clk pin. The top's flops and clock gates hang from taps along the
+# spine, each with its own tree and a chain of delay buffers that holds it back to the
+# shard pin arrival plus the shard's own latency. That latency is the midpoint of the
+# rising min and max clock tree paths in the shard's slow view, so it follows the view
+# when the shard is run again. hclk gets the same taps, balanced among themselves.
+# SLVT trunk buffers take about 35 ps off the shard pin arrival (14 cells). Spans of up
+# to 170 um were faster than more stages at SS.
+CTS_SCRIPT = flow/jhelum_flc_cts.tcl
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+HOLD_MARGIN = 6
+CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_SHARD_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+CLOCK_TRUNK_STEP = 170
+CLOCK_GROUPS = 4
+view_latency = $(shell awk '/timing_type : (min|max)_clock_tree_path/ {kind = 1} \
+  kind && /cell_rise/ {getline; gsub(/[^0-9.]/, ""); sum += $$0; count++; kind = 0} \
+  END {if (count == 2) printf "%.0f", sum / 2}' $(1) 2>/dev/null)
+SHARD_CLOCK_LATENCY ?= $(call view_latency,$(call shard_lib,slow))
+FAST_MACRO_LIBS = $(call corner_macro_libs,fast)
+CTS_LEVEL_SETTINGS = SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER CLOCK_DELAY_BUFFER CLOCK_TRUNK_STEP \
+  CLOCK_GROUPS
+export SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER CLOCK_DELAY_BUFFER CLOCK_TRUNK_STEP \
+  CLOCK_GROUPS FAST_MACRO_LIBS

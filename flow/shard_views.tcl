@@ -1,12 +1,14 @@
 set view $::env(VIEW)
-set folder [file dirname $::env(SHARD_DB)]
+set folder [file dirname $::env(VIEW_DB)]
 
-read_db $::env(SHARD_DB)
+read_db $::env(VIEW_DB)
+set name [[ord::get_db_block] getName]
 
 # ABSTRACT
-# The shard is not routed yet, so every layer that it uses is blocked whole.
+# From the routed layout, so the level above sees the wires that are there, each shape
+# bloated by the default margin, and can cross the free tracks.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $folder/flc_shard.lef
+  write_abstract_lef $folder/$name.lef
   exit
 }
 
@@ -17,20 +19,20 @@ suppress_message STA 1212
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 # The driving cell is left out, because write_timing_model would add its delay to every arc.
-set file [open $::env(SHARD_SDC)]
+set file [open $::env(VIEW_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-set sdc $folder/flc_shard_$view.sdc
+set sdc $folder/${name}_$view.sdc
 set file [open $sdc w]
 puts -nonewline $file $text
 close $file
+set ::clock_tree_built 1
 read_sdc $sdc
-source $::env(SETRC)
 
 # TIMING MODEL
-estimate_parasitics -placement
-write_timing_model -library_name flc_shard_$view -cell_name flc_shard $folder/flc_shard_$view.lib
+write_timing_model -library_name ${name}_$view -cell_name $name $folder/${name}_$view.lib

@@ -25,8 +25,13 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   source $::env(SETRC)
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF)]} {
+    if {![file exists $::env(SPEF)]} { error "missing $::env(SPEF)" }
+    read_spef $::env(SPEF)
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 } message]} {
   fail "cannot load $database: $message"
 }

@@ -47,7 +47,7 @@ for path in level_paths:
 levels.append((top, 1))
 
 # COUNTS
-# Macros, taps and fillers are not cells for this rule, as in the flow's stage reports.
+# Macros, taps, decaps and fillers are not cells for this rule, as in the flow's stage reports.
 print(f"{'level':<14}{'copies':>7}{'cells':>9}{'SLVT':>8}{'share':>9}")
 total_cells = 0
 total_slvt = 0
@@ -57,6 +57,8 @@ for block, count in levels:
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() in PHYSICAL_ONLY:
+            continue
+        if master.getName().startswith(("DECAP", "FILLER", "TAPCELL")):
             continue
         cells += 1
         if master.getName().endswith("_SL"):
