@@ -171,7 +171,8 @@ FILL_CELLS ?= $(foreach vt,$(ALL_VT),FILLER_ASAP7_75t_$(subst VT,,$(vt)) FILLERx
 POWER_LAYER_RC = $(if $(top_level),M8 8.4e-3 M9 8.9e-3)
 ROUTE_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENTS \
   POWER_LAYER_RC
-DETAIL_ROUTE_SETTINGS = SDC_MODE THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
+ROUTE_THREADS ?= $(THREADS)
+DETAIL_ROUTE_SETTINGS = SDC_MODE ROUTE_THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
 ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
   RCX_RULES=$(RCX_RULES) DECAP_CELLS="$(DECAP_CELLS)" FILL_CELLS="$(FILL_CELLS)"
@@ -182,8 +183,11 @@ route: cts
 	  $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
-	  $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
-	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt | grep -v '^ \|^-\|^$$' | head -n 12
+	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
+	@$(STAGE) $(BUILD)/5_3_fix.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE THREADS TOP_ROUTING_LAYER POWER_LAYER_RC)" \
+	  flow/route_fix.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb -- \
+	  $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
+	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_fix.rpt | grep -v '^ \|^-\|^$$' | head -n 18
 
 # GDS
 # The stream step is ORFS's. KLayout finds the LEF files that the technology file names
@@ -197,7 +201,7 @@ STREAM = $(FLOW_HOME)/util/def2stream.py
 # FINAL
 final: route
 	@$(STAGE) $(BUILD)/6_final.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE POWER_LAYER_RC)" \
-	  flow/final.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb -- \
+	  flow/final.tcl $(ROUTE_INPUTS) $(BUILD)/5_3_fix.odb -- \
 	  $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
 	@$(STAGE) $(BUILD)/klayout.lyt "$(call settings,TECH_LEF CELL_LEFS MACRO_LEFS)" \
 	  $(KLAYOUT_TECH) $(FLOW_HOME)/util/generate_klayout_tech.py -- \

@@ -36,3 +36,11 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_GATE_VT = SL
 HOLD_MARGIN = 6
+
+# ROUTING
+# The router reached 3 markers on its fifth pass and cleared none in the stubborn-tile
+# passes that followed, at 3 to 4 minutes each (run S9). It stops after six passes, and
+# route_fix.tcl routes the nets at any markers left again. Detailed routing takes ten
+# threads, since it is most of the shard's run time.
+ROUTE_ITERATIONS = 6
+ROUTE_THREADS = 10

@@ -107,3 +107,9 @@ CTS_LEVEL_SETTINGS = SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER C
   CLOCK_GROUPS
 export SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER CLOCK_DELAY_BUFFER CLOCK_TRUNK_STEP \
   CLOCK_GROUPS FAST_MACRO_LIBS
+
+# ROUTING
+# The shard's router left 3 markers after its fifth pass and cleared none of them in the
+# next 59 (run S9). The top stops after 12 passes, and route_fix.tcl routes the nets at
+# any markers left again.
+ROUTE_ITERATIONS = 12

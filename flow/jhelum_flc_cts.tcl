@@ -180,8 +180,15 @@ foreach {clock source start_x} [list clk $top_net $trunk_x hclk $hclk_net $hclk_
     set ys [lmap pin $pins {microns [lindex [$pin getAvgXY] 2]}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set start [expr {$clock eq "clk" ? $spine_net : $hclk_spine}]
-    set net [clock_route clock_tap_$name $::env(CTS_ROOT_BUFFER) $start $start_x $spine_y $x $y]
+    # A group by the south edge takes its clock next to the pin, not back down from the
+    # spine, which made it the latest tap by 200 ps. Its chain then holds it back.
+    if {[string match *_south $name]} {
+      set start [expr {$clock eq "clk" ? $root_net : [$hclk_port getNet]}]
+      set net [clock_route clock_tap_$name $::env(CTS_ROOT_BUFFER) $start $start_x $trunk_y $x $y]
+    } else {
+      set start [expr {$clock eq "clk" ? $spine_net : $hclk_spine}]
+      set net [clock_route clock_tap_$name $::env(CTS_ROOT_BUFFER) $start $start_x $spine_y $x $y]
+    }
     dict lappend route_starts $clock [[$block findInst clock_tap_${name}_0] findITerm A]
     set flops {}
     foreach pin $pins {
@@ -271,7 +278,7 @@ proc midpoint {entries} {
 
 # DELAY CHAINS
 # The clk taps are delayed to the shard pin arrival plus the shard's own latency from its
-# view, and the hclk taps to the latest of them, at the slow corner. The tree builder
+# view, and the hclk taps to the latest of those on the spine, at the slow corner. The tree builder
 # ignores set_clock_latency on pins, so each delay is a chain of buffers ahead of the tap.
 proc add_delay {tap} {
   global taps
@@ -293,7 +300,7 @@ proc tap_targets {sinks} {
   set targets {}
   set hclk_latest 0
   dict for {tap fields} [dict remove $taps clk_common] {
-    if {[dict get $fields clock] eq "hclk"} {
+    if {[dict get $fields clock] eq "hclk" && ![string match *_south $tap]} {
       set hclk_latest [expr {max($hclk_latest, [midpoint [dict get $sinks $tap]])}]
     }
   }
