@@ -3,6 +3,9 @@ source flow/route_common.tcl
 
 load_corners $build/5_2_route.odb
 set block [ord::get_db_block]
+
+# The fillers went in ahead of the router with their supply pins free.
+global_connect
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 

@@ -5,10 +5,10 @@ read_db $::env(VIEW_DB)
 set name [[ord::get_db_block] getName]
 
 # ABSTRACT
-# From the routed layout, so the level above sees the wires that are there, each shape
-# bloated by the default margin, and can cross the free tracks.
+# Every layer that the level uses is blocked whole, so the top routes over a shard on M7
+# and above only, as the floorplan plans, and no top wire runs beside a shard's own.
 if {$view eq "lef"} {
-  write_abstract_lef $folder/$name.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
   exit
 }
 

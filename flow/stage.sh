@@ -25,6 +25,9 @@ fi
 
 rm -f "$stamp"
 log=${output%.*}.log
+case $output in
+  *.gds|*.lyt) log=$output.log ;;
+esac
 echo "making $(basename "$output"), log in $log"
 start=$(date +%s)
 if ! "$@" > "$log" 2>&1; then
