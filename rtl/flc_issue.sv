@@ -193,6 +193,7 @@ module flc_issue
   logic [3:0]          next_index;
   logic                tokens_positive;
   logic                reserve;
+  logic [TAG_BITS:0]   free_kept;
   logic [TAG_BITS:0]   free_next;
   logic                key_room;
   logic                key_open;
@@ -216,7 +217,8 @@ module flc_issue
   assign tokens_positive = candidate_charged ? (tokens > 4'sd1) : (tokens > 4'sd0);
   assign reserve = next_valid & (next_urgent | tokens_positive);
   // The free count after this edge is tested with the late accept in the last gate.
-  assign free_next = free_entries + (TAG_BITS + 1)'(release_entry) - (TAG_BITS + 1)'(accept);
+  assign free_kept = free_entries + (TAG_BITS + 1)'(release_entry);
+  assign free_next = accept ? free_kept - 1'b1 : free_kept;
   assign key_room = (free_entries > (TAG_BITS + 1)'(1)) | release_entry | ((free_entries == (TAG_BITS + 1)'(1)) & ~accept);
   assign key_open = ~test_mode & clear_done & key_room;
 

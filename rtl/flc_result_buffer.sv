@@ -58,6 +58,7 @@ module flc_result_buffer
 
   // WILDCARD INPUT REGISTER
   logic [TAG_BITS:0]      wildcard_owed;           // allocated entries without a wildcard result
+  logic [TAG_BITS:0]      wildcard_owed_kept;
   logic [TAG_BITS:0]      wildcard_owed_next;
   logic [TAG_BITS-1:0]    wildcard_pointer;        // oldest entry without a wildcard result
   logic                   wildcard_accept;
@@ -69,7 +70,9 @@ module flc_result_buffer
 
   assign wildcard_accept = wc_valid & wc_ready;
   assign wildcard_room = (wildcard_owed > (TAG_BITS + 1)'(1)) | allocate_east | ((wildcard_owed == (TAG_BITS + 1)'(1)) & ~wildcard_accept);
-  assign wildcard_owed_next = wildcard_owed + (TAG_BITS + 1)'(allocate_east) - (TAG_BITS + 1)'(wildcard_accept);
+  // The late accept only picks between two counts that are ready early.
+  assign wildcard_owed_kept = wildcard_owed + (TAG_BITS + 1)'(allocate_east);
+  assign wildcard_owed_next = wildcard_accept ? wildcard_owed_kept - 1'b1 : wildcard_owed_kept;
 
   // wc_ready and res_valid fall one edge before the logic enters reset, so a transfer at that
   // edge is dropped by the reset that follows.
