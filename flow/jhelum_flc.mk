@@ -111,5 +111,6 @@ export SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER CLOCK_DELAY_BUF
 # ROUTING
 # The shard's router left 3 markers after its fifth pass and cleared none of them in the
 # next 59 (run S9). The top stops after 12 passes, and route_fix.tcl routes the nets at
-# any markers left again.
+# any markers left again. Detailed routing takes ten threads.
 ROUTE_ITERATIONS = 12
+ROUTE_THREADS = 10
