@@ -73,29 +73,34 @@ at 0 in functional operation.
 Hand-off views
 ==============
 
-The Makefile is to build the views below from a clean checkout. None of them
-has been built yet.
+``make LEVEL=jhelum_flc handoff`` builds the views below from a clean checkout
+into ``build/jhelum_flc/handoff``, and ``make LEVEL=flc_shard handoff`` does the
+same for the shard. The shard's own GDS is merged into the top's.
 
-===================  =============================================  ========
-View                 Content                                        State
-===================  =============================================  ========
-GDS                  the full macro, with the eight shards merged   planned
-LEF                  abstract with signal pins, the M9 supply       planned
-                     straps and obstructions on M1 to M9
-Liberty              timing model per corner (SS 0.63 V 100 C,      planned
-                     TT 0.70 V, FF 0.77 V)
-netlist              final Verilog netlist with scan                planned
-SPEF                 extracted parasitics of the top, per corner    planned
-SDC                  constraints of the ``func`` and ``shift``      planned
-                     modes
-bump list            VDD and VSS bump positions (x, y, net) with    planned
-                     the grid description
-===================  =============================================  ========
+===================  =============================================
+View                 Content
+===================  =============================================
+GDS                  the full macro, with the eight shards merged
+                     and the SRAMs as empty cells of the kit's
+                     names
+LEF                  abstract with signal pins and the supply
+                     straps, every used layer blocked
+Liberty              timing model per corner (SS 0.63 V 100 C,
+                     TT 0.70 V, FF 0.77 V), each written alone
+netlist              final Verilog netlist with scan
+SPEF                 extracted parasitics of the top, from the
+                     kit's one set of extraction rules
+SDC                  constraints of the ``func`` and ``shift``
+                     modes (the mode is chosen by ``SIGNOFF_MODE``)
+bump list            VDD and VSS bump positions (x, y, net)
+===================  =============================================
 
 The bump grid has a 50 um pitch over the whole outline, with VDD and VSS
 alternating in a checkerboard on M9. Under every bump column run one VDD and
 one VSS M9 strap, and each bump lands on the strap of its own net. The grid
-description gives the origin, pitch and pad footprint. The block takes 2.4% of
+is centred on the die: the south-west bump is a VDD bump at (23.454, 17.4) um,
+the pitch is 50 um both ways, and each pad is 16 um square. There are 70
+bumps, 35 of each net. The block takes 2.4% of
 static IR drop at peak load (3.0% at 1.25 times), counted from its bumps. The
 package and chip-level drop above the bumps is the chip owner's.
 
