@@ -25,18 +25,33 @@ if {[file exists $build/5_2_route_drc.rpt]} {
     utl::error FLW 24 "no routing report beside 5_2_route.odb, but violations remain"
   }
 }
+# A marker against a macro's obstruction lies at the macro's own pin, which no other
+# route can move, so it is only counted.
 set names {}
+set at_macros 0
 foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} $text] {
+  if {[regexp {inst:} $sources]} {
+    incr at_macros
+    continue
+  }
   foreach source $sources {
-    if {[regexp {^(inst|obs|pin):} $source]} continue
+    if {[regexp {^(obs|pin):} $source]} continue
     regsub {^net:} $source {} source
     lappend names $source
   }
 }
 set markers [llength [regexp -all -inline -line {srcs:} $text]]
+# The report drops the escapes of the database's names.
+set by_name {}
+foreach net [$block getNets] {
+  dict set by_name [string map {\\ ""} [$net getName]] $net
+}
 set nets {}
 foreach name [lsort -unique $names] {
-  set net [$block findNet $name]
+  set net NULL
+  if {[dict exists $by_name $name]} {
+    set net [dict get $by_name $name]
+  }
   if {$net eq "NULL"} {
     utl::error FLW 20 "the routing report names $name, which is no net"
   }
@@ -44,7 +59,7 @@ foreach name [lsort -unique $names] {
     lappend nets $net
   }
 }
-if {$markers > 0 && ![llength $nets]} {
+if {$markers > $at_macros && ![llength $nets]} {
   utl::error FLW 21 "$markers markers, but none is on a signal net"
 }
 
@@ -77,5 +92,5 @@ write_db $build/5_3_fix.odb
 extract $build/5_3_fix.spef
 set ::clock_tree_built 1
 read_constraints
-write_route_report 5_3_fix [dict create "markers before" $markers "nets routed again" [llength $nets] \
-  "detailed route violations" $violations]
+write_route_report 5_3_fix [dict create "markers before" $markers "markers at macro pins" $at_macros \
+  "nets routed again" [llength $nets] "detailed route violations" [expr {$violations + $at_macros}]]
