@@ -387,6 +387,46 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# BUFFERS AT THE EDGES
+# The shards reach the north and south edges, so a wire between two channels there must
+# climb to the spine and back. Repair left buffers at the foot of one channel driving the
+# port buffer in another, which the global router could not take around (1,421 gcells of
+# overflow on seven such nets). Each such buffer moves into its load's channel.
+set die [$block getDieArea]
+set edge_strip [ord::microns_to_dbu 30]
+proc at_edge {inst} {
+  global die edge_strip
+  lassign [$inst getLocation] x y
+  return [expr {$y - [$die yMin] < $edge_strip ? "south" : ([$die yMax] - $y < $edge_strip ? "north" : "")}]
+}
+set moved 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set side [at_edge $inst]
+    if {$side eq "" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set target {}
+    foreach load [$net getITerms] {
+      if {$load eq $driver || [$load getIoType] ne "INPUT"} continue
+      set other [$load getInst]
+      lassign [$other getLocation] load_x load_y
+      if {[at_edge $other] eq $side && abs($load_x - $x) > [ord::microns_to_dbu 6]} {
+        set target [list $load_x $load_y]
+      }
+    }
+    if {![llength $target]} continue
+    set step [ord::microns_to_dbu [expr {$side eq "south" ? 8 : -8}]]
+    $inst setLocation [lindex $target 0] [expr {[lindex $target 1] + $step}]
+    incr moved
+  }
+}
+utl::info FLW 16 "$moved buffers moved into the channel of their load"
+detailed_placement
 check_placement -verbose
 
 # TREE AND HOLD BUFFER COUNTS

@@ -33,13 +33,12 @@ sdc = ["constraints/jhelum_flc.sdc"]
 
 # SCAN
 # In func mode the scan ports carry no data, since scan_en holds every flop on its
-# functional input. They keep a quarter of their clock's period, so the chain ends may
-# sit anywhere along the south edge.
+# functional input, so they keep the whole period inside.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
