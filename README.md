@@ -4,44 +4,45 @@ Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cach
 
 ![placed top](runs/pictures/jhelum_flc_placed.png)
 
-The placed top (run T2, whose floorplan T3 keeps): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed shard is in `runs/pictures/flc_shard_placed.png`.
+The placed top (run T2, whose floorplan later runs keep): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed and the routed shard are in `runs/pictures/`.
 
 ## Targets and results
 
-Figures come from the tree of commit c50bfe3 (the RTL, benches and flow settings there; later commits change only documents). Timing before the clock tree uses ideal clocks; the top's timing rests on the placed shard's views and is an estimate.
+Figures come from the runs named in the last column; `runs/runs.rst` lists them with their commits. The shard's figures are from its first full sign-off run (S9). Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lookup rate | at least 952 per 1000 cycles | 957.6 | top bench, workload |
 | Key to merged result | at most 13 cycles | 10 | top bench, latency |
-| Core clock at SS, shard | 800 ps, WNS from -40 ps at this stage | +7.9 ps placed | S5 |
-| Core clock at SS, top | 800 ps, WNS from -40 ps at this stage | -22.7 ps placed (estimate; -2.1 ps in T2) | T3 |
+| Core clock at SS, shard | 800 ps | WNS -9.2 ps after extraction (10 endpoints) | S9, sign-off |
+| Hold at FF, shard | met | -1.6 ps on seven scan-in pins | S9, sign-off |
+| Core clock at SS, top | 800 ps | see the top's sign-off below | T4 |
 | Shard utilization | 54% | 54.0% at synthesis, 57.2% placed | S5 |
-| SLVT share | at most 28% over all levels | 0.65% (0% in the shard, 7.4% of the top's own cells) | S5, T3, `make slvt` |
+| SLVT share | at most 28% over all levels | 0.65% placed; `make slvt` on the final levels | S5, T3 |
 | Channels between shards | at most 12 um | 11.124 um | T2 |
 | Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
-| Shard size | 26,000 cells planned | 14,083 synthesized at STASH_DEPTH 12 | S5 |
+| Shard size | 26,000 cells planned | 14,204 synthesized at STASH_DEPTH 12 | S9 |
 | Top size | 16,000 cells planned | 10,305 synthesized | T1 |
-| Insertion and skew | 600 ps and 100 ps from `clk` | shard's first tree: 340 ps (over its planned 250 ps share) and 56 ps; no top tree yet | S6 |
-| Static IR drop | 3% at 1.25 x peak load | not analysed yet | |
-| Hold at FF | met | not analysed yet | |
-| Sign-off | SIGNOFF PASS at both levels | not signed off | |
+| Insertion and skew | 600 ps and 100 ps from `clk`, flat | shard tree 278 ps and 49 ps; top tree estimate 473 ps and 42 ps flat | S9, T4 |
+| Static IR drop, shard | 0.4% of the 3% | 0.463% on VSS (estimate) | S9, sign-off |
+| Static IR drop, top | 3% at 1.25 x peak load, eight positions | 2.17% worst on the placed top (estimate, study script) | IR study |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, IR, slack and clock slew open | S9 |
 
 ## What is closed and what is open
 
-Closed at this commit:
-- the specification, interface, integration notes and review table (DR-1 to DR-13 and three cases of a second review);
+Closed:
+- the specification, interface, integration notes and review table;
 - the Python reference model and both Murphi models (`make model`, outside CI);
-- the whole RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind its wrapper;
-- both benches: every run passes, and sign-off's mutant bars are met at both levels (shard 28/30 and 19/20, top 27/30 and 15/20);
-- both levels synthesized and placed on their designed floorplans with scan flops and clock gates, placed timing within 5% of the period, and a floorplan and scan check of each placed level (`make LEVEL=... check`).
+- the whole RTL of both levels, frozen as described below;
+- both benches, with sign-off's coverage and mutant bars met at both levels (shard 99.6% of lines and 99.0% of branches, top 99.5% and 98.5%; mutants shard 28/30 and 19/20, top 26/30 and 15/20), and coverage and mutants in CI;
+- the shard from RTL to GDS with its abstract and per-corner Liberty views, and its first full sign-off run;
+- the project's own checks: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`), each seen to fail on a bad input.
 
-Open:
-- the clock trees (the shard's first tree misses its insertion share and setup, run S6), routing, GDS and the hand-off views beyond the placed shard's abstract and timing views;
-- IR drop, hold at the fast corner, and the full sign-off run at both levels;
-- the project's own scripts for scan shift, flat timing, insertion and skew, and the eight-position IR study (the four-state reset run, `make xcheck`, and the SLVT share, `make slvt`, exist and pass).
+Open: every item in `signoff/pending`, with its figure. Nothing is signed off.
 
-Nothing is signed off. Every sign-off check run so far passes; `signoff/pending` lists the one miss of the project's own scripts (the shard's clock insertion), and the checks not yet run need the routed layouts.
+## RTL freeze
+
+The RTL is frozen at commit b0db75f. The last changes before it came from the clock tree and routing runs: clock gates split to at most 64 flops with an early re-probe enable (S6 to S8), and the issue select and the two late-accept counts at the top (T3, T4). From here on an RTL change needs a reason from a report, a review or a failing test, and both benches, coverage and mutants are run again.
 
 ## Layout
 
@@ -59,13 +60,13 @@ Nothing is signed off. Every sign-off check run so far passes; `signoff/pending`
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog (for `make xcheck`), Python 3, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI).
+The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), KLayout, Verilator 5, Icarus Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI).
 
 ## Commands
 
 - Test (what CI runs): `make ci`
-- A level through placement: `make LEVEL=flc_shard place`, `make LEVEL=jhelum_flc place`
+- Everything, from the committed files to GDS, hand-off views, sign-off and the project's own checks: `make signoff`
+- A level to GDS and its hand-off views: `make LEVEL=flc_shard handoff`, `make LEVEL=jhelum_flc handoff` (stages: `synth`, `floorplan`, `place`, `cts`, `route`, `final`)
 - Floorplan and scan check of a placed level: `make LEVEL=flc_shard check`, `make LEVEL=jhelum_flc check`
-- Shard clock tree with its insertion and skew check: `make LEVEL=flc_shard cts`
-- Four-state reset run and SLVT share: `make xcheck`, `make slvt`
+- Own checks of the final levels: `make LEVEL=flc_shard scan`, `make LEVEL=jhelum_flc scan`, `make LEVEL=jhelum_flc flat`, `make clock-share`, `make LEVEL=jhelum_flc sources`, `make LEVEL=jhelum_flc ir-study`, `make xcheck`, `make slvt`
 - Protocol models: `make model`
