@@ -624,19 +624,27 @@ The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 15 of
-20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. The
-survivors change only the bucket version bits, which no output reads, path
-entries that are rewritten before they are read, the order between shards
-that the interface leaves free, or which cycle the engine uses.
-Project scripts cover the rest (the floorplan and scan check of both placed
-levels exists, the others come with the clock tree and routing):
+Both benches pass every run. Sign-off's mutant draw catches 26 of 30 and 15 of
+20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. Some
+survivors can show at no port: the bucket version bits, which no output reads,
+path entries that are rewritten before they are read, a clock gate's inverted
+clock on an entry that is written once per lookup, and an address reloaded with
+the value it holds. Others are open and want sharper runs: a re-probe queue push
+and pop in the same cycle whose phantom entry re-probes an absent key, a command
+that reaches an engine in the one idle cycle between two stash drains, and the
+engine's write requests in shards that the top bench drives lightly.
 
-* scan shift simulation through all chains,
+Project scripts cover the rest, each through a make target and each seen to
+fail on a bad input:
+
+* scan shift simulation through all chains (``scan``),
 * a short four-state Icarus run in which no control output (``key_ready``,
   ``wc_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown after
-  reset,
-* flat timing of the top with all eight shards,
-* SLVT share, insertion delay and skew,
-* utilization, keep-outs, pin sides and channel widths,
-* the eight-position IR study.
+  reset (``xcheck``),
+* flat timing of the top with all eight shards, in both modes at SS and FF,
+  with the insertion delay and skew from ``clk`` (``flat``),
+* the shard's insertion against its share (``clock-share``) and the SLVT share
+  (``slvt``),
+* utilization, keep-outs, pin sides and channel widths (``check``),
+* the feed points against the bump list (``sources``) and the eight-position IR
+  study (``ir-study``).
