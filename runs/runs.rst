@@ -129,3 +129,13 @@ Area is standard cells without SRAMs.
      - n/a
      - not kept
      - `shard clock tree <shard_clock_tree.rst>`_
+   * - S9
+     - flc_shard
+     - routed and extracted, sign-off
+     - -9.2
+     - -46.9
+     - -1.6 (FF)
+     - 0
+     - 2
+     - 3,276.5
+     - `shard routing <shard_route.rst>`_
