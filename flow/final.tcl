@@ -12,6 +12,15 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# UNIQUE NAMES
+# A net that bears an instance's name makes the written netlist unreadable to Yosys.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # DATABASE, LAYOUT AND NETLIST
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -43,7 +43,7 @@ proc clock_buffer {name master x y input {output {}}} {
     [expr {[ord::microns_to_dbu $y] - [$cell getHeight] / 2}]
   $inst setPlacementStatus PLACED
   if {$output eq {}} {
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
   }
   [$inst findITerm A] connect $input
