@@ -48,3 +48,43 @@ The worst slow path was ``scan_out[3]`` against a quarter of the period outside,
 the SDC no longer sets outside the shift mode, since the chain ends carry nothing
 there. The functional misses left are the wildcard count (-22.6 ps), the command
 sequence numbers (-19.2 ps) and ``wc_ready`` (-15.9 ps).
+
+Detailed route and final
+------------------------
+
+Detailed routing took 66 minutes on ten threads and ran 5,172, 682, 394, 27, 20 and
+then 14 to 9 markers over its twelve passes. The nine left are M5 spacing between
+signal wires and a VDD strap at the spine's south edge (y = 152.46 um). Routing those
+nets again through ``route_fix.tcl`` started a full pass of the whole top, which was
+stopped after two minutes, so the final stage took the detailed route as it was.
+The final netlist first carried nine nets with the names of their clock buffers, which
+Yosys refused; the final stage now renames such nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - clock tree
+     - -125.4
+     - -3,589.9
+     - +3.7
+     - insertion 473.4 ps, skew 41.5 ps (estimate)
+   * - global route
+     - -98.0
+     - -865.2
+     - +6.0
+     - overflow 0, 327,001 um
+   * - detailed route, extracted
+     - -29.8
+     - -1,900.8
+     - -6.1
+     - 9 markers, 288,010 um
+
+The setup and hold figures after detailed routing were read with the SDC in which the
+scan ports take nothing outside the shift mode, while placement and the tree were
+repaired with a quarter of the period outside. Hold repair therefore never saw the
+scan-in pins with their zero minimum delay.

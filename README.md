@@ -16,17 +16,20 @@ Figures come from the runs named in the last column; `runs/runs.rst` lists them 
 | Key to merged result | at most 13 cycles | 10 | top bench, latency |
 | Core clock at SS, shard | 800 ps | WNS -9.2 ps after extraction (10 endpoints) | S9, sign-off |
 | Hold at FF, shard | met | -1.6 ps on seven scan-in pins | S9, sign-off |
-| Core clock at SS, top | 800 ps | see the top's sign-off below | T4 |
+| Core clock at SS, top | 800 ps | WNS -30.0 ps from key_valid into the issue register (118 endpoints); flat with the shards -36.5 ps | T4, sign-off and `make flat` |
+| Hold, top | met | -8.4 ps (wc_action at SS) and -6.1 ps (scan-in pins at FF); flat -13.6 ps | T4, sign-off and `make flat` |
 | Shard utilization | 54% | 54.0% at synthesis, 57.2% placed | S5 |
 | SLVT share | at most 28% over all levels | 0.65% placed; `make slvt` on the final levels | S5, T3 |
 | Channels between shards | at most 12 um | 11.124 um | T2 |
 | Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
 | Shard size | 26,000 cells planned | 14,204 synthesized at STASH_DEPTH 12 | S9 |
 | Top size | 16,000 cells planned | 10,305 synthesized | T1 |
-| Insertion and skew | 600 ps and 100 ps from `clk`, flat | shard tree 278 ps and 49 ps; top tree estimate 473 ps and 42 ps flat | S9, T4 |
+| Insertion and skew | 600 ps and 100 ps from `clk`, flat | 469.2 ps and 75.6 ps at SS, 344.5 ps and 86.8 ps at FF, flat over 37,182 sinks | T4 with S9, `make flat` |
 | Static IR drop, shard | 0.4% of the 3% | 0.463% on VSS (estimate) | S9, sign-off |
-| Static IR drop, top | 3% at 1.25 x peak load, eight positions | 2.17% worst on the placed top (estimate, study script) | IR study |
+| Static IR drop, top | 3% at 1.25 x peak load, eight positions | 2.69% to 2.90% on the final top against the top's 2.5% share (estimate) | T4, `make ir-study` |
+| Scan | every chain shifts | 12 top chains through all shards (4,304 to 4,312 flops) and the shard's 4 pass | T4, S9, `make scan` |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, IR, slack and clock slew open | S9 |
+| Top sign-off | SIGNOFF PASS | not signed off: see `runs/signoff_runs.rst` and `signoff/pending` | T4 |
 
 ## What is closed and what is open
 
@@ -35,7 +38,7 @@ Closed:
 - the Python reference model and both Murphi models (`make model`, outside CI);
 - the whole RTL of both levels, frozen as described below;
 - both benches, with sign-off's coverage and mutant bars met at both levels (shard 99.6% of lines and 99.0% of branches, top 99.5% and 98.5%; mutants shard 28/30 and 19/20, top 26/30 and 15/20), and coverage and mutants in CI;
-- the shard from RTL to GDS with its abstract and per-corner Liberty views, and its first full sign-off run;
+- both levels from RTL to GDS, the shard's abstract and per-corner Liberty views, and a first complete sign-off run of each level (`runs/signoff_runs.rst`);
 - the project's own checks: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`), each seen to fail on a bad input.
 
 Open: every item in `signoff/pending`, with its figure. Nothing is signed off.
