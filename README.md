@@ -19,7 +19,7 @@ Figures come from the runs named in the last column; `runs/runs.rst` lists them 
 | Core clock at SS, top | 800 ps | WNS -30.0 ps from key_valid into the issue register (118 endpoints); flat with the shards -36.5 ps | T4, sign-off and `make flat` |
 | Hold, top | met | -8.4 ps (wc_action at SS) and -6.1 ps (scan-in pins at FF); flat -13.6 ps | T4, sign-off and `make flat` |
 | Shard utilization | 54% | 54.0% at synthesis, 57.2% placed | S5 |
-| SLVT share | at most 28% over all levels | 0.65% placed; `make slvt` on the final levels | S5, T3 |
+| SLVT share | at most 28% over all levels | 5.96% over the final levels (shard 5.83%, top 7.34%) | S9, T4, `make slvt` |
 | Channels between shards | at most 12 um | 11.124 um | T2 |
 | Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
 | Shard size | 26,000 cells planned | 14,204 synthesized at STASH_DEPTH 12 | S9 |
