@@ -139,3 +139,13 @@ Area is standard cells without SRAMs.
      - 2
      - 3,276.5
      - `shard routing <shard_route.rst>`_
+   * - T4
+     - jhelum_flc
+     - routed and extracted, sign-off
+     - -30.0
+     - -1,900.8
+     - -6.1 (FF)
+     - 0
+     - 9
+     - 2,609.1
+     - `top routing <top_route.rst>`_, `sign-off runs <signoff_runs.rst>`_
