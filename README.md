@@ -41,7 +41,7 @@ Closed:
 - both levels from RTL to GDS, the shard's abstract and per-corner Liberty views, and a first complete sign-off run of each level (`runs/signoff_runs.rst`);
 - the project's own checks: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`), each seen to fail on a bad input.
 
-Open: every item in `signoff/pending`, with its figure. Nothing is signed off.
+Open: every item in `signoff/pending`, with its figure, and the top's Liberty hand-off views (its LEF is written, but the slow-corner session ended without writing its view and was not traced). The two-corner loading code is repeated in the three stages that repair hold (`flow/cts.tcl`, `flow/jhelum_flc_cts.tcl`, `flow/route_common.tcl`). Nothing is signed off.
 
 ## RTL freeze
 
