@@ -25,8 +25,22 @@ read_slang --ignore-assertions --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# Registers keep the names and state codes of the RTL, so that each flop pairs with its
+# register in the proofs against the RTL, and an unused state code recovers as in the RTL.
+# Recoded one-hot, the AHB phase had no row for the all-zero code and stayed there through
+# reset (run T4). Arrays become registers word for word before a memory pass can widen them
+# (opt_mem_widen joins the eight holdoff counters into one word). The keep mark then stops
+# opt_merge from joining equal flops (a Gray pointer's top bit and its binary twin). Flops
+# that are constant or unread are still removed.
+yosys proc
+flatten
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*ff*}
+synth -top $top -flatten -noabc -nofsm -run coarse:
 opt_clean -purge
+splitnets
+
 # Flops take the names of their registers, which reports and scan chains then show.
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
