@@ -164,6 +164,8 @@ FAST_MACRO_LIBS ?= $(call corner_macro_libs,fast)
 # their resistance matters only to drop analysis.
 ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.15
 ROUTE_ITERATIONS ?= 64
+# Whether route_fix.tcl routes the nets at the markers again, which costs a full pass.
+ROUTE_FIX ?= 0
 # Decaps and fillers are placed ahead of detailed routing. The filler placement takes the
 # flavour of each gap's neighbours, so every flavour in use is listed.
 DECAP_CELLS ?= $(foreach vt,$(ALL_VT),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(subst VT,,$(vt))))
@@ -173,7 +175,7 @@ ROUTE_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN HOLD_M
   POWER_LAYER_RC
 ROUTE_THREADS ?= $(THREADS)
 DETAIL_ROUTE_SETTINGS = SDC_MODE ROUTE_THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
-ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+ROUTE_ENV = env ROUTE_FIX=$(ROUTE_FIX) FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
   RCX_RULES=$(RCX_RULES) DECAP_CELLS="$(DECAP_CELLS)" FILL_CELLS="$(FILL_CELLS)"
 ROUTE_INPUTS = flow/route_common.tcl $(COMMON) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(RCX_RULES)
@@ -184,7 +186,7 @@ route: cts
 	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
-	@$(STAGE) $(BUILD)/5_3_fix.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE THREADS TOP_ROUTING_LAYER POWER_LAYER_RC)" \
+	@$(STAGE) $(BUILD)/5_3_fix.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE THREADS TOP_ROUTING_LAYER POWER_LAYER_RC ROUTE_FIX)" \
 	  flow/route_fix.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb -- \
 	  $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
 	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_fix.rpt | grep -v '^ \|^-\|^$$' | head -n 18

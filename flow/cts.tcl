@@ -46,6 +46,40 @@ if {$::env(CLOCK_GATE_VT) ne ""} {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -dont_use_dummy_load
 
+# LEAF BUFFERS
+# The builder left the leaf buffers of the re-probe slices up to 59 um from the flops they
+# drive, and those flops saw 84 ps of clock slew at TT against 60 ps (run S9). A leaf buffer
+# more than 10 um from the centre of its flops moves there, and legalization follows.
+set leaf_reach [ord::microns_to_dbu 10]
+set leaves_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach load [$net getITerms] {
+    if {$load eq $output} continue
+    if {[string match clkbuf_* [[$load getInst] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$load getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$output getAvgXY] ok x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= $leaf_reach} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  incr leaves_moved
+}
+utl::info FLW 19 "$leaves_moved leaf buffers moved to their flops"
+
 # CONSTRAINTS ON THE BUILT TREE
 # Sourced again so that the port budgets count from the propagated mean register arrival.
 set ::clock_tree_built 1
@@ -94,6 +128,7 @@ foreach inst [$block getInsts] {
 }
 set file [open $build/4_cts_build.rpt w]
 puts $file "clock tree: $tree_buffers buffers and $delay_buffers delay buffers ($::env(CTS_ROOT_BUFFER) root, $::env(CTS_BUFFERS))"
+puts $file "leaf buffers moved to their flops: $leaves_moved"
 puts $file "hold repair: $hold_buffers buffers (margin $::env(HOLD_MARGIN) ps, slow and fast corners)"
 puts $file [format "SRAM inputs driven by a hold buffer: %d of %d, at most %.1f um from the pin" $sram_buffers $sram_inputs $sram_distance]
 close $file

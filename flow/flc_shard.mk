@@ -30,17 +30,22 @@ PLACE_DENSITY = 0.62
 # CLOCK TREE
 # BUFx12 trunk and BUFx4 to BUFx12 branches. With LVT buffers and the RVT gates that
 # synthesis gives, the tree took 367 ps (run S7), so both move to SLVT: about 770 cells,
-# 4% of the shard. The hold margin covers the 4 to 6 ps by which flat timing of the top
-# reads hold inside a shard worse.
+# 4% of the shard.
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_GATE_VT = SL
-HOLD_MARGIN = 6
+
+# REPAIR MARGINS
+# From global route to the extracted layout the shard lost 19 ps of setup and 6 ps of
+# hold (run S9). The hold margin also covers the 4 to 6 ps by which flat timing of the top
+# reads hold inside a shard worse.
+SETUP_MARGIN = 30
+HOLD_MARGIN = 12
 
 # ROUTING
 # The router reached 3 markers on its fifth pass and cleared none in the stubborn-tile
 # passes that followed, at 3 to 4 minutes each (run S9). It stops after six passes, and
-# route_fix.tcl routes the nets at any markers left again. Detailed routing takes ten
+# the markers left are counted, not routed again (ROUTE_FIX). Detailed routing takes ten
 # threads, since it is most of the shard's run time.
 ROUTE_ITERATIONS = 6
 ROUTE_THREADS = 10

@@ -85,14 +85,16 @@ middle = west + ram_width + channel
 column_top = core.yMax()
 
 placed = []
+# An action memory stands one halo below the key memory above it. Abutted, its top pin lay
+# 48 nm from the key memory's obstruction, and the router left a spacing marker at each.
 key = place(rams[(0, "key0")], "R180", west, column_top)
-placed.append(place(rams[(0, "action")], "R180", west, key.yMin()))
+placed.append(place(rams[(0, "action")], "R180", west, key.yMin() - halo))
 placed.append(key)
 placed.append(place(rams[(0, "key1")], "MX", middle, column_top))
 placed.append(place(rams[(1, "key1")], "R180", middle + ram_width, column_top))
 key = place(rams[(1, "key0")], "MX", east, column_top)
 placed.append(key)
-placed.append(place(rams[(1, "action")], "MX", east, key.yMin()))
+placed.append(place(rams[(1, "action")], "MX", east, key.yMin() - halo))
 
 for (way, role), inst in sorted(rams.items()):
     box = inst.getBBox()

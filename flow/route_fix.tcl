@@ -64,7 +64,13 @@ if {$markers > $at_macros && ![llength $nets]} {
 }
 
 # ROUTE AGAIN
-set violations 0
+# With ROUTE_FIX at 0 the routed database is kept and its markers are only counted. The
+# router takes the whole design again from its first pass, however few nets lost their
+# wires: on the shard that pass alone took 10 minutes and left 499 markers (run S10).
+set violations [expr {$markers - $at_macros}]
+if {!$::env(ROUTE_FIX)} {
+  set nets {}
+}
 if {[llength $nets]} {
   global_route -start_incremental
   foreach net $nets {
