@@ -176,8 +176,8 @@ def sram_problems():
         key, action = found[(way, "key0")].getBBox(), found[(way, "action")].getBBox()
         if core.yMax() - key.yMax() > 0.3 * micron or found[(way, "key1")].getBBox().yMax() < key.yMax() - 0.3 * micron:
             yield f"way {way} keys are not against the north edge"
-        if abs(action.yMax() - key.yMin()) > 0.3 * micron or action.xMin() != key.xMin():
-            yield f"way {way} action memory is not stacked under its slot 0 key"
+        if abs(key.yMin() - halo - action.yMax()) > 0.3 * micron or action.xMin() != key.xMin():
+            yield f"way {way} action memory is not stacked one halo under its slot 0 key"
 
 
 if level == "flc_shard":
