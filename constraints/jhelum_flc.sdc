@@ -86,10 +86,9 @@ set_port_budget $fabric [expr {$shift ? $half_fabric : 1000}] \
 # SCAN
 # Chains 0 to 10 run on clk and chain 11 on hclk. The scan ports carry data only in the
 # shift mode, where they get half the period of their clock. In the other modes scan_en
-# holds every flop on its functional input and the chain ends carry nothing, so the ports
-# keep the whole period inside. A quarter outside left the run from the far shards to the
-# south edge 98 ps short after global route (run T4).
-set scan_share [expr {$shift ? 0.5 : 0.0}]
+# holds every flop on its functional input, so the ports get a token 5% outside. A quarter
+# left the run from the far shards to the south edge 98 ps short after global route (run T4).
+set scan_share [expr {$shift ? 0.5 : 0.05}]
 set_port_budget $core [expr {$scan_share * $core_period}] \
   [get_ports {scan_in[10:0]}] [get_ports {scan_out[10:0]}]
 set_port_budget $fabric [expr {$scan_share * $fabric_period}] \

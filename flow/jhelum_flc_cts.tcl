@@ -189,7 +189,12 @@ foreach {clock source start_x} [list clk $top_net $trunk_x hclk $hclk_net $hclk_
       set start [expr {$clock eq "clk" ? $spine_net : $hclk_spine}]
       set net [clock_route clock_tap_$name $::env(CTS_ROOT_BUFFER) $start $start_x $spine_y $x $y]
     }
-    dict lappend route_starts $clock [[$block findInst clock_tap_${name}_0] findITerm A]
+    # A south group's route starts by the pin, so it stays off the shared chain at the
+    # spine centre. On it, the wire back down to the pin took that chain's slew to 230 ps
+    # and every clk tap 60 to 80 ps past its target (trial of this flow on the S9 views).
+    if {![string match *_south $name]} {
+      dict lappend route_starts $clock [[$block findInst clock_tap_${name}_0] findITerm A]
+    }
     set flops {}
     foreach pin $pins {
       $pin disconnect
@@ -295,13 +300,17 @@ proc add_delay {tap} {
   dict set taps $tap chain [expr {[dict get $fields chain] + 1}]
 }
 
+# The hclk target is taken once, from the taps before any delay. Taken again after every
+# pass, it followed each overshoot upwards and ended 140 ps late with 170 ps of skew.
 proc tap_targets {sinks} {
-  global taps
+  global taps hclk_latest
   set targets {}
-  set hclk_latest 0
-  dict for {tap fields} [dict remove $taps clk_common] {
-    if {[dict get $fields clock] eq "hclk" && ![string match *_south $tap]} {
-      set hclk_latest [expr {max($hclk_latest, [midpoint [dict get $sinks $tap]])}]
+  if {![info exists hclk_latest]} {
+    set hclk_latest 0
+    dict for {tap fields} [dict remove $taps clk_common] {
+      if {[dict get $fields clock] eq "hclk" && ![string match *_south $tap]} {
+        set hclk_latest [expr {max($hclk_latest, [midpoint [dict get $sinks $tap]])}]
+      }
     }
   }
   dict for {tap fields} [dict remove $taps clk_common] {
@@ -392,40 +401,92 @@ detailed_placement
 # The shards reach the north and south edges, so a wire between two channels there must
 # climb to the spine and back. Repair left buffers at the foot of one channel driving the
 # port buffer in another, which the global router could not take around (1,421 gcells of
-# overflow on seven such nets). Each such buffer moves into its load's channel.
+# overflow on seven such nets). Each such buffer moves into its load's channel. An input
+# port's buffers go the other way: a buffer at the edge that the port or one of its moved
+# buffers drives moves into the port's channel. Left in the next channel, the first buffer
+# of scan_in[1] gave 204 gcells of overflow.
 set die [$block getDieArea]
 set edge_strip [ord::microns_to_dbu 30]
-proc at_edge {inst} {
+set channel_reach [ord::microns_to_dbu 6]
+proc edge_side {y} {
   global die edge_strip
-  lassign [$inst getLocation] x y
   return [expr {$y - [$die yMin] < $edge_strip ? "south" : ([$die yMax] - $y < $edge_strip ? "north" : "")}]
 }
-set moved 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set side [at_edge $inst]
-    if {$side eq "" || ![string match BUF* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set target {}
+proc at_edge {inst} {
+  return [edge_side [lindex [$inst getLocation] 1]]
+}
+proc inward {side} {
+  return [ord::microns_to_dbu [expr {$side eq "south" ? 8 : -8}]]
+}
+
+proc keep_channels {} {
+  global block channel_reach
+  set anchors {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set side [edge_side [$box yMin]]
+    if {$side ne ""} {
+      lappend anchors [list [$port getNet] $x [expr {[$box yMin] + [inward $side]}] $side]
+    }
+  }
+  set anchored {}
+  set moved 0
+  while {[llength $anchors]} {
+    set anchors [lassign $anchors anchor]
+    lassign $anchor net x y side
     foreach load [$net getITerms] {
-      if {$load eq $driver || [$load getIoType] ne "INPUT"} continue
-      set other [$load getInst]
-      lassign [$other getLocation] load_x load_y
-      if {[at_edge $other] eq $side && abs($load_x - $x) > [ord::microns_to_dbu 6]} {
-        set target [list $load_x $load_y]
+      if {[$load getIoType] ne "INPUT"} continue
+      set inst [$load getInst]
+      if {[dict exists $anchored [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[at_edge $inst] ne $side || abs([lindex [$inst getLocation] 0] - $x) <= $channel_reach} continue
+      $inst setLocation $x $y
+      dict set anchored [$inst getName] 1
+      incr moved
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend anchors [list [$output getNet] $x $y $side]
       }
     }
-    if {![llength $target]} continue
-    set step [ord::microns_to_dbu [expr {$side eq "south" ? 8 : -8}]]
-    $inst setLocation [lindex $target 0] [expr {[lindex $target 1] + $step}]
-    incr moved
   }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set side [at_edge $inst]
+      if {$side eq "" || [dict exists $anchored [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      set target {}
+      foreach load [$net getITerms] {
+        if {$load eq $driver || [$load getIoType] ne "INPUT"} continue
+        set other [$load getInst]
+        lassign [$other getLocation] load_x load_y
+        if {[at_edge $other] eq $side && abs($load_x - $x) > $channel_reach} {
+          set target [list $load_x $load_y]
+        }
+      }
+      if {![llength $target]} continue
+      $inst setLocation [lindex $target 0] [expr {[lindex $target 1] + [inward $side]}]
+      incr moved
+    }
+  }
+  return $moved
 }
-utl::info FLW 16 "$moved buffers moved into the channel of their load"
+utl::info FLW 16 "[keep_channels] buffers moved into the channel of their port or load"
+
+# REPAIR AFTER THE MOVES
+# A moved buffer leaves a long wire to its driver. Routed over the shards, such wires and
+# the 245 um ones that repair at global route left gave 62 pins of up to 516 ps against the
+# 320 ps limit (run T4), so nets are cut to 100 um here with a fifth of the limit spare.
+# The buffers that this adds at the edges are moved once more.
+estimate_parasitics -placement
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+utl::info FLW 16 "[keep_channels] buffers moved into the channel of their port or load"
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,10 @@ set m9_offset [expr {$first_column - 3 - $core_west}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps stand 2.7 um apart. At 5.4 um the IR study read 2.7% to 2.9% at the result
+# buffer's clock buffers against the top's 2.5% (run T4). Spine signals run mostly on M4
+# and M6, so M5 has room.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 1.0
@@ -46,8 +49,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SHARD PINS
-# The shard supply pins are its M6 straps, joined to the M7 straps that cross them.
-define_pdn_grid -name shard -macro -cells flc_shard -voltage_domains CORE
+# The shard supply pins are its M6 straps, joined to the M7 straps that cross them. The
+# halo keeps the spine's straps and rails 1.08 um off the shard edges, inside the placement
+# halo. Where an M5 strap ran up to the edge beside a shard pin, the pin's wire north had
+# no room, and the router left nine spacing markers against VDD (run T4).
+define_pdn_grid -name shard -macro -cells flc_shard -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

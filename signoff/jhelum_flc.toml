@@ -33,12 +33,12 @@ sdc = ["constraints/jhelum_flc.sdc"]
 
 # SCAN
 # In func mode the scan ports carry no data, since scan_en holds every flop on its
-# functional input, so they keep the whole period inside.
+# functional input, so they get a token 5% of their clock's period outside.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
