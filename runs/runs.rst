@@ -149,3 +149,33 @@ Area is standard cells without SRAMs.
      - 9
      - 2,609.1
      - `top routing <top_route.rst>`_, `sign-off runs <signoff_runs.rst>`_
+   * - S10
+     - flc_shard
+     - routed and extracted, sign-off
+     - -12.3
+     - -60.9
+     - +4.6 (FF)
+     - 0
+     - 2
+     - 3,423.0
+     - `shard routing <shard_route.rst>`_, `sign-off runs <signoff_runs.rst>`_
+   * - T5
+     - jhelum_flc
+     - global route, trial on the S9 views
+     - -7.5
+     - -7.6
+     - +14.0 (FF)
+     - 0
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_
+   * - T6
+     - jhelum_flc
+     - routed and extracted, sign-off
+     - -206.9
+     - -1,724.0
+     - -5.5 (FF, outputs)
+     - 0
+     - 0
+     - 2,992.2
+     - `top routing <top_route.rst>`_, `sign-off runs <signoff_runs.rst>`_

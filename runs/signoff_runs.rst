@@ -1,13 +1,93 @@
 Sign-off runs
 =============
 
+Runs S10 and T6
+---------------
+
+The second round runs on the routed shard of run S10 and the top of run T6, both
+synthesized with the RTL's registers kept.
+
+``signoff run signoff/flc_shard.toml -j 4 --record`` (17 minutes) ended in SIGNOFF
+OPEN: 24 checks pass, and routing, IR and slack are open. A first run without
+``--record`` had shown the same misses and four pending rows with nothing under them,
+which were removed::
+
+    OPEN  slack    setup/func/SS: -0.012286 ns, key_q[22] to rsp_action[14]; 13 of 9366 endpoints
+    OPEN  routing  rules/Metal_Spacing/M3: VSS and _05121_ at (71.632, 19.963), VSS and
+                   net4582 at (61.913, 51.856)
+    OPEN  ir       drop/VDD 0.45443 %, drop/VSS 0.465 % (at most 0.4), at leaf buffers of
+                   the register clock tree
+    figures: synth_cells=15271 cell_area_um2=3423 wire_length_um=2.3545e+05 power_mw=22.694
+             setup_slack_ns=-0.012286 hold_slack_ns=0.004622
+
+Clock slew at TT now reads 31.2 ps (60 ps allowed), hold passes at every corner with
++4.6 ps at FF, and the SRAM markers are gone. Mutants catch 28 of 30 and 19 of 20,
+coverage is 99.6% of lines and 99.0% of branches.
+
+``signoff run signoff/jhelum_flc.toml -j 12 --record`` (29 minutes, DRC most of it) ended
+in SIGNOFF OPEN: 25 checks pass, and slack, clocks, electrical and levels are open. A
+first pass with ``--only`` and without DRC, mutants and the function checks had shown
+eight pending rows with nothing under them, which were removed, and the new misses,
+which got rows::
+
+    OPEN  slack       setup/func/SS: -0.20694 ns, haddr[2] to hrdata[24]; 46 of 8769 endpoints
+                      output_setup/func/SS: -0.018788 ns, u_shard7/scan_out[1] to scan_out[5]
+                      setup/func/TT: -0.023474 ns on the same haddr path
+                      output_hold at FF, func and shift: -0.00546 ns on 19 hrdata ports
+    OPEN  clocks      slew/func/TT and slew/shift/TT: 78.129 ps (at most 60) at hrdata[10]_reg/CLK
+    OPEN  electrical  slew at 3 pins, worst 0.5127 ns at wire10450/A (at most 0.32)
+    OPEN  levels      flc_shard: build/signoff/flc_shard/report.json says OPEN
+    figures: synth_cells=10982 cell_area_um2=2992.2 wire_length_um=2.8099e+05 power_mw=190.33
+             setup_slack_ns=-0.20694 hold_slack_ns=-0.00546
+
+Gatesim (every test from three random starts and from all ones, on both netlists), rtl
+(every register paired and proved), power (190.3 mW on the workload) and IR (1.07% on
+VDD and 1.05% on VSS against 2%) pass now, as do routing (no marker), DRC on the whole
+deck, LVS, hold inside the top at every corner, the sdc check with the scan ports' 5%
+share, mutants (26 of 30 and 16 of 20) and coverage (99.5% and 98.5%). T4's gatesim
+failure was not a reset lag between bench and interface, as its pending row guessed,
+but the one-hot AHB phase that synthesis had made, which started multi-hot from all
+ones.
+
+Own checks on S10 and T6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make LEVEL=flc_shard scan``
+     - 4 chains of 1,073 flops pass (22 s)
+   * - ``make LEVEL=jhelum_flc scan``
+     - 12 chains pass, 8 of them through the four shards of a row, 4,292 flops each (713 s)
+   * - ``make LEVEL=jhelum_flc flat``
+     - fails: func SS setup -206.9 ps on the AHB read path, FF hold -5.5 ps on the
+       ``hrdata`` outputs; clk insertion 498.9 ps and skew 66.6 ps at SS, 370.3 ps and
+       79.7 ps at FF, pass
+   * - ``make LEVEL=flc_shard clock-share``
+     - fails its own share: 284.5 ps against 250 ps, skew 58.8 ps
+   * - ``make LEVEL=jhelum_flc ir-study``
+     - VDD passes at 2.16% to 2.36%; VSS fails at 2.69% to 2.86% against 2.5%, at the
+       result buffer's clock buffers (estimated loads)
+   * - ``make LEVEL=jhelum_flc sources``
+     - 70 bumps, 280 VDD and 280 VSS points, unchanged
+   * - ``make slvt``
+     - 7.03% over all levels (shard 6.73%, top 9.79%)
+   * - ``make LEVEL=flc_shard check``, ``make LEVEL=jhelum_flc check``
+     - pass
+
+``make xcheck`` was not run again, since the RTL did not change.
+
+Runs S9 and T4
+--------------
+
 The first complete ``signoff run`` of each level, on the routed shard of run S9 and the
 routed top of run T4, with the RTL of the freeze (b0db75f). Both ran with ``--record``,
-so ``runs/signoff.csv`` holds their figures. Every miss stands in ``signoff/pending``
+so ``runs/signoff.csv`` held their figures until the next round. Every miss stood in ``signoff/pending``
 with its figure.
 
 Shard
------
+~~~~~
 
 ``signoff run signoff/flc_shard.toml -j 4 --record`` (15 minutes) ended in
 SIGNOFF OPEN: 23 checks pass, and routing, IR, slack and clocks are open::
@@ -25,7 +105,7 @@ rtl, structure, crossings, placement, macros, grid, LVS, DRC, power, corners,
 parasitics, electrical, sdc, constrained and exceptions pass.
 
 Top
----
+~~~
 
 ``signoff run signoff/jhelum_flc.toml -j 10 --record`` started once with a netlist that
 Yosys refused (a net and a clock buffer of one name), which stopped every netlist check.
@@ -58,7 +138,7 @@ parasitics, clocks, constrained, exceptions and goals pass. The gatesim, power a
 failures were not traced in this session.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Run on the same final levels:
 

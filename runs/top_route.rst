@@ -88,3 +88,84 @@ The setup and hold figures after detailed routing were read with the SDC in whic
 scan ports take nothing outside the shift mode, while placement and the tree were
 repaired with a quarter of the period outside. Hold repair therefore never saw the
 scan-in pins with their zero minimum delay.
+
+Runs T5 and T6
+--------------
+
+T4's sign-off run called for changes in the tree stage, the grid and synthesis:
+
+- Synthesis keeps the RTL's registers. The one-hot AHB phase had no row for the all-zero
+  code, which held the slave there through reset in sign-off's power run, and started
+  multi-hot from all ones.
+- The M5 straps stand 2.7 um apart in place of 5.4 um, and the shard's macro grid has a
+  1.08 um halo, so that the spine's straps and rails end short of the shard edges. The
+  nine T4 markers lay where an M5 strap ran beside a shard pin's wire.
+- After the edge moves, the tree stage repairs again with nets cut to 100 um and a fifth
+  of the slew limit spare, and the margins are 25 ps for setup and 15 ps for hold.
+- The scan ports take 5% of their period outside in func mode.
+
+T5 tried these on the S9 views, outside make, in its own folder. Its first tree showed a
+fault of the tree stage: a clk group next to the south pins had its route start hung on
+the shared delay chain at the spine centre, and the 166 um wire back down took that
+chain's slew to 230 ps. Every clk tap came 60 to 80 ps past its target, and the flat
+skew was 124.6 ps. South groups now stay off the shared chain. T5's second tree and
+global route::
+
+    clk flat, shard flops at pin plus latency: insertion 483.8 ps, skew 48.9 ps
+    hold repair: 3747 buffers (margin 15 ps)
+    5_1_grt: slow setup WNS -7.5 ps, TNS -7.6 ps, hold WNS 22.7 ps
+             fast hold WNS 14.0 ps, overflow 0
+
+T5's detailed route was stopped after its second pass (5,903 and 987 markers) to free
+the cores for T6.
+
+T6 is the make run on the S10 views. Its first global route failed with 204 gcells of
+overflow, all on ``scan_in[1]``: repair after the edge moves had put the port's first
+buffer at the foot of the next channel, and no horizontal layer crosses a shard. The
+edge step now also moves the buffers that an input port drives into the port's channel,
+and runs again after the repair. The second tree then let the hclk taps run away: their
+target was taken again after every pass and followed each overshoot, to 571 ps with 170
+ps of skew. The target is now taken once, before any delay.
+
+T6 then ran to the end. Detailed routing took 80 minutes on ten threads and ran 5,938,
+863, 540, 11, 8, 7, 2, 2 and 0 markers, so the route ends clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - clock tree
+     - -77.7
+     - -1,511.8
+     - +9.8
+     - clk insertion 482.7 ps, skew 44.3 ps; hclk 430.2 ps, 84.8 ps (estimate); 3,621 hold buffers
+   * - global route
+     - -139.8
+     - -947.2
+     - +13.0
+     - overflow 0
+   * - detailed route, extracted
+     - -206.9
+     - -1,739.9
+     - -6.3
+     - 0 markers
+
+Everything that fails setup lies on one path, from ``haddr`` into the ``hrdata``
+flops. The AHB pins and the ``hrdata`` flops are at the foot of the centre channel on
+the south edge, but the placer put the slave's address decode in the west channel, so
+the read path climbs the centre channel, crosses the spine, goes down and up the west
+channel and comes back. Its wire buffers take 100 to 140 ps each, and one of them drives
+the 513 ps slew that the electrical check reports. In T5 the same path had +48 ps at
+global route, so the placement of this logic decides it. A region for the AHB slave
+between its pins and the spine is the next change. The clk group misses by up to
+23.2 ps as well, into the issue credits (``u_issue.tokens``), the result buffer's
+``res_action`` flops and the wildcard count, and ``scan_out[5]`` misses its 5% share
+outside by 18.8 ps.
+
+The FF hold miss of -6.3 ps is on the ``hrdata`` outputs: their flops hang on the
+south hclk tap, which arrives about 50 ps ahead of the hclk mean arrival that the port
+budgets count from.

@@ -4,32 +4,33 @@ Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cach
 
 ![placed top](runs/pictures/jhelum_flc_placed.png)
 
-The placed top (run T2, whose floorplan later runs keep): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed and the routed shard are in `runs/pictures/`.
+The placed top (run T2, whose floorplan later runs keep): eight shards in two rows, the south row mirrored, with the top's logic in the spine between them (key register and hash at the west end, command logic purple, result buffer green at the east end). The placed and the routed shard (S10, with one halo between the stacked SRAMs) are in `runs/pictures/`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` lists them with their commits. The shard's figures are from its first full sign-off run (S9). Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
+Figures come from the runs named in the last column; `runs/runs.rst` lists them with their commits. The shard's figures are from its sign-off run on S10, the top's from T6 built on it. Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lookup rate | at least 952 per 1000 cycles | 957.6 | top bench, workload |
 | Key to merged result | at most 13 cycles | 10 | top bench, latency |
-| Core clock at SS, shard | 800 ps | WNS -9.2 ps after extraction (10 endpoints) | S9, sign-off |
-| Hold at FF, shard | met | -1.6 ps on seven scan-in pins | S9, sign-off |
-| Core clock at SS, top | 800 ps | WNS -30.0 ps from key_valid into the issue register (118 endpoints); flat with the shards -36.5 ps | T4, sign-off and `make flat` |
-| Hold, top | met | -8.4 ps (wc_action at SS) and -6.1 ps (scan-in pins at FF); flat -13.6 ps | T4, sign-off and `make flat` |
-| Shard utilization | 54% | 54.0% at synthesis, 57.2% placed | S5 |
-| SLVT share | at most 28% over all levels | 5.96% over the final levels (shard 5.83%, top 7.34%) | S9, T4, `make slvt` |
-| Channels between shards | at most 12 um | 11.124 um | T2 |
-| Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T2 |
-| Shard size | 26,000 cells planned | 14,204 synthesized at STASH_DEPTH 12 | S9 |
-| Top size | 16,000 cells planned | 10,305 synthesized | T1 |
-| Insertion and skew | 600 ps and 100 ps from `clk`, flat | 469.2 ps and 75.6 ps at SS, 344.5 ps and 86.8 ps at FF, flat over 37,182 sinks | T4 with S9, `make flat` |
-| Static IR drop, shard | 0.4% of the 3% | 0.463% on VSS (estimate) | S9, sign-off |
-| Static IR drop, top | 3% at 1.25 x peak load, eight positions | 2.69% to 2.90% on the final top against the top's 2.5% share (estimate) | T4, `make ir-study` |
-| Scan | every chain shifts | 12 top chains through all shards (4,304 to 4,312 flops) and the shard's 4 pass | T4, S9, `make scan` |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, IR, slack and clock slew open | S9 |
-| Top sign-off | SIGNOFF PASS | not signed off: see `runs/signoff_runs.rst` and `signoff/pending` | T4 |
+| Core clock at SS, shard | 800 ps | WNS -12.3 ps into `rsp_action` after extraction (13 endpoints) | S10, sign-off |
+| Hold at FF, shard | met | met, +4.6 ps | S10, sign-off |
+| Clocks at SS, top | 800 ps (clk), 2 ns (hclk) | hclk WNS -206.9 ps on the AHB read path from `haddr` into `hrdata`; clk WNS -23.2 ps into the issue credits; flat with the shards the same | T6, sign-off and `make flat` |
+| Hold, top | met | met inside; -5.5 ps at FF on the `hrdata` outputs | T6, sign-off and `make flat` |
+| Shard utilization | 54% | 54.0% at synthesis, 57.5% placed | S10 |
+| SLVT share | at most 28% over all levels | 7.03% over the final levels (shard 6.73%, top 9.79%) | S10, T6, `make slvt` |
+| Channels between shards | at most 12 um | 11.124 um | T6 |
+| Outline | about 3:2 | 496.9 x 334.8 um, 1.48:1 | T6 |
+| Shard size | 26,000 cells planned | 15,271 synthesized at STASH_DEPTH 12 | S10 |
+| Top size | 16,000 cells planned | 10,982 synthesized | T6 |
+| Insertion and skew | 600 ps and 100 ps from `clk`, flat | 498.9 ps and 66.6 ps at SS, 370.3 ps and 79.7 ps at FF, flat | T6 with S10, `make flat` |
+| Static IR drop, shard | 0.4% of the 3% | 0.454% on VDD, 0.465% on VSS (estimate) | S10, sign-off |
+| Static IR drop, top | 2% to the shard pins and top cells | 1.07% on VDD, 1.05% on VSS at the workload's 190 mW (estimate) | T6, sign-off |
+| Static IR drop, study | 3% at 1.25 x peak load, eight positions | VDD 2.16% to 2.36% passes, VSS 2.69% to 2.86% fails against the top's 2.5% share, at the result buffer's clock buffers (estimate) | T6, `make ir-study` |
+| Scan | every chain shifts | 12 top chains pass, 8 of them through the four shards of a row (4,292 flops each), and the shard's 4 chains of 1,073 | T6, S10, `make scan` |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup, two M3 markers and IR open | S10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup on the AHB read path, one clock pin's slew, three slew pins and the shard level open | T6 |
 
 ## What is closed and what is open
 
@@ -37,11 +38,12 @@ Closed:
 - the specification, interface, integration notes and review table;
 - the Python reference model and both Murphi models (`make model`, outside CI);
 - the whole RTL of both levels, frozen as described below;
-- both benches, with sign-off's coverage and mutant bars met at both levels (shard 99.6% of lines and 99.0% of branches, top 99.5% and 98.5%; mutants shard 28/30 and 19/20, top 26/30 and 15/20), and coverage and mutants in CI;
-- both levels from RTL to GDS, the shard's abstract and per-corner Liberty views, and a first complete sign-off run of each level (`runs/signoff_runs.rst`);
+- both benches, with sign-off's coverage and mutant bars met at both levels (shard 99.6% of lines and 99.0% of branches, top 99.5% and 98.5%; mutants shard 28/30 and 19/20, top 26/30 and 16/20), and coverage and mutants in CI;
+- both levels from RTL to GDS with their hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, and the top's bump list), and complete sign-off runs of each level (`runs/signoff_runs.rst`);
+- synthesis that keeps the RTL's registers and state codes, so that the rtl proof pairs every register and the all-ones and all-zero starts behave as in the RTL;
 - the project's own checks: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`), each seen to fail on a bad input.
 
-Open: every item in `signoff/pending`, with its figure, and the top's Liberty hand-off views (its LEF is written, but the slow-corner session ended without writing its view and was not traced). The two-corner loading code is repeated in the three stages that repair hold (`flow/cts.tcl`, `flow/jhelum_flc_cts.tcl`, `flow/route_common.tcl`). Nothing is signed off.
+Open: every item in `signoff/pending`, with its figure. The largest is the top's AHB read path, whose address decode the placer puts in the west channel; the shard misses setup by 12.3 ps and its drop share by 0.05 points. A second routing pass on the nets at the last markers reroutes the whole level, so `route_fix.tcl` only counts them unless `ROUTE_FIX` is set; a true ECO stage for the routed levels is not written. The two-corner loading code is repeated in the three stages that repair hold (`flow/cts.tcl`, `flow/jhelum_flc_cts.tcl`, `flow/route_common.tcl`). Nothing is signed off.
 
 ## RTL freeze
 
