@@ -39,7 +39,7 @@ views: shard-final
 synth: views
 
 # FLOORPLAN
-# Synthesis gives 10,958 cells (10,305 without buffers and ties) in 1,824 um2, 3,616 of
+# Synthesis gives 10,990 cells (10,307 without buffers and ties) in 1,827 um2, 3,618 of
 # them flops. The scan swap adds 264 um2 and repair and hold buffers about a fifth more,
 # so the spine must take about 2,500 um2. A 30.24 um spine (112 rows) along the 497 um
 # die holds that at 17%, and the result buffer (1,743 flops, about 640 um2 once swapped,
