@@ -35,6 +35,30 @@ proc load_stage {odb} {
   source $::env(SETRC)
 }
 
+# SLOW AND FAST VIEWS
+# The tree and routing stages load both corners, so that hold repair sees the fast cells.
+# Each corner reads the macro views of its own corner, because a slow view at the fast
+# corner would hide hold misses at the macro pins.
+proc load_corners {odb} {
+  read_db $odb
+  define_corners slow fast
+  suppress_message STA 1212
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  source $::env(SETRC)
+
+  # The platform gives M8 and M9 no resistance. The capacitance is M7's, because only
+  # supply straps run there.
+  if {![info exists ::env(POWER_LAYER_RC)]} return
+  foreach {layer resistance} $::env(POWER_LAYER_RC) {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1.47e-1
+  }
+}
+
 # Unconstrained endpoints, unclocked registers and loops stop the stage.
 proc check_constraints {} {
   utl::teeStringBegin

@@ -1,19 +1,8 @@
 source flow/common.tcl
 
 # SLOW AND FAST VIEWS
-# Both corners are loaded here, so that hold repair also sees the fast cells against the
-# SRAM inputs. The fakerams have one view, read at both corners.
-read_db $build/3_3_place.odb
-define_corners slow fast
-suppress_message STA 1212
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
+load_corners $build/3_3_place.odb
 read_constraints
-source $::env(SETRC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
 

@@ -8,19 +8,8 @@ foreach name {SHARD_CLOCK_LATENCY CLOCK_GROUPS CLOCK_TRUNK_BUFFER CLOCK_SHARD_BU
 }
 
 # SLOW AND FAST VIEWS
-# Both corners are loaded for hold repair. Each corner reads the shard view of its own
-# corner, because the slow view at the fast corner would hide hold misses at the shard pins.
-read_db $build/3_3_place.odb
-define_corners slow fast
-suppress_message STA 1212
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
+load_corners $build/3_3_place.odb
 read_constraints
-source $::env(SETRC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
 

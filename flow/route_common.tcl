@@ -1,24 +1,3 @@
-# SLOW AND FAST VIEWS
-# Both corners share the session, so that hold repair sees the fast cells.
-proc load_corners {odb} {
-  read_db $odb
-  define_corners slow fast
-  suppress_message STA 1212
-  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
-    read_liberty -corner fast $lib
-  }
-  source $::env(SETRC)
-
-  # The platform gives M8 and M9 no resistance. The capacitance is M7's, because only
-  # supply straps run there.
-  foreach {layer resistance} $::env(POWER_LAYER_RC) {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance 1.47e-1
-  }
-}
-
 # The one set of extraction rules serves both corners. Each corner reads the SPEF itself,
 # because a single read leaves the fast corner without wire delays.
 proc read_parasitics {spef} {

@@ -24,3 +24,7 @@ ir_drop_pct = 0.4              # inside the shard; 2.0 more from the bumps at th
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 17800.0                  # outline at RTL freeze: 54% utilization at first synthesis

@@ -71,5 +71,9 @@ figure = "bench_lookups_per_kcycle"
 min = 952.0                    # 1.19 G lookups/s at 1.25 GHz
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 13.0                     # key to merged result, wildcard waiting, no re-probe
+
+[[goal]]
+figure = "die_area_um2"
+max = 168000.0                 # outline at RTL freeze: 54% shards, 11.1 um channels, 30 um spine
