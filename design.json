@@ -64,6 +64,7 @@
       "+test=latency",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_reset_transfer",
       "+test=ahb",
       "+test=backpressure",
       "+test=commands",

@@ -103,10 +103,10 @@ if {$mode eq "merged"} {
 }
 
 # RESETS
-# rst_n and hresetn are asynchronous and enter only through two-flop synchronizers in
-# their own domains. Each gets one period of its clock to reach the first stage and no
-# hold check, because an edge that comes late or early is only sampled a cycle later
-# or sooner.
+# rst_n and hresetn are asserted asynchronously and enter through two-flop synchronizers
+# in their own domains. The AHB port also samples hresetn directly, whose release follows
+# an hclk edge. Each reset gets one period of its clock to reach its flops and no hold
+# check, because an edge that comes late or early is only sampled a cycle later or sooner.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]

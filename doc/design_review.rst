@@ -124,7 +124,7 @@ First review
        and 170 ps of delay at SS, against the 60 ps slew limit and the 250 ps
        shard budget.
      - The SRAM clock gate is an ICGx4, and the tree builder may add a buffer
-       after it. The branch is budgeted inside the shard's 250 ps.
+       after it. The branch is budgeted inside the shard's 300 ps.
      - shard sign-off ``clocks``, the insertion and skew script
    * - DR-13
      - moderate
@@ -197,3 +197,42 @@ the same slot twice, which the path rule excludes.
 DR-15 is a rule on the neighbours. The ``core_reset`` run must model a parser
 and classifier that follow it, and check that no result after the reset carries
 a wildcard action from before it.
+
+Review of the reset sequence
+============================
+
+The fabric reset sequence in the interface was read edge by edge against the
+rule that no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - serious
+     - A master leaves reset with ``hresetn`` and writes ``CMD_KEY0``, then
+       ``CMD_GO``, in the first cycles after it rises. The synchronized reset
+       still holds the slave at edges n + 1 and n + 2, so both end with OKAY
+       and the ``CMD_GO`` is dropped. With a one-cycle pulse, a ``CMD_GO`` at
+       edge 2 is lost the same way, because its wait state meets edge 3. A
+       rule that the master waits until edge n + 3 does not cure it.
+     - The AHB port samples ``hresetn`` itself. A transfer whose address phase
+       comes while ``hresetn`` or its previous sample is low, or while the
+       slave is in reset, is parked with ``hreadyout`` low and replayed from
+       the held address phase at edge n + 3. A parked transfer whose address
+       phase saw ``hresetn`` low is dropped, and ``hreadyout`` is high after
+       every edge that samples ``hresetn`` low.
+     - ``fabric_reset_transfer`` (writes, ``CMD_INFO`` reads and ``CMD_GO``
+       at edge n + 1 of one-cycle and long pulses), ``fabric_reset``,
+       ``xcheck``
+
+DR-17 adds paths from ``hresetn`` that do not go through ``flc_sync``. One
+flop samples the pin, and ``hreadyout`` takes it directly. Its rise comes on an
+``hclk`` edge and is timed like any input. Its fall is asynchronous, so the
+sampling flop can go metastable, and it feeds only flops that the rest of the
+slave reads one edge later.

@@ -294,31 +294,33 @@ left over from before the reset would otherwise be paired with a new packet.
 Fabric reset alone
 ------------------
 
-The slave is in reset at ``hclk`` edges 3 to n + 2. The last two of these come
-after ``hresetn`` has risen, so the first two transfers after the reset still
-meet it. For the block the fabric reset therefore ends at edge n + 3, and a
-master must start no transfer that needs an effect before then. The slave's
-answer to an earlier transfer is defined below, so a master that ignores the
-rule is not stalled.
+The slave's logic is in reset at ``hclk`` edges 3 to n + 2, because
+``hresetn`` reaches it through a two-flop synchronizer. The last two of these
+edges come after ``hresetn`` has risen. The AHB port also samples ``hresetn``
+at each edge, so that it never ends a transfer while the logic behind it is in
+reset or about to enter it. Such a transfer is held with ``hreadyout`` low and
+served once the reset is over.
 
-* ``hreadyout`` is 1 and ``hresp`` is 0 after every edge from 3 to n + 2. The
-  one exception is an ERROR response whose first cycle began at edge 2. It
-  still gets its second cycle, with ``hresp`` 1, after edge 3.
-* A transfer whose address phase is at one of these edges ends at the next edge
-  with OKAY. A read of ``ID`` returns its value, a read of ``CMD_KEY0`` to
-  ``CMD_ACTION`` returns data written after ``hresetn`` rose or else 0, and
-  every other read returns 0. A write to ``CMD_KEY0`` to ``CMD_ACTION`` is
-  kept only if ``hresetn`` was high at its address phase. ``CMD_GO`` and every
-  transfer that would get ERROR have no effect.
-* A transfer whose address phase is at edge 1 or 2 meets the slave before its
-  reset and is served with the values from before it. The reset then clears
-  its write, unless the write came after ``hresetn`` rose. A ``CMD_GO`` at
-  edge 1 counts as queued at the reset, and one at edge 2 ends with OKAY after
-  its wait state and has no effect. Note that edge 2 of a one-cycle pulse is
-  the first cycle after ``hresetn`` rises.
-* Every register returns to its reset value, apart from the writes kept above.
-  Sequence numbers restart at 0, and ``STATUS`` reads 0 until a new command
-  ends.
+* ``hreadyout`` is 1 after every edge that samples ``hresetn`` low. After
+  edges 3 to n, ``hresp`` is 0 as well, except that an ERROR response whose
+  first cycle began at edge 2 still gets its second cycle after edge 3.
+* A transfer whose data phase is under way at edge 1, or whose address phase
+  is at edge 1, meets the slave before its reset. It ends by edge 2 at the
+  latest and is served with the values from before the reset. The reset then
+  clears its write. A ``CMD_GO`` among these transfers may still be queued,
+  and then counts as queued at the reset.
+* A transfer whose address phase is at an edge that samples ``hresetn`` low,
+  from edge 2 on, ends with OKAY at the next edge and has no effect. A master
+  in reset drives IDLE, as AHB-Lite requires, so only a master that ignores
+  the reset reaches this case.
+* A transfer whose address phase is at edge n + 1 or n + 2 is held with
+  ``hreadyout`` low and ``hresp`` 0. At edge n + 3 it is served as if its
+  address phase came then, so a read or register write ends at edge n + 4
+  with the values after the reset. ``CMD_GO`` and reads of ``CMD_INFO`` then
+  wait as described below. Note that edge n + 1 of a one-cycle pulse is
+  edge 2, the first cycle after ``hresetn`` rises.
+* Every register returns to its reset value. Sequence numbers restart at 0,
+  and ``STATUS`` reads 0 until a new command ends.
 * The lookup path runs on without a break.
 * A command that was queued or in flight may still take effect. No status is
   returned for it, and its late status is never matched to a new sequence

@@ -328,9 +328,11 @@ spine to the clock pin of each shard, in the centre of its spine edge, and to
 the register groups of the top. The insertion delay from the ``clk`` pin to any
 flop or SRAM clock pin is at most 600 ps and the skew at most 100 ps, both
 measured flat. The block thereby matches the parser, classifier and action
-engine. We planned 300 ps from the pin to the shard clock pins and 250 ps inside
-a shard, which leaves 50 ps. The shard's tree, with SLVT buffers and gates, takes
-about 280 ps, so the trunk must stay near 250 ps. The flops of the top are
+engine. The split between the levels follows the measured trees. The trunk to
+the shard clock pins takes 237 ps (run T6) and the shard's own tree, with SLVT
+buffers and gates, 284.5 ps (run S10), so we plan 250 ps for the trunk and 300 ps
+inside a shard, which leaves 50 ps. The flat figures decide: 498.9 ps of
+insertion and 66.6 ps of skew at SS (runs T6 and S10). The flops of the top are
 delayed to match the shard flops. The SRAM clock branch, with its clock gate, is
 budgeted inside the shard's share. ``hclk`` has a small separate tree at the
 spine centre.
@@ -344,15 +346,22 @@ Reset and clear after reset
 ===========================
 
 No flop has an asynchronous reset, because no ASAP7 scan flop has one.
-``rst_n`` and ``hresetn`` each enter through ``flc_sync`` in their domain. In
+``rst_n`` and ``hresetn`` each enter through ``flc_sync`` in their domain, and
+the AHB port also samples ``hresetn`` directly. In
 the core, the synchronized ``rst_n`` closes the lookup ports (``key_ready``,
 ``wc_ready``, ``res_valid``), and one flop later it resets the rest of the
 logic, the shards included. A port can only close at the edge after the reset
 is seen, so a transfer taken at that edge must meet logic that is not yet in
 reset, and the reset one edge later discards it with the rest of the
-pipeline. The AHB slave has no such split. It keeps ``hreadyout`` high in
-reset and serves the two transfers that meet its late reset without wait
-states.
+pipeline. The AHB slave cannot close its port that way, because a transfer
+that meets the late reset would end before the reset acts. It therefore holds
+every transfer whose address phase comes while ``hresetn`` or its previous
+sample is low, or while the slave is in reset, with ``hreadyout`` low, and
+serves it from the held address phase once the reset is over (DR-17). AHB-Lite
+asserts ``hresetn`` asynchronously and releases it after a rising ``hclk``
+edge, so the sampled rise agrees with the synchronizer's. The fall can leave
+the sampling flop metastable, so that flop feeds only flops that the rest of
+the slave reads one edge later.
 
 Each side holds an indication of its reset until the other side has
 acknowledged it, and both directions pass through ``flc_sync``. The core holds
@@ -421,7 +430,7 @@ queue therefore opens its gates on an early superset of the push, which leaves
 out the tag compare. A slot loaded without a push stays free. Each SRAM clock is gated by its access
 enable through an ICGx4, because an ICGx1 cannot drive the 25 fF SRAM clock pin
 within the 60 ps clock slew limit. The tree builder may add a buffer after it,
-inside the 250 ps of the shard. ``scan_en`` also blocks the SRAM chip enables
+inside the 300 ps of the shard. ``scan_en`` also blocks the SRAM chip enables
 to keep shifting from writing a memory.
 
 In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode
@@ -530,7 +539,7 @@ bits, 8 engine and re-probe bits and four scan outputs. The 120 um edge has
 Timing margins:
 
 * Latency is 10 cycles against the limit of 13.
-* Clock insertion is planned at 300 + 250 = 550 ps against 600 ps.
+* Clock insertion is planned at 250 + 300 = 550 ps against 600 ps.
 * The lookup rate is at least 958 per 1000 cycles against 952.
 
 The top port budgets give the outside share of a cycle. The inside share is the
@@ -594,31 +603,34 @@ runs/.
 * The shard testbench ``tb/flc_shard_tb.sv`` (top module ``flc_shard_tb``)
   serves unit work and a faster gate simulation.
 
-=================  ==========================================================
-Top run            Checks
-=================  ==========================================================
-``workload``       line rate into one shard while its engine runs kickouts,
-                   a hot flow whose bucket the engine writes, INSERTs that
-                   complete at line rate. Prints ``FIGURE lookups_per_kcycle``
-                   (at least 952) and gives the peak-load activity.
-``latency``        wildcard result waiting, no re-probe. Prints
-                   ``FIGURE latency_cycles``, the maximum (at most 13).
-``core_reset``     ``rst_n`` alone, one cycle and long, in mid-traffic, with an
-                   access in the first cycle after it ends
-``fabric_reset``   ``hresetn`` alone in the same way, also during a long INSERT
-``ahb``            register map, reset values and every error response
-``backpressure``   stalls on every handshake
-``commands``       eight back-to-back commands to eight shards with late status
-                   reads, and back-to-back commands on one key
-``shards``         lookups alternating between shards with different actions
-                   and tags, and a designed collision for every bucket bit of
-                   both hashes
-``reprobe``        misses on buckets that the engine is writing, with each
-                   shard hot in turn
-``stash``          stash fill, drain, deletes, walks that meet their path,
-                   in all eight shards at once
-``random``         random traffic and commands against the reference model
-=================  ==========================================================
+===========================  ==========================================================
+Top run                      Checks
+===========================  ==========================================================
+``workload``                 line rate into one shard while its engine runs kickouts,
+                             a hot flow whose bucket the engine writes, INSERTs that
+                             complete at line rate. Prints ``FIGURE lookups_per_kcycle``
+                             (at least 952) and gives the peak-load activity.
+``latency``                  wildcard result waiting, no re-probe. Prints
+                             ``FIGURE latency_cycles``, the maximum (at most 13).
+``core_reset``               ``rst_n`` alone, one cycle and long, in mid-traffic, with an
+                             access in the first cycle after it ends
+``fabric_reset``             ``hresetn`` alone in the same way, also during a long INSERT
+``fabric_reset_transfer``    a write, a ``CMD_INFO`` read and a ``CMD_GO`` in the first
+                             cycle after ``hresetn`` rises, for a one-cycle and a long
+                             pulse, each held with a wait state and then served
+``ahb``                      register map, reset values and every error response
+``backpressure``             stalls on every handshake
+``commands``                 eight back-to-back commands to eight shards with late status
+                             reads, and back-to-back commands on one key
+``shards``                   lookups alternating between shards with different actions
+                             and tags, and a designed collision for every bucket bit of
+                             both hashes
+``reprobe``                  misses on buckets that the engine is writing, with each
+                             shard hot in turn
+``stash``                    stash fill, drain, deletes, walks that meet their path,
+                             in all eight shards at once
+``random``                   random traffic and commands against the reference model
+===========================  ==========================================================
 
 The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.

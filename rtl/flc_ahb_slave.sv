@@ -3,6 +3,7 @@ module flc_ahb_slave
   import flc_pkg::*;
 (
   input  logic                   hclk,
+  input  logic                   hresetn,          // raw pin, see TRANSFERS AROUND HRESETN
   input  logic                   reset,
   input  logic                   scan_en,
   input  logic                   fabric_settling,
@@ -66,20 +67,64 @@ module flc_ahb_slave
 
   // ADDRESS PHASE DECODE
   logic       address_phase;
-  logic [3:0] index;
+  logic [3:0] bus_index;
   logic       mapped;
-  logic       bad;
-  logic       go;
-  logic       accepting;
-  logic       take;
+  logic       bus_bad;
 
   assign address_phase = hsel & htrans[1] & hready;
-  assign index = haddr[5:2];
-  assign mapped = (haddr[11:6] == '0) & (haddr[1:0] == 2'b00) & (index <= REG_ID) & (hsize == 3'b010);
-  assign bad = ~mapped | (hwrite & (index > REG_GO));
-  assign go = hwrite & (index == REG_GO);
-  assign accepting = (phase == PHASE_IDLE) | (phase == PHASE_ERROR2);
-  assign take = accepting & address_phase;
+  assign bus_index = haddr[5:2];
+  assign mapped = (haddr[11:6] == '0) & (haddr[1:0] == 2'b00) & (bus_index <= REG_ID) & (hsize == 3'b010);
+  assign bus_bad = ~mapped | (hwrite & (bus_index > REG_GO));
+
+  // TRANSFERS AROUND HRESETN
+  // The slave acts on hresetn two edges late, through the reset bridge. A transfer whose address
+  // phase comes while hresetn or its sampled copy is low, or while the slave is in reset, is
+  // parked. Its data phase is held with hreadyout low and the transfer is replayed from the held
+  // address phase once the reset is over. A parked transfer is dropped when the next edge shows
+  // that hresetn was low at its address phase, and hreadyout stays high after every edge that
+  // samples hresetn low, so a master that ignores the reset sees OKAY and has no effect.
+  // hresetn rises just after an hclk edge, so these samples see the rise at the same edge as the
+  // bridge. Its fall is asynchronous and may leave hresetn_high metastable, so hresetn_high feeds
+  // only parked, hreadyout and hresp, and the rest of the slave reads parked one edge later.
+  logic       hresetn_high;            // hresetn at the last edge
+  logic       ready;
+  logic       parked;
+  logic       parked_next;
+  logic [3:0] held_index;
+  logic       held_write;
+  logic       held_bad;
+  logic       idle;
+  logic       take;
+  logic       replay;
+  logic       start;
+  logic [3:0] index;
+  logic       start_write;
+  logic       bad;
+  logic       go;
+
+  always_ff @(posedge hclk) begin
+    hresetn_high <= hresetn;
+    parked <= parked_next;
+    if (address_phase) begin
+      held_index <= bus_index;
+      held_write <= hwrite;
+      held_bad <= bus_bad;
+    end
+  end
+
+  assign ready = hresetn_high & ~reset;
+  assign idle = (phase == PHASE_IDLE) | (phase == PHASE_ERROR2);
+  assign take = idle & address_phase & ~reset;
+  assign replay = idle & parked & ~reset;
+  assign start = take | replay;
+  assign parked_next = (address_phase & ~ready) | (parked & hresetn_high & ~replay);
+
+  // Outside reset a take is served even when it is parked. The reset that follows one edge
+  // later undoes it, and the replay serves it again.
+  assign index = replay ? held_index : bus_index;
+  assign start_write = replay ? held_write : hwrite;
+  assign bad = replay ? held_bad : bus_bad;
+  assign go = start_write & (index == REG_GO);
 
   // FREE COMMAND ENTRIES
   // Unread ABORTED statuses keep their entries, so after a core reset the table can be fuller
@@ -110,12 +155,9 @@ module flc_ahb_slave
   end
 
   // DATA PHASE
-  // hresetn reaches the slave two edges late, so the first two transfers after it rises still
-  // meet the reset. In reset hreadyout stays high and every transfer ends at once with OKAY.
-  // Reads return reset values and command register writes are taken, while CMD_GO and any
-  // transfer that would get ERROR are dropped. An ERROR response under way takes its second cycle.
-  // After the reset, CMD_GO and CMD_INFO wait until the handshake with the core ends, so that
-  // they see settled queues. If the core is seen in reset instead, they are served at once.
+  // In reset nothing starts, and an ERROR response under way takes its second cycle. After the
+  // reset, CMD_GO and CMD_INFO wait until the handshake with the core ends, so that they see
+  // settled queues. If the core is seen in reset instead, they are served at once.
   logic hold;
   logic waits;
   logic go_ok;
@@ -123,7 +165,7 @@ module flc_ahb_slave
   logic write_next;
 
   assign hold = fabric_settling & ~core_in_reset;
-  assign waits = hold & (go | (~hwrite & (index == REG_INFO)));
+  assign waits = hold & (go | (~start_write & (index == REG_INFO)));
 
   assign go_ok = ((hwdata[1:0] == OP_INSERT) | (hwdata[1:0] == OP_DELETE)) & (free_entries != '0);
 
@@ -134,21 +176,19 @@ module flc_ahb_slave
     command_push = 1'b0;
     if (reset) begin
       phase_next = phase_t'((phase == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE);
-      read_start = take & ~bad & ~hwrite;
-      write_next = take & ~bad & ~go & hwrite;
     end else begin
       case (phase)
         PHASE_IDLE, PHASE_ERROR2: begin
           phase_next = PHASE_IDLE;
-          if (take & bad) begin
+          if (start & bad) begin
             phase_next = PHASE_ERROR1;
-          end else if (take & waits) begin
+          end else if (start & waits) begin
             phase_next = PHASE_HOLD;
-          end else if (take & go) begin
+          end else if (start & go) begin
             phase_next = PHASE_GO;
-          end else if (take) begin
-            read_start = ~hwrite;
-            write_next = hwrite;
+          end else if (start) begin
+            read_start = ~start_write;
+            write_next = start_write;
           end
         end
         PHASE_HOLD: begin
@@ -176,10 +216,10 @@ module flc_ahb_slave
 
   always_ff @(posedge hclk) begin
     phase <= phase_next;
-    hreadyout <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR2);
-    hresp <= (phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2);
+    hreadyout <= ~hresetn | (~parked_next & ((phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR2)));
+    hresp <= ~parked_next & ((phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2));
     data_write <= write_next;
-    if (take) begin
+    if (start) begin
       data_index <= index;
       data_go <= go;
     end
@@ -190,9 +230,8 @@ module flc_ahb_slave
 
   assign write_end = (phase == PHASE_IDLE) & data_write;
 
-  // The gates also open in reset, which clears the registers. A write ending at the same edge
-  // wins: if hresetn was already high at its address phase it is kept, and if not, the reset
-  // clears it at the next edge.
+  // The gates also open in reset, which clears the registers. A write that ends at a reset edge
+  // is lost, because its address phase came before the reset or was parked and is replayed.
   for (genvar w = 0; w < 5; w++) begin : g_command_register
     logic register_clk;
     logic written;
@@ -210,13 +249,13 @@ module flc_ahb_slave
       logic [31:0] stored;
 
       always_ff @(posedge register_clk) begin
-        stored <= written ? hwdata : '0;
+        stored <= reset ? '0 : hwdata;
       end
 
       assign key_word[w] = stored;
     end else begin : g_action
       always_ff @(posedge register_clk) begin
-        command_action <= written ? hwdata[ACTION_BITS-1:0] : '0;
+        command_action <= reset ? '0 : hwdata[ACTION_BITS-1:0];
       end
     end
   end
@@ -230,7 +269,6 @@ module flc_ahb_slave
   // register is written at the same edge that loads hrdata.
   logic [3:0]  read_index;
   logic        forward;
-  logic        read_cleared;           // in reset, a register may not be clear yet
   logic        status_ready;
   logic [31:0] status_read;
   logic [31:0] read_value;
@@ -277,10 +315,8 @@ module flc_ahb_slave
     endcase
   end
 
-  assign read_cleared = reset & ~forward & (read_index != REG_ID);
-
   always_ff @(posedge hclk) begin
-    hrdata <= (read_start & ~read_cleared) ? read_value : '0;
+    hrdata <= read_start ? read_value : '0;
   end
 
   // STATUS READ

@@ -117,6 +117,7 @@ module jhelum_flc
 
   flc_ahb_slave u_ahb (
     .hclk             (hclk),
+    .hresetn          (hresetn),
     .reset            (fabric_reset),
     .scan_en          (scan_en),
     .fabric_settling  (fabric_settling),

@@ -1,4 +1,4 @@
-set insertion_limit 250.0        ;# shard share of the 600 ps block insertion, ps
+set insertion_limit 300.0        ;# shard share of the 600 ps block insertion, ps
 set skew_limit 100.0             ;# ps
 
 proc fail {message} {

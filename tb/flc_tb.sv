@@ -522,6 +522,9 @@ module flc_tb;
   logic ahb_error[$];
   longint ahb_cycle[$];
   int ahb_seq[$];                      // sequence number taken by a CMD_GO, or -1
+  int ahb_waits[$];                    // wait states of the data phase
+  longint ahb_edge[$];                 // hclk edge that ended the transfer
+  longint ahb_driven[$];               // hclk edge after which the address phase was first driven
   ahb_request_t value_status;
   ahb_request_t idle_request;
   logic ahb_hold_for_core = 1'b0;      // start no transfer while rst_n is low
@@ -546,6 +549,7 @@ module flc_tb;
   function automatic void drive_address();
     if (ahb_queue.size() != 0 && !(ahb_hold_for_core && !rst_n)) begin
       address_request = ahb_queue.pop_front();
+      ahb_driven.push_back(hcycle);
       address_active = 1'b1;
       address_sel = address_request.sel;
       hsel <= address_request.sel;
@@ -582,6 +586,8 @@ module flc_tb;
     ahb_error.push_back(error);
     ahb_cycle.push_back(cycle);
     ahb_seq.push_back(seq);
+    ahb_waits.push_back(data_waits);
+    ahb_edge.push_back(hcycle);
     ahb_completed++;
   endfunction
 
@@ -2158,6 +2164,150 @@ module flc_tb;
     sweep(hot_pool, "end of fabric reset");
   endtask
 
+  // FIRST CYCLE AFTER HRESETN
+  // An INSERT is queued as each pulse starts. The transfer under test is pushed while hresetn is low, so
+  // that the master drives it at the last edge of the pulse and its address phase takes the first cycle
+  // after hresetn rises, while the slave's own reset is still in its synchronizer.
+  task automatic pulse_fabric_reset(int width, int flight);
+    wait_cycles(50);
+    issue_quiet(OP_INSERT, case_key[flight], case_action[flight], case_code[flight]);
+    fabric_reset_cycles = width;
+    wait (!hresetn);
+  endtask
+
+  // Edges are counted from edge n, the last one that sampled hresetn low.
+  function automatic void check_held(int id, string what);
+    string response;
+    response = ahb_error[id] ? "ERROR" : "OKAY";
+    if (ahb_driven[id] != fabric_release)
+      fail($sformatf("%s: address phase driven after hclk edge n + %0d, not n", what, ahb_driven[id] - fabric_release));
+    if (ahb_error[id]) fail($sformatf("%s: ERROR response", what));
+    if (ahb_waits[id] == 0) fail($sformatf("%s: OKAY without a wait state, so taken while the slave was in reset", what));
+    if (ahb_edge[id] > fabric_release + RELEASE_EDGES)
+      fail($sformatf("%s: ended at hclk edge n + %0d, later than n + %0d", what, ahb_edge[id] - fabric_release,
+                     RELEASE_EDGES));
+    note($sformatf("%s: %s after %0d wait states at hclk edge n + %0d", what, response, ahb_waits[id],
+                   ahb_edge[id] - fabric_release));
+  endfunction
+
+  // A register write, then reads of every command register behind it.
+  task automatic first_write(int width, int flight, logic [11:0] addr, logic [31:0] data);
+    logic [11:0] registers[5];
+    logic [31:0] expected;
+    string what;
+    int write;
+    int reads[$];
+
+    registers = '{ADDR_CMD_KEY0, ADDR_CMD_KEY1, ADDR_CMD_KEY2, ADDR_CMD_KEY3, ADDR_CMD_ACTION};
+    what = $sformatf("write of %03h in the first cycle after a %0d-cycle hresetn", addr, width);
+    pulse_fabric_reset(width, flight);
+    write = ahb_push(request(addr, 1'b1, data));
+    foreach (registers[i]) reads.push_back(ahb_push(request(registers[i], 1'b0, '0)));
+    ahb_wait(reads[$]);
+
+    check_held(write, what);
+    foreach (registers[i]) begin
+      expected = registers[i] == addr ? data : 32'd0;
+      if (ahb_error[reads[i]]) fail($sformatf("%s: ERROR for the read of %03h behind it", what, registers[i]));
+      else if (ahb_rdata[reads[i]] !== expected)
+        fail($sformatf("%s: %03h then reads %08h, expected %08h", what, registers[i], ahb_rdata[reads[i]], expected));
+    end
+  endtask
+
+  // CMD_INFO must show the state after the reset (sequence number 0, four free entries, core ready, no
+  // status), and CMD_KEY2 its reset value in place of the key loaded before the pulse.
+  task automatic first_read(int width, int flight);
+    logic [11:0] registers[3];
+    logic [31:0] expected[3];
+    string what;
+    int ids[$];
+
+    registers = '{ADDR_CMD_INFO, ADDR_CMD_KEY2, ADDR_ID};
+    expected = '{32'h0001_0400, 32'd0, ID_VALUE};
+    what = $sformatf("read of %03h in the first cycle after a %0d-cycle hresetn", registers[0], width);
+    pulse_fabric_reset(width, flight);
+    foreach (registers[i]) ids.push_back(ahb_push(request(registers[i], 1'b0, '0)));
+    ahb_wait(ids[$]);
+
+    check_held(ids[0], what);
+    foreach (registers[i])
+      if (!ahb_error[ids[i]] && ahb_rdata[ids[i]] !== expected[i])
+        fail($sformatf("%s: %03h reads %08h, expected %08h", what, registers[i], ahb_rdata[ids[i]], expected[i]));
+  endtask
+
+  // The CMD_GO meets CMD_KEY0 to CMD_ACTION at their reset values, so the case gives key 0 and action 0.
+  task automatic first_command(int width, int flight, int index);
+    logic [127:0] keys[$];
+    logic [3:0] code;
+    logic [1:0] op;
+    string what;
+    int go;
+    int info;
+
+    op = case_op[index] == "insert" ? OP_INSERT : OP_DELETE;
+    what = $sformatf("%s CMD_GO in the first cycle after a %0d-cycle hresetn", op_name(op), width);
+    if (case_key[index] != 0 || case_action[index] != 0)
+      fail($sformatf("%s: the case gives key %032h action %06h, not the reset values", what, case_key[index],
+                     case_action[index]));
+    pulse_fabric_reset(width, flight);
+    go = ahb_push(command_request(op, '0, '0, case_code[index]));
+    info = ahb_push(request(ADDR_CMD_INFO, 1'b0, '0));
+    ahb_wait(info);
+
+    check_held(go, what);
+    if (ahb_error[go]) return;
+    if (ahb_error[info] || ahb_rdata[info][7:0] != 8'd1 || !ahb_rdata[info][16])
+      fail($sformatf("%s: CMD_INFO then reads %08h, expected sequence number 1 and the core ready", what,
+                     ahb_rdata[info]));
+    wait_status(ahb_seq[go], 3000, code);
+    if (code == CODE_ANY) begin
+      // dropped here, so that the end of the run does not wait for it again
+      fail($sformatf("%s: the command was lost", what));
+      commands[ahb_seq[go]].active = 1'b0;
+      outstanding--;
+    end else if (code != case_code[index])
+      fail($sformatf("%s: status %s, expected %s", what, code_name(code), code_name(case_code[index])));
+    keys.push_back('0);
+    sweep(keys, what);
+    set_traffic(100, 2, 10, 0, 100);
+  endtask
+
+  // Each pulse width in turn takes a write, a read and a CMD_GO right after it, while lookups go on and
+  // rst_n stays high.
+  task automatic run_fabric_reset_transfer();
+    int flights[$];
+    int shorts[$];
+    int longs[$];
+    int width;
+
+    watchdog_cycles = 20000;
+    load_case("tests/cases/top_fabric_reset_transfer.txt");
+    case_indices("flight", "insert", flights);
+    case_indices("short", "", shorts);
+    case_indices("long", "", longs);
+    if (flights.size() != 6 || shorts.size() != 1 || longs.size() != 1) begin
+      fail("fabric reset transfer case: six flight INSERTs and one CMD_GO for each pulse expected");
+      return;
+    end
+    run_section("setup", 1'b0);
+    collect(4000, "fabric reset transfer setup");
+    case_keys("setup", "", pool);
+    case_keys("flight", "", pool);
+    pool.push_back('0);
+    set_traffic(100, 2, 10, 0, 100);
+    wait_cycles(100);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      width = pulse == 0 ? 1 : 24;
+      first_write(width, flights[3 * pulse], pulse == 0 ? ADDR_CMD_KEY1 : ADDR_CMD_KEY3,
+                  pulse == 0 ? 32'h1F2E_3D4C : 32'hB7A6_9584);
+      first_read(width, flights[3 * pulse + 1]);
+      first_command(width, flights[3 * pulse + 2], pulse == 0 ? shorts[0] : longs[0]);
+    end
+    drain("fabric reset transfer");
+    sweep(pool, "end of fabric reset transfer");
+  endtask
+
   task automatic run_random();
     logic [127:0] keys[$];
     longint start;
@@ -2217,7 +2367,7 @@ module flc_tb;
       foreach (rng_state[stream]) rng_state[stream] ^= seed * 64'h9E37_79B9_7F4A_7C15 + 64'(stream);
     note($sformatf("run %s, clk %0.3f ns", test_name, clk_period));
 
-    if (!(test_name inside {"workload", "latency", "core_reset", "fabric_reset", "ahb", "backpressure", "commands", "shards", "reprobe", "stash", "random"})) begin
+    if (!(test_name inside {"workload", "latency", "core_reset", "fabric_reset", "fabric_reset_transfer", "ahb", "backpressure", "commands", "shards", "reprobe", "stash", "random"})) begin
       fail($sformatf("unknown run %s", test_name));
       stop_requested = 1'b1;
     end
@@ -2256,6 +2406,14 @@ module flc_tb;
     wait (run_started);
     if (test_name == "fabric_reset") begin
       run_fabric_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fabric_reset_transfer") begin
+      run_fabric_reset_transfer();
       run_finished = 1'b1;
     end
   end

@@ -487,6 +487,25 @@ def reset_cases(name, seed, shard, length, description):
     case.write(name, description)
 
 
+def reset_transfer_cases(seed):
+    """Stored keys, one INSERT cut by each of the six hresetn pulses, and the CMD_GOs taken right after them.
+
+    A CMD_GO in the first cycle after hresetn meets CMD_KEY0 to CMD_ACTION at their reset values, so its
+    key and action are 0. The cut INSERTs stay out of shard 0, which holds key 0.
+    """
+    if shard_of(0) != 0:
+        raise AssertionError("key 0 is expected in shard 0")
+    case = Case(seed)
+    for shard in range(SHARDS):
+        case.insert("setup", case.key(shard), code=ST_INSERTED)
+    for pulse in range(6):
+        case.insert("flight", case.key(1 + pulse), code=ANY)
+    case.insert("short", 0, action=0, code=ST_INSERTED)
+    case.delete("long", 0, code=ST_DELETED)
+    case.write("top_fabric_reset_transfer.txt",
+               "Commands around hresetn pulses, and the CMD_GOs in the first cycle after them.")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the top testbench's input files into tests/cases.")
     parser.parse_args(argv)
@@ -499,6 +518,7 @@ def main(argv=None):
     hash_cases(0x4833)
     reset_cases("top_core_reset.txt", 0x4352, 4, 9, "A kickout chain in shard 4 for an INSERT cut by rst_n.")
     reset_cases("top_fabric_reset.txt", 0x4652, 7, 15, "A 15-kickout chain in shard 7 for an INSERT cut by hresetn.")
+    reset_transfer_cases(0x4654)
     return 0
 
 
