@@ -4,6 +4,12 @@ source flow/route_common.tcl
 load_corners $build/4_1_cts.odb
 set_dont_use $::env(DONT_USE)
 
+# WIRE RC
+# The routed estimates take their layer values from the kit's extraction rules and the
+# extracted shard. The platform's values put M2 resistance 55% above extraction and M6
+# capacitance 9% below it.
+source flow/layer_rc.tcl
+
 # LAYERS
 # The clock stays on M4 and above, where the tree was estimated.
 set top_layer $::env(TOP_ROUTING_LAYER)
