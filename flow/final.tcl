@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/route_common.tcl
 
-load_corners $build/5_3_fix.odb
+load_corners $build/5_3_eco.odb
 
 # PLACEMENT
 # The rows were filled ahead of detailed routing, so nothing may be placed here.

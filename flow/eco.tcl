@@ -1,0 +1,356 @@
+source flow/common.tcl
+source flow/route_common.tcl
+
+# A second round starts a session of its own on the first round's database, because
+# extraction rewrites the wires in memory and drops the router's patches.
+set round 1
+set input 5_2_route
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+  set input 5_3_eco
+}
+load_corners $build/$input.odb
+read_parasitics $build/$input.spef
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set block [ord::get_db_block]
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# SNAPSHOTS
+proc timing_summary {} {
+  set summary {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set summary $corner [list \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  return $summary
+}
+
+proc timing_met {summary} {
+  dict for {corner slacks} $summary {
+    lassign $slacks setup setup_total hold hold_total
+    if {$setup < 0 || $hold < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc pins_of {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  foreach pin [$net getBTerms] {
+    lappend pins [$pin getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_pins {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [pins_of $net]
+  }
+  return $nets
+}
+
+# A Vt swap keeps the outline and every pin shape, so the wires at such a cell stay.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [list [$term getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# MARKERS
+# A marker against a macro's obstruction lies at the macro's own pin, which no route can
+# move, so it is only counted. The report drops the escapes of the database's names.
+proc marker_nets {block path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set names {}
+  set at_macros 0
+  foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} $text] {
+    if {[regexp {inst:} $sources]} {
+      incr at_macros
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^(obs|pin):} $source]} continue
+      regsub {^net:} $source {} source
+      lappend names $source
+    }
+  }
+  set by_name {}
+  foreach net [$block getNets] {
+    dict set by_name [string map {\\ ""} [$net getName]] $net
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    if {![dict exists $by_name $name]} {
+      utl::error FLW 30 "$path names $name, which is no net"
+    }
+    set net [dict get $by_name $name]
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return [list [llength [regexp -all -inline -line {srcs:} $text]] $at_macros $nets]
+}
+
+set markers_path $build/${input}_drc.rpt
+if {![file exists $markers_path]} {
+  set file [open $build/$input.rpt]
+  set report [read $file]
+  close $file
+  if {![regexp {detailed route violations 0\y} $report]} {
+    utl::error FLW 31 "no marker list beside $input.odb, but violations remain"
+  }
+  set markers_path ""
+}
+
+# DETAILED ROUTE
+# Same passes as the routing stage. The first three go over the whole level however few
+# nets lost their wires, so the stage costs about as much as detailed routing (67 minutes
+# at four threads for the ECO on the shard of run S10).
+# DRT-1231 (a pin without an access point) can stop an incremental route on nets that the
+# ECO never touched. Those nets lose their wires and the router runs again.
+proc route {block arguments} {
+  set nets {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {![llength $counts]} {
+        utl::error FLW 32 "detailed_route printed no violation count"
+      }
+      return [list [lindex $counts end] $nets]
+    }
+    if {![regexp {DRT-1231} "$message $log"]} {
+      error $message
+    }
+    set lines [join [concat [list $message] [regexp -all -inline -line {^.*DRT-1231.*$} $log]] \n]
+    set found 0
+    foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) \(} $lines] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set pin [$inst findITerm $pin_name]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      set net [$pin getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+        incr found
+      }
+    }
+    foreach {match net_name} [regexp -all -inline {net (\S+)} $lines] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets $net_name
+        incr found
+      }
+    }
+    if {!$found} {
+      utl::error FLW 33 "detailed_route stopped with DRT-1231 on no net that still has wires: $message"
+    }
+    utl::warn FLW 34 "DRT-1231: $found nets lose their wires and are routed again"
+  }
+  utl::error FLW 35 "detailed_route stopped with DRT-1231 four times"
+}
+
+# FIGURES OF EARLIER ROUNDS
+set history [dict create added 0 resized 0 removed 0 moved 0 rerouted 0 access 0 fill 0 markers 0]
+if {[info exists ::env(ECO_HISTORY)]} {
+  set history $::env(ECO_HISTORY)
+} else {
+  dict set history before [timing_summary]
+}
+set marker_list {}
+if {$markers_path ne ""} {
+  lassign [marker_nets $block $markers_path] markers at_macros marker_list
+  if {$round == 1} {
+    dict set history markers $markers
+  }
+}
+set places [cell_places $block]
+set pins [net_pins $block]
+
+# REPAIR
+# Every net that repair leaves alone is timed on its extracted parasitics. A net that it
+# adds has no parasitics until extraction (EST-0027), and the ECO margins cover those.
+set fill {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict set fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] 1
+  }
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every other cell is locked, so that legalization moves only the cells that repair
+# changed.
+set locked {}
+set reshaped {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $places $name]} {
+    incr added
+    dict set reshaped $name 1
+    continue
+  }
+  set old_master [lindex [dict get $places $name] 0]
+  if {$old_master ne [$master getName]} {
+    incr resized
+    if {[footprint [[ord::get_db] findMaster $old_master]] ne [footprint $master]} {
+      dict set reshaped $name 1
+    }
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed 0
+foreach name [dict keys $places] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} continue
+  if {[lrange [dict get $places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+    dict set reshaped $name 1
+  }
+}
+
+# NETS TO ROUTE AGAIN
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set again [expr {![dict exists $pins $name] || [dict get $pins $name] ne [pins_of $net]}]
+  foreach pin [$net getITerms] {
+    if {[dict exists $reshaped [[$pin getInst] getName]]} {
+      set again 1
+    }
+  }
+  if {$again || $net in $marker_list} {
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# FILL
+# Fill is placed again as in the routing stage. Unchanged gaps take the same cells, so
+# only the gaps at new and moved cells differ from what the router saw.
+filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+set fill_changed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} continue
+  if {![dict exists $fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]]} {
+    incr fill_changed
+  }
+}
+check_placement -verbose
+global_connect
+
+# ROUTE
+set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $build/5_3_eco_drc.rpt \
+  -verbose 1]
+lassign [route $block $arguments] violations access_nets
+if {![design_is_routed]} {
+  utl::error FLW 36 "some nets are not routed"
+}
+foreach {key value} [list added $added resized $resized removed $removed moved $moved \
+  rerouted [llength $rerouted] access [llength $access_nets] fill $fill_changed] {
+  dict incr history $key $value
+}
+utl::info FLW 37 "ECO round $round: $added cells added, $resized resized, $removed removed,\
+  [llength $rerouted] nets routed again, $violations markers"
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/5_3_eco.odb
+extract $build/5_3_eco.spef
+
+# SECOND ROUND
+# Only a timing miss brings a second round. Markers that the router's own passes left
+# are counted, because a further round costs a full pass of the router for them.
+if {$round == 1 && ![timing_met [timing_summary]]} {
+  set ::env(ECO_ROUND) 2
+  set ::env(ECO_HISTORY) $history
+  exec openroad -exit -no_init -threads [ord::thread_count] flow/eco.tcl >@ stdout 2>@ stderr
+  return
+}
+
+# REPORT
+set figures {}
+dict for {corner slacks} [dict get $history before] {
+  dict set figures "$corner before ECO" \
+    [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" {*}$slacks]
+}
+dict set figures "ECO rounds" $round
+dict set figures "ECO margins" "setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps"
+dict set figures "cells added" [dict get $history added]
+dict set figures "cells resized" [dict get $history resized]
+dict set figures "cells removed" [dict get $history removed]
+dict set figures "cells moved" [dict get $history moved]
+dict set figures "nets routed again" [dict get $history rerouted]
+dict set figures "nets routed again after DRT-1231" [dict get $history access]
+dict set figures "fill cells placed anew" [dict get $history fill]
+dict set figures "markers before" [dict get $history markers]
+dict set figures "detailed route violations" $violations
+dict set figures "antenna violations" [check_antennas]
+write_route_report 5_3_eco $figures
+check_constraints
