@@ -107,6 +107,50 @@ for domain, ports in chains.items():
         print(f"scan_stitch: chain {port} ({domain}) has {len(chain)} flops, "
               f"from {chain[0].getName()} to {chain[-1].getName()}")
 
+# CHAIN TAILS
+# A chain that leaves a hardened block runs to its port across the die, which the port's
+# small budget outside cannot carry in func mode. Such a chain therefore ends in one more
+# scan flop next to its port, with D and SI both on the block's output, so that it takes
+# the same bit in either mode.
+tail_cell = os.environ.get("SCAN_TAIL_CELL", "")
+if tail_cell:
+    master = db.findMaster(tail_cell)
+    if master is None:
+        sys.exit(f"scan_stitch: no cell {tail_cell}")
+    clock_net = block.findBTerm(os.environ["SCAN_TAIL_CLOCK"]).getNet()
+    enable_net = block.findBTerm(os.environ["SCAN_ENABLE"]).getNet()
+    core = block.getCoreArea()
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_out["):
+            continue
+        chain_net = bterm.getNet()
+        net = chain_net
+        for _ in range(64):
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+                break
+            net = drivers[0].getInst().findITerm("A").getNet()
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().isBlock():
+            continue
+        port = int(bterm.getName()[len("scan_out["):-1])
+        flop = odb.dbInst_create(block, master, f"scan_tail_{port}")
+        flop.findITerm("D").connect(chain_net)
+        flop.findITerm("SI").connect(chain_net)
+        flop.findITerm("SE").connect(enable_net)
+        flop.findITerm("CLK").connect(clock_net)
+        bterm.disconnect()
+        output = odb.dbNet_create(block, f"scan_tail_{port}_QN")
+        flop.findITerm("QN").connect(output)
+        bterm.connect(output)
+        for supply in ("VDD", "VSS"):
+            flop.findITerm(supply).connect(block.findNet(supply))
+        box = bterm.getBBox()
+        x = min(max(box.xMin(), core.xMin()), core.xMax() - master.getWidth())
+        y = min(max(box.yMin(), core.yMin()), core.yMax() - master.getHeight())
+        flop.setLocation(x, y)
+        flop.setPlacementStatus("PLACED")
+        print(f"scan_stitch: chain {port} ends in {flop.getName()} by its port")
+
 # DEAD TIES
 for inst in list(block.getInsts()):
     if inst.getMaster().getName().startswith("TIE"):
