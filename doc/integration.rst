@@ -2,126 +2,312 @@
 Integration notes
 =================
 
-Jhelum-FLC is delivered as one hard macro, ``jhelum_flc``, with eight copies of
-the hardened shard inside. The chip has one instance. It sits between the
-parser, the wildcard classifier and the action engine on the core clock, and on
-the fabric's AHB-Lite bus on the fabric clock. The ports, registers and reset
-behaviour are specified in the interface document, and the floorplan, clocking
-and grid in the specification. These notes collect what the chip owner has to
-provide and what is handed over.
+Jhelum-FLC is delivered as one hard macro, ``jhelum_flc``, of 496.908 x 334.8 um
+with eight copies of the hardened shard ``flc_shard`` inside. The chip has one
+instance. It sits between the parser, the wildcard classifier and the action
+engine on the core clock ``clk``, and on the fabric's AHB-Lite bus on the
+fabric clock ``hclk``. The interface document specifies the ports, registers
+and reset behaviour. These notes give what the chip owner must provide and what
+is handed over.
+
+Every figure below names the run that made it. The current final runs are S10
+for the shard and T6 for the top, built on S10. Both runs end in SIGNOFF OPEN,
+so the figures are those of a block that is not signed off (see Open items).
+The figures of a later run will replace them in these tables.
+
+Hand-off views
+==============
+
+``make LEVEL=jhelum_flc handoff`` builds the views from the committed files
+into ``build/jhelum_flc/handoff``. The grid file needs the table of the IR
+study, so ``make LEVEL=jhelum_flc ir-study`` must have run on the same
+database first.
+
+==========================  ===================================================
+File                        Content
+==========================  ===================================================
+``jhelum_flc.gds``          the whole macro, with the eight shards merged and
+                            the SRAMs as empty cells of the kit's names
+``flc_shard.gds``           the shard alone
+``jhelum_flc.lef``          abstract: signal pins, supply pins on M9 at the
+                            bumps, one blockage over the outline per layer
+``jhelum_flc_slow.lib``     timing model at SS, 0.63 V, 100 C
+``jhelum_flc_typical.lib``  timing model at TT, 0.70 V, 25 C
+``jhelum_flc_fast.lib``     timing model at FF, 0.77 V, 0 C
+``jhelum_flc.v``            netlist of the top, with scan
+``flc_shard.v``             netlist of the shard, with scan
+``jhelum_flc.spef``         extracted parasitics of the top
+``flc_shard.spef``          extracted parasitics of the shard
+``jhelum_flc_func.sdc``     constraints of the ``func`` mode
+``jhelum_flc_shift.sdc``    constraints of the ``shift`` mode
+``flc_shard_func.sdc``      the shard's ``func`` constraints
+``flc_shard_shift.sdc``     the shard's ``shift`` constraints
+``bumps.csv``               bump list (``x_um``, ``y_um``, ``net``)
+``jhelum_flc_grid.toml``    bump grid, M8 and M9 straps, and the supply that
+                            the IR study assumed at each hot-shard position
+==========================  ===================================================
+
+How the views are made:
+
+* Each Liberty corner is written by ``write_timing_model`` in an OpenROAD
+  session of its own, from the routed top, its parasitics and the shard's
+  Liberty view of the same corner. The model is written in the flow's merged
+  mode (``func`` clocks, ``scan_en`` and ``test_mode`` free), so it carries the
+  scan ports' arcs too. Every file says in its ``comment`` that it is an
+  estimate (see Estimates).
+* The SDC files are written by ``write_sdc`` from the routed database, one
+  session per mode, with every choice of the mode made. The port budgets are
+  input and output delays against the clock pin of the register whose arrival
+  is nearest the mean of its clock (``-reference_pin``), so these files serve
+  timing with the netlists and parasitics. Read that way, the ``func`` files
+  give the sign-off setup figures again (-206.9 ps for T6, -12.3 ps for S10).
+  The Liberty model's arcs already hold the block's own clock latency, and the
+  chip's constraints apply to them.
+* The hand-off checks that each shard cell in ``jhelum_flc.gds`` holds exactly
+  the shapes of ``flc_shard.gds``, layer by layer, and that the top places it
+  as often as its DEF does (eight times).
 
 Clocks
 ======
 
-=========  ===========================  =========================================
-Pin        Frequency                    Notes
-=========  ===========================  =========================================
-``clk``    1.25 GHz (800 ps)            core clock for the lookup path
-``hclk``   500 MHz (2.0 ns)             AHB clock, asynchronous to ``clk``
-=========  ===========================  =========================================
+=========  ==========  ===================  ===================  ======
+Pin        Period      Insertion, skew, SS  Insertion, skew, FF  Run
+=========  ==========  ===================  ===================  ======
+``clk``    800 ps      498.9 ps, 66.6 ps    370.3 ps, 79.7 ps    T6/S10
+``hclk``   2.0 ns      462.9 ps, 81.9 ps    312.1 ps, 87.4 ps    T6/S10
+=========  ==========  ===================  ===================  ======
 
-Both clocks enter at the centre of the south edge and run at 10 ns in scan
-shift. No phase relation between them is assumed. The block's insertion delay
-from the ``clk`` pin to its flops and SRAM clock pins is at most 600 ps, with
-at most 100 ps of skew, so that it matches the parser, classifier and action
-engine. The chip's tree should deliver ``clk`` to those neighbours with the
-same insertion. The measured figure will be given with the timing model.
+The figures are the late rising edge from the pin to every flop and SRAM clock
+pin, measured flat over the top and all eight shards with extracted parasitics
+(``make LEVEL=jhelum_flc flat``). The limits are 600 ps of insertion and 100 ps
+of skew. Both clocks enter on M5 at the south edge, near x = 248.4 um, and run
+at 10 ns in the ``shift`` mode. The uncertainty is 25 ps for setup and 8 ps for
+hold.
+
+The port budgets are taken against the clock at the neighbours' flops, so the
+chip's tree must deliver ``clk`` to the parser, classifier and action engine
+with the block's insertion (about 500 ps at SS). Note that the clock tree
+path in the Liberty model ends at the shard clock pins (205 to 218 ps for
+``clk`` at SS), since the model sees a shard as one cell. Use the flat figures
+above to balance the chip's tree.
+
+Fabric clock and crossings
+--------------------------
+
+``hclk`` is asynchronous to ``clk``, and no phase relation is assumed. Only
+three things cross between them: the four-entry command queue (``hclk`` to
+``clk``), the four-entry status queue (``clk`` to ``hclk``) and the reset
+indications. The queues pass Gray pointers, and every crossing bit passes a
+two-flop synchronizer. The SDC bounds each crossing by one ``clk`` period
+without clock latency and checks no hold across it. The chip needs no
+constraint of its own between the two clocks.
+
+Ports
+=====
+
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
+see 10 fF. A budget is the share of the period used outside the block, applied
+as the maximum input or output delay. The minimum is 0 ps. The budget of an
+interface also applies to its ready signal.
+
+================================  =====  ==========  =========  =========
+Interface                         Clock  Budget      Edge       Layer
+================================  =====  ==========  =========  =========
+key (``key_*``, parser)           clk    320 ps      west       M4
+wildcard result (``wc_*``)        clk    400 ps      north      M5
+merged result (``res_*``)         clk    360 ps      east       M4
+AHB-Lite (``h*``)                 hclk   1.0 ns      south      M5
+scan, ``shift`` mode              both   5.0 ns      south      M5
+scan, ``func`` mode               both   5% of the   south      M5
+                                         period
+================================  =====  ==========  =========  =========
+
+The key pins lie on the west edge at the spine (y = 164.3 to 170.5 um), the
+result pins on the east edge at the spine (y = 166.8 to 168.1 um), the
+wildcard pins on the north edge near its east end (x = 370.4 to 371.7 um), and
+the AHB, clock, reset, scan and test pins on the south edge between
+x = 243.4 and 253.5 um.
+
+``rst_n`` and ``hresetn`` get one period of their own clock to reach the first
+synchronizer stage, and no hold check.
 
 Resets
 ======
 
 ``rst_n`` and ``hresetn`` are active low and independent, and either can be
-applied alone during traffic. Each must stay low for at least one period of its
-own clock. ``hresetn`` must be deasserted synchronously to ``hclk``, as
-AHB-Lite requires. ``rst_n`` may be asynchronous.
+asserted alone during traffic. Each is sampled by a two-flop synchronizer in
+its own domain, so its minimum pulse is one period of its own clock (800 ps
+and 2.0 ns). ``rst_n`` may be asynchronous. ``hresetn`` must be deasserted
+synchronously to ``hclk``, as AHB-Lite requires. At power-up both are
+asserted.
 
-After ``rst_n`` the block clears its table, which takes at least 256 ``clk``
-cycles. ``key_ready`` rises when it is done, and ``CMD_INFO[16]`` shows it to
-software. After ``hresetn`` the lookup path is undisturbed, and command
-sequence numbers start again at 0.
+Core reset alone. ``key_ready``, ``wc_ready`` and ``res_valid`` fall at the
+fourth ``clk`` edge that samples ``rst_n`` low and stay low until the clear
+after reset is done, at least 256 ``clk`` cycles after ``rst_n`` rises.
+Transfers at the first three edges are discarded with every packet in flight.
+A key offered in the first cycle in which ``key_ready`` is high again is
+accepted. The AHB side keeps working. ``CMD_GO`` gets ERROR while the fabric
+side sees the core in reset, and every command cut off by the reset reads back
+as ABORTED.
 
-Upstream rule
--------------
+Upstream rule. After ``rst_n``, the parser, classifier and action engine must
+discard every packet in flight before ``key_ready`` rises. The block pairs
+wildcard results with keys by order only, so a wildcard result left over from
+before the reset would be paired with a new packet. The classifier must also
+deliver wildcard results in packet order, each within 20 cycles of its key's
+acceptance.
 
-After ``rst_n``, the parser, classifier and action engine must discard every
-packet in flight before ``key_ready`` rises. The block pairs wildcard results
-with keys only by order, so a wildcard result left over from before the reset
-would otherwise be paired with a new packet. The classifier must also deliver
-wildcard results in packet order, within 20 cycles of the key's acceptance.
+Fabric reset alone. The lookup path runs on without a break. The AHB slave
+answers OKAY without wait states while it is in reset, and the reset ends for
+the master at the third ``hclk`` edge after the last edge that samples
+``hresetn`` low. After it, ``CMD_GO`` and reads of ``CMD_INFO`` may wait for the
+reset handshake with the core, at most 9 ``hclk`` plus 5 ``clk`` periods after
+that last low edge, or 12 ``hclk`` plus 10 ``clk`` periods while the handshake
+of an earlier pulse is still running. Sequence numbers start again at 0.
 
-Port budgets
-============
+The interface document (section Resets) gives the edge-by-edge rules.
 
-The budgets are the part of the cycle that the neighbours may use, taken
-against the clock at their flops. Every input is assumed to be driven by a
-BUFx4_ASAP7_75t_R and every output to see 10 fF.
+Scan and test
+=============
 
-=============================  ========  ==========================================
-Interface                      Budget    Edge
-=============================  ========  ==========================================
-key (parser)                   320 ps    west, at the spine
-wildcard result (classifier)   400 ps    north, near the east end
-merged result (action engine)  360 ps    east, at the spine
-AHB-Lite                       1.0 ns    south
-scan (``shift`` mode)          5.0 ns    south
-=============================  ========  ==========================================
+The block is full scan with twelve chains. Each shard chain passes through the
+four shards of one row.
 
-The budget applies to both directions of an interface, the ready signal
-included. The minimum delay is 0 ps. ``scan_en`` and ``test_mode`` must be held
-at 0 in functional operation.
+=====  =====  ======================================================  ======
+Chain  Clock  Content                                                 Flops
+=====  =====  ======================================================  ======
+0-3    clk    chain c of ``u_shard0`` to ``u_shard3`` in series       4,292
+4-7    clk    chain c-4 of ``u_shard4`` to ``u_shard7`` in series     4,292
+8      clk    top ``clk`` flops                                       886
+9      clk    top ``clk`` flops                                       886
+10     clk    top ``clk`` flops                                       884
+11     hclk   top ``hclk`` flops                                      962
+=====  =====  ======================================================  ======
 
-Hand-off views
+The lengths are those of T6 on S10 (``make LEVEL=jhelum_flc scan``). The
+chains are not inverted.
+
+The shift is run as follows:
+
+* hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` and ``hclk`` at
+  10 ns (100 MHz);
+* shift 4,292 ``clk`` cycles, the length of the longest chain, and at least
+  962 ``hclk`` cycles for chain 11;
+* take ``scan_en`` to 0 for the capture, with ``test_mode`` still at 1.
+
+Every clock gate is transparent while ``scan_en`` is 1, and the SRAM chip
+enables are blocked, so a shift never writes a memory. The SRAMs are not in the
+chains, and the block has no memory BIST. While ``test_mode`` is 1,
+``key_ready``, ``wc_ready`` and ``res_valid`` stay low, so the neighbours see
+no transfer. In functional operation ``scan_en`` and ``test_mode`` must be held
+at 0. The ``shift`` SDC is the timing of the shift. The capture is not a
+sign-off mode.
+
+Grid and bumps
 ==============
 
-``make LEVEL=jhelum_flc handoff`` builds the views below from a clean checkout
-into ``build/jhelum_flc/handoff``, and ``make LEVEL=flc_shard handoff`` does the
-same for the shard. The shard's own GDS is merged into the top's.
+The supply enters from bumps on a 50 um grid over the whole outline, VDD and
+VSS in a checkerboard. Every bump column has a VDD and a VSS strap on M9, 3 um
+west and east of the column, and each bump lands on the strap of its own net.
+The abstract has one M9 pin for each bump, where the strap of the bump's net
+runs under the 16 um pad. The chip connects the supply there and nowhere else.
 
-===================  =============================================
-View                 Content
-===================  =============================================
-GDS                  the full macro, with the eight shards merged
-                     and the SRAMs as empty cells of the kit's
-                     names
-LEF                  abstract with signal pins and the supply
-                     straps, every used layer blocked
-Liberty              timing model per corner (SS 0.63 V 100 C,
-                     TT 0.70 V, FF 0.77 V), each written alone
-netlist              final Verilog netlist with scan
-SPEF                 extracted parasitics of the top, from the
-                     kit's one set of extraction rules
-SDC                  constraints of the ``func`` and ``shift``
-                     modes (the mode is chosen by ``SIGNOFF_MODE``)
-bump list            VDD and VSS bump positions (x, y, net)
-===================  =============================================
+Bump grid (T6):
 
-The bump grid has a 50 um pitch over the whole outline, with VDD and VSS
-alternating in a checkerboard on M9. Under every bump column run one VDD and
-one VSS M9 strap, and each bump lands on the strap of its own net. The grid
-is centred on the die: the south-west bump is a VDD bump at (23.454, 17.4) um,
-the pitch is 50 um both ways, and each pad is 16 um square. There are 70
-bumps, 35 of each net. The block takes 2.4% of
-static IR drop at peak load (3.0% at 1.25 times), counted from its bumps. The
-package and chip-level drop above the bumps is the chip owner's.
+==============  =====================================
+Origin          (23.454, 17.4) um, a VDD bump
+Pitch           50 um in x and y
+Pad             16 um square
+Grid            10 columns by 7 rows
+Bumps           70, of which 35 VDD and 35 VSS
+==============  =====================================
 
-Scan
-====
+Straps (T6). The offset is the centre line of the first strap, from the die's
+south-west corner.
 
-The block is full scan with twelve chains, and shifts at 100 MHz in the
-``shift`` mode with ``scan_en`` and ``test_mode`` at 1.
+=====  ==========  =====  =====  =======  =========  =====
+Layer  Direction   Net    Width  Pitch    Offset     Count
+=====  ==========  =====  =====  =======  =========  =====
+M9     vertical    VDD    2 um   50 um    20.454 um  10
+M9     vertical    VSS    2 um   50 um    26.454 um  10
+M8     horizontal  VDD    2 um   10.8 um  6.94 um    31
+M8     horizontal  VSS    2 um   10.8 um  1.54 um    31
+=====  ==========  =====  =====  =======  =========  =====
 
-=========  ===================================================================
-Chain      Content
-=========  ===================================================================
-0 to 3     one chain of each north-row shard, ``u_shard0`` to ``u_shard3``
-4 to 7     one chain of each south-row shard, ``u_shard4`` to ``u_shard7``
-8 to 10    the top's ``clk`` flops
-11         the top's ``hclk`` flops
-=========  ===================================================================
+Below M8 the top has M7 vertical straps that join the shards' M6 supply pins,
+and M5 and M6 straps and M1 and M2 rails in the spine and channels.
 
-Chains 0 to 7 are planned at about 3,000 flops each. The chain lengths will be
-fixed by the stitching after the first synthesis. Every clock gate is
-transparent while ``scan_en`` is 1. The SRAMs are not in the chains, and their
-chip enables are blocked while ``scan_en`` is 1. The block has no memory BIST.
-While ``test_mode`` is 1, ``key_ready``, ``wc_ready`` and ``res_valid`` stay
-low, so the neighbours see no transfer during scan test.
+The IR limit is 3% per rail at 1.25 times peak-load power (2.4% at peak load),
+counted from the bumps. It is shared as 0.4% inside a shard and 2.0% for the
+top, at peak load. The package and
+chip drop above the bumps is the chip owner's. Peak load sends every lookup to
+one shard while its engine runs kickouts, so the hot shard can be any of the
+eight. The grid file lists, for each hot-shard position, the power that the IR
+study assumed, split into the hot shard, the other shards and the top cells,
+and the supply current.
+
+===============================================  ========================  ==========
+Figure                                           Value                     Run
+===============================================  ========================  ==========
+Drop at the workload's 190.3 mW (sign-off)       1.07% VDD, 1.05% VSS      T6
+Load assumed by the IR study, every position     134.9 mW, 193 mA per      T6
+                                                 rail at 0.70 V
+Hot shard in that load                           40.0 mW                   T6
+Drop with the hot shard at each position         VDD 2.16% to 2.36%,       T6
+                                                 VSS 2.69% to 2.86%
+===============================================  ========================  ==========
+
+All of these rest on estimated loads. The study's VSS figures exceed the top's
+share, which is open.
+
+Keep-outs and routing layers
+============================
+
+=========  =================================================================
+Level      Layers
+=========  =================================================================
+shard      signals on M1 to M6, supply straps on M5 and M6
+top        signals on M1 to M7, supply rails and straps on M1, M2 and M5 to
+           M9, with M8 and M9 for supply only
+chip       no routing over the macro on any layer, signal pins reached from
+           outside the edge, supply only at the M9 bump pins
+=========  =================================================================
+
+The abstract blocks M1 to M9 and the threshold implant layers over the whole
+outline, one rectangle per layer, so the chip can neither route nor place over
+the macro. The signal pins are on M4 on the west and east edges and on M5 on the
+north and south edges, at the edge itself.
+
+Estimates
+=========
+
+The following rest on estimates and will move once real views exist:
+
+* SRAM timing. The kit's fakerams have a typical Liberty view only, which the
+  shard reads at every corner. Every path through an SRAM, the shard's Liberty
+  views and therefore every corner of ``jhelum_flc_*.lib`` rest on it, and the
+  Liberty files say so in their ``comment``. The SS and FF figures of paths
+  that touch an SRAM are estimates.
+* SRAM clock pins. The flat insertion and skew use the typical view's clock pin
+  capacitance at SS and FF.
+* Power and drop. The SRAMs count at the requirement's 5 mW (256x128) and 3 mW
+  (256x64) when accessed every cycle, and the shard logic at an estimated
+  figure, so every drop figure and the supply current are estimates.
+* The GDS holds the SRAMs as empty cells of the kit's names, since the kit has
+  no layout for them.
+
+Open items
+==========
+
+At T6 on S10 the block is not signed off. The items that the chip owner sees
+at the boundary are:
+
+* ``hclk`` setup: -206.9 ps at SS on the AHB read path from ``haddr`` into the
+  ``hrdata`` registers (T6), inside the block's 1.0 ns share.
+* Hold on the ``hrdata`` outputs: -5.5 ps at FF on 19 ports against the 0 ps
+  minimum output delay (T6). Until it is fixed, the AHB master must add at
+  least that much hold margin outside.
+* ``clk`` setup: -23.2 ps into the issue credits, and -18.8 ps on
+  ``scan_out[5]`` in the ``func`` mode (T6). The shard misses setup by 12.3 ps
+  into ``rsp_action`` (S10).
+* The VSS drop of the eight-position study, above the top's share (T6).

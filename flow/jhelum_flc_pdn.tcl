@@ -28,12 +28,15 @@ set m9_offset [expr {$first_column - 3 - $core_west}]
 # CORE GRID
 # M1 and M2 rails, M5 and M6 straps in the spine and channels, M7 straps over everything
 # and the M8 and M9 mesh. The shards block M1 to M6, so only M7 and above cross them.
+# Every layer gives VDD and VSS the same width and pitch. The two nets stand as a close
+# pair on M5, M6 and M9 and half a pitch apart on M7 and M8.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps stand 2.7 um apart. At 5.4 um the IR study read 2.7% to 2.9% at the result
-# buffer's clock buffers against the top's 2.5% (run T4). Spine signals run mostly on M4
-# and M6, so M5 has room.
+# A VDD and VSS pair of M5 straps repeats every 2.7 um. At 5.4 um the IR study read 2.7%
+# to 2.9% at the result buffer's clock buffers (run T4), with the top cells at an assumed
+# activity of one transition in two cycles. Spine signals run mostly on M4 and M6, so M5
+# has room.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4 -snap_to_grid
