@@ -62,15 +62,19 @@ TAP_DISTANCE ?= 25
 MACRO_HALO ?= 2.16
 SCAN_ENABLE ?= scan_en
 SCAN_NOT_LAST ?=
+SCAN_TAIL_CELL ?=
+SCAN_TAIL_CLOCK ?=
 MAX_FANOUT ?= 24
 SETUP_MARGIN ?= 10
 PLACE_DONT_USE ?= *_SL
+PLACE_REGIONS ?=
+PLACE_REGION_SETTINGS ?=
 
 export LEVEL BUILD TOP RTL_FILES SDC SDC_MODE SYNTH_LIBS LIB_FILES MACRO_LIBS TECH_LEF CELL_LEFS \
   MACRO_LEFS SETRC TRACKS DONT_USE ABC_DELAY ABC_DRIVER ABC_LOAD TIEHI TIELO PORT_BUFFER \
   YOSYS_MAX_THREADS DIE_AREA CORE_AREA SITE TAP_CELL TAP_DISTANCE MACRO_HALO PIN_SCRIPT \
   PDN_SCRIPT TOP_ROUTING_LAYER PLACE_DENSITY SCAN_ENABLE SCAN_CHAINS SCAN_NOT_LAST MAX_FANOUT \
-  SETUP_MARGIN PLACE_DONT_USE
+  SETUP_MARGIN PLACE_DONT_USE PLACE_REGIONS SCAN_TAIL_CELL SCAN_TAIL_CLOCK
 
 STAGE = flow/stage.sh
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
@@ -110,10 +114,10 @@ floorplan: synth
 
 # PLACEMENT
 place: floorplan
-	@$(STAGE) $(BUILD)/3_1_global.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE PLACE_DENSITY THREADS DONT_USE TOP_ROUTING_LAYER)" \
-	  flow/global_place.tcl $(COMMON) $(BUILD)/2_4_grid.odb -- \
+	@$(STAGE) $(BUILD)/3_1_global.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE PLACE_DENSITY THREADS DONT_USE TOP_ROUTING_LAYER $(PLACE_REGION_SETTINGS))" \
+	  flow/global_place.tcl $(COMMON) $(PLACE_REGIONS) $(BUILD)/2_4_grid.odb -- \
 	  $(OPENROAD) flow/global_place.tcl
-	@$(STAGE) $(BUILD)/3_2_stitch.odb "$(OPENROAD_VERSION) $(call settings,SCAN_CHAINS SCAN_NOT_LAST)" \
+	@$(STAGE) $(BUILD)/3_2_stitch.odb "$(OPENROAD_VERSION) $(call settings,SCAN_CHAINS SCAN_NOT_LAST SCAN_TAIL_CELL SCAN_TAIL_CLOCK)" \
 	  flow/scan_stitch.py $(BUILD)/3_1_global.odb -- \
 	  openroad -python -exit -no_init flow/scan_stitch.py $(BUILD)/3_1_global.odb $(BUILD)/3_2_stitch.odb
 	@$(STAGE) $(BUILD)/3_3_place.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE THREADS MAX_FANOUT SETUP_MARGIN PLACE_DONT_USE DONT_USE TOP_ROUTING_LAYER)" \
@@ -164,8 +168,11 @@ FAST_MACRO_LIBS ?= $(call corner_macro_libs,fast)
 # their resistance matters only to drop analysis.
 ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.15
 ROUTE_ITERATIONS ?= 64
-# Whether route_fix.tcl routes the nets at the markers again, which costs a full pass.
-ROUTE_FIX ?= 0
+# The ECO after routing times every untouched net on its extracted parasitics, so its
+# setup margin covers only the nets that it adds or routes again. Its hold margin keeps
+# the 6 ps by which flat timing of the top reads hold inside a shard worse.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 6
 # Decaps and fillers are placed ahead of detailed routing. The filler placement takes the
 # flavour of each gap's neighbours, so every flavour in use is listed.
 DECAP_CELLS ?= $(foreach vt,$(ALL_VT),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(subst VT,,$(vt))))
@@ -175,21 +182,23 @@ ROUTE_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN HOLD_M
   POWER_LAYER_RC
 ROUTE_THREADS ?= $(THREADS)
 DETAIL_ROUTE_SETTINGS = SDC_MODE ROUTE_THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
-ROUTE_ENV = env ROUTE_FIX=$(ROUTE_FIX) FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+ECO_SETTINGS = $(DETAIL_ROUTE_SETTINGS) DONT_USE MAX_FANOUT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
   RCX_RULES=$(RCX_RULES) DECAP_CELLS="$(DECAP_CELLS)" FILL_CELLS="$(FILL_CELLS)"
 ROUTE_INPUTS = flow/route_common.tcl $(COMMON) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(RCX_RULES)
 route: cts
 	@$(STAGE) $(BUILD)/5_1_grt.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
-	  flow/global_route.tcl $(ROUTE_INPUTS) $(BUILD)/4_1_cts.odb -- \
+	  flow/global_route.tcl flow/layer_rc.tcl $(ROUTE_INPUTS) $(BUILD)/4_1_cts.odb -- \
 	  $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
-	@$(STAGE) $(BUILD)/5_3_fix.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE THREADS TOP_ROUTING_LAYER POWER_LAYER_RC ROUTE_FIX)" \
-	  flow/route_fix.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb -- \
-	  $(ROUTE_ENV) $(OPENROAD) flow/route_fix.tcl
-	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_fix.rpt | grep -v '^ \|^-\|^$$' | head -n 18
+	@$(STAGE) $(BUILD)/5_3_eco.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_SETTINGS))" \
+	  flow/eco.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef -- \
+	  $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl
+	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_eco.rpt | grep -v '^ \|^-\|^$$' | head -n 30
 
 # GDS
 # The stream step is ORFS's. KLayout finds the LEF files that the technology file names
@@ -203,7 +212,7 @@ STREAM = $(FLOW_HOME)/util/def2stream.py
 # FINAL
 final: route
 	@$(STAGE) $(BUILD)/6_final.odb "$(OPENROAD_VERSION) $(call settings,SDC_MODE POWER_LAYER_RC)" \
-	  flow/final.tcl $(ROUTE_INPUTS) $(BUILD)/5_3_fix.odb -- \
+	  flow/final.tcl $(ROUTE_INPUTS) $(BUILD)/5_3_eco.odb -- \
 	  $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
 	@$(STAGE) $(BUILD)/klayout.lyt "$(call settings,TECH_LEF CELL_LEFS MACRO_LEFS)" \
 	  $(KLAYOUT_TECH) $(FLOW_HOME)/util/generate_klayout_tech.py -- \
@@ -217,39 +226,71 @@ final: route
 	@cat $(BUILD)/6_final.rpt | grep -v '^ \|^-\|^$$' | head -n 6
 
 # HAND-OFF VIEWS
-# The abstract keeps the routed shapes, each bloated a little, instead of blocking every
-# layer in use. Each Liberty corner is written in a session of its own, from the routed
-# parasitics and an SDC without the driving cell. Arguments: folder, cell, database,
-# SPEF, SDC and the function that lists a corner's Liberty files.
+# The abstract blocks every layer that the level uses and keeps the pins. At the top the
+# supply pins are the M9 straps under the bumps. Each Liberty corner is written in a
+# session of its own, from the routed parasitics and an SDC without the driving cell, and
+# so is the SDC of each sign-off mode, with the mode's choices made and the port budgets
+# taken against a routed register. Arguments: folder, cell, database, SPEF, SDC, the
+# function that lists a corner's Liberty files and the bump list, if any.
 define view_stages
-	@$(STAGE) $(1)/$(2).lef "$(OPENROAD_VERSION)" flow/shard_views.tcl $(3) -- \
-	  env VIEW=lef VIEW_DB=$(3) $(OPENROAD) flow/shard_views.tcl
+	@$(STAGE) $(1)/$(2).lef "$(OPENROAD_VERSION)" flow/level_views.tcl $(3) $(7) -- \
+	  env VIEW=lef VIEW_DB=$(3) $(if $(7),VIEW_BUMPS=$(7)) $(OPENROAD) flow/level_views.tcl
 	@$(STAGE) $(1)/$(2)_slow.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),slow) -- \
-	  env VIEW=slow VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),slow)" $(OPENROAD) flow/shard_views.tcl
+	  flow/level_views.tcl $(3) $(4) $(5) $(call $(6),slow) -- \
+	  env VIEW=slow VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),slow)" $(OPENROAD) flow/level_views.tcl
 	@$(STAGE) $(1)/$(2)_typical.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),typical) -- \
-	  env VIEW=typical VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),typical)" $(OPENROAD) flow/shard_views.tcl
+	  flow/level_views.tcl $(3) $(4) $(5) $(call $(6),typical) -- \
+	  env VIEW=typical VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),typical)" $(OPENROAD) flow/level_views.tcl
 	@$(STAGE) $(1)/$(2)_fast.lib "$(OPENROAD_VERSION) $(call settings,SDC_MODE)" \
-	  flow/shard_views.tcl $(3) $(4) $(5) $(call $(6),fast) -- \
-	  env VIEW=fast VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),fast)" $(OPENROAD) flow/shard_views.tcl
+	  flow/level_views.tcl $(3) $(4) $(5) $(call $(6),fast) -- \
+	  env VIEW=fast VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),fast)" $(OPENROAD) flow/level_views.tcl
+	@$(STAGE) $(1)/$(2)_func.sdc "$(OPENROAD_VERSION)" flow/level_views.tcl $(3) $(4) $(5) $(call $(6),slow) -- \
+	  env VIEW=func VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),slow)" $(OPENROAD) flow/level_views.tcl
+	@$(STAGE) $(1)/$(2)_shift.sdc "$(OPENROAD_VERSION)" flow/level_views.tcl $(3) $(4) $(5) $(call $(6),slow) -- \
+	  env VIEW=shift VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) VIEW_LIBS="$(call $(6),slow)" $(OPENROAD) flow/level_views.tcl
 endef
 level_view_libs = $(call corner_cells,$(1)) $(call corner_macro_libs,$(1))
 abstract: final
-	$(call view_stages,$(BUILD),$(TOP),$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,$(SDC),level_view_libs)
+	$(call view_stages,$(BUILD),$(TOP),$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,$(SDC),level_view_libs,$(if $(top_level),$(BUILD)/bumps.csv))
+
+# GRID DESCRIPTION
+# The top tells the chip owner its bumps, its M8 and M9 straps and the power that the IR
+# study assumed with the hot shard at each position. The study runs as ir-study, and the
+# hand-off stops while its table is missing.
+IR_STUDY_CURRENT = $(BUILD)/ir_study/supply_current.csv
+GRID_DESCRIPTION = $(BUILD)/$(TOP)_grid.toml
+.PHONY: grid-description
+grid-description: final
+	@$(STAGE) $(GRID_DESCRIPTION) "$(OPENROAD_VERSION)" flow/jhelum_flc_grid.py $(BUILD)/6_final.odb \
+	  $(BUILD)/bumps.csv $(IR_STUDY_CURRENT) -- \
+	  openroad -python -exit -no_init flow/jhelum_flc_grid.py $(BUILD)/6_final.odb $(BUILD)/bumps.csv \
+	  $(IR_STUDY_CURRENT) $(GRID_DESCRIPTION)
 
 # HAND-OFF
-# Named after the level, for chip integration. The top adds its bump list.
+# Named after the level, for chip integration. A level with hardened blocks also hands
+# over each block's layout, netlist, parasitics and mode constraints, and its own layout
+# must hold every block exactly as the block's stream has it. The Liberty views are
+# marked as estimates, because the fakerams have only a typical view, which every corner
+# of the shard reads.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_EXTRA ?=
-handoff: abstract
+HANDOFF_BLOCKS = $(patsubst %/,%,$(dir $(BLOCK_GDS)))
+HANDOFF_NOTE = Estimate: the SRAM timing is the typical-only fakeram view at every corner.
+handoff_level = cp $(1)/6_final.gds $(HANDOFF)/$(2).gds && cp $(1)/6_final.v $(HANDOFF)/$(2).v && \
+  cp $(1)/6_final.spef $(HANDOFF)/$(2).spef && cp $(1)/$(2)_func.sdc $(1)/$(2)_shift.sdc $(HANDOFF)/
+handoff: abstract $(if $(top_level),grid-description)
+	$(if $(HANDOFF_BLOCKS),@python3 scripts/check_gds.py $(BUILD)/6_final.gds $(TOP) $(BUILD)/6_final.def \
+	  $(foreach block,$(HANDOFF_BLOCKS),$(block)/6_final.gds))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
-	@cp $(BUILD)/6_final.v $(HANDOFF)/$(TOP).v
-	@cp $(BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
-	@cp $(BUILD)/6_final.sdc $(HANDOFF)/$(TOP).sdc
-	@cp $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib $(HANDOFF)/
+	@$(call handoff_level,$(BUILD),$(TOP))
+	@$(foreach block,$(HANDOFF_BLOCKS),$(call handoff_level,$(block),$(notdir $(block))) &&) true
+	@cp $(BUILD)/$(TOP).lef $(HANDOFF)/
+	@for corner in slow typical fast; do \
+	  sed '0,/^\( *comment *: *\)"";/s//\1"$(HANDOFF_NOTE)";/' $(BUILD)/$(TOP)_$$corner.lib > $(HANDOFF)/$(TOP)_$$corner.lib; \
+	  grep -q '"$(HANDOFF_NOTE)"' $(HANDOFF)/$(TOP)_$$corner.lib || \
+	    { echo "handoff: $(TOP)_$$corner.lib has no empty comment to mark" >&2; exit 1; }; \
+	done
 	@$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/)
 	@ls -l $(HANDOFF)
 
@@ -276,12 +317,21 @@ picture: place
 	openroad -python -exit -no_init scripts/layout_boxes.py $(BUILD)/3_3_place.odb $(BUILD)/3_3_place.boxes
 	python3 scripts/layout_picture.py $(BUILD)/3_3_place.boxes $(BUILD)/3_3_place.png 480
 
+# The routed picture only reads the two final databases, so it has no prerequisites.
+# PICTURE_RUNS names the runs in the legend, for example "jhelum_flc T6;flc_shard S10".
+PICTURE_RUNS ?=
+picture-routed:
+	openroad -python -exit -no_init scripts/layout_boxes.py build/flc_shard/6_final.odb build/jhelum_flc/6_final_flc_shard.boxes
+	openroad -python -exit -no_init scripts/layout_boxes.py build/jhelum_flc/6_final.odb build/jhelum_flc/6_final.boxes
+	python3 scripts/layout_picture.py build/jhelum_flc/6_final.boxes build/jhelum_flc/6_final.png 900 \
+	  --block flc_shard=build/jhelum_flc/6_final_flc_shard.boxes --title "$(PICTURE_RUNS)"
+
 # PROTOCOL MODELS
 # Outside CI: each model runs for minutes and needs rumur.
 model:
 	model/murphi/run.sh
 
-.PHONY: picture model
+.PHONY: picture picture-routed model
 
 # RESET AND VT CHECKS
 # slvt reads the placed databases as they are and never runs the flow.
@@ -315,16 +365,18 @@ sources: bumps
 	@cmp -s $(BUILD)/sources.toml signoff/jhelum_flc.sources.toml || \
 	  { echo "signoff/jhelum_flc.sources.toml differs from $(BUILD)/sources.toml" >&2; exit 1; }
 
-# ir-study moves the hot shard through the eight positions on the final top.
+# ir-study moves the hot shard through the eight positions on the final top. Its loads
+# and the shard's own drop come from the sign-off runs of both levels, so it runs after them.
 ir-study:
 	DATABASE=$(BUILD)/6_final.odb OUT=$(BUILD)/ir_study openroad -exit -no_init -threads 4 scripts/ir_study.tcl
 
 .PHONY: scan flat clock-share sources ir-study
 
 # SIGN-OFF
-# Both levels from the committed files to GDS and hand-off views, sign-off of the shard
-# and then of the top, and the project's own checks. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did.
+# Both levels from the committed files to GDS and views, sign-off of the shard and then
+# of the top, the project's own checks and last the top's hand-off, whose grid
+# description takes the IR study's currents. Every step runs even when an earlier one
+# fails, and the target fails at the end if any did.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS = "LEVEL=flc_shard check" "LEVEL=jhelum_flc check" "LEVEL=flc_shard scan" \
   "LEVEL=jhelum_flc scan" "LEVEL=jhelum_flc flat" "LEVEL=flc_shard clock-share" \
@@ -332,31 +384,47 @@ OWN_CHECKS = "LEVEL=flc_shard check" "LEVEL=jhelum_flc check" "LEVEL=flc_shard s
 signoff:
 	@status=0; \
 	$(CLEAN_MAKE) LEVEL=flc_shard handoff || status=1; \
-	$(CLEAN_MAKE) LEVEL=jhelum_flc handoff || status=1; \
+	$(CLEAN_MAKE) LEVEL=jhelum_flc abstract || status=1; \
 	signoff run signoff/flc_shard.toml -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/jhelum_flc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== make $$check"; $(CLEAN_MAKE) $$check || { echo "== make $$check failed"; status=1; }; \
 	done; \
+	$(CLEAN_MAKE) LEVEL=jhelum_flc handoff || status=1; \
 	exit $$status
 
 .PHONY: signoff
 
 # CONTINUOUS INTEGRATION
 # The README's test command: function checks of both levels with coverage and mutants,
-# the shard through placement with its floorplan and early constraint checks, and the
-# scan shift through the placed shard's chains. The top needs the routed shard's views,
-# so make signoff builds it.
+# the shard through placement with its floorplan and early constraint checks, the scan
+# shift through the placed shard's chains, and the top's early constraint checks on its
+# netlist.
+# The top is synthesized against views of the placed shard, whose parasitics are
+# estimated from placement, so their timing is an estimate. They and the top's netlist
+# stay under CI_FLOW, apart from the routed build.
 CI_OUT = build/ci
+CI_FLOW = $(CI_OUT)/flow
+CI_SHARD = $(CI_FLOW)/flc_shard
 ci:
 	python3 model/test_flc_model.py
 	signoff run signoff/flc_shard.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
 	signoff run signoff/jhelum_flc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
-	$(CLEAN_MAKE) LEVEL=flc_shard place check early
+	$(CLEAN_MAKE) LEVEL=flc_shard THREADS=$(THREADS) place check early
 	scripts/check_floorplan_fails.sh build/flc_shard/3_3_place.odb
 	DATABASE=build/flc_shard/3_3_place.odb NETLIST=$(CI_OUT)/flc_shard_placed.v \
 	  openroad -exit -no_init scripts/write_netlist.tcl
 	SCAN_OUT=$(CI_OUT)/scan scripts/scan_shift.sh $(CI_OUT)/flc_shard_placed.v
 	scripts/scan_shift_fails.sh $(CI_OUT)/flc_shard_placed.v
+	mkdir -p $(CI_SHARD)
+	cp build/flc_shard/3_3_place.odb $(CI_SHARD)/3_3_place.odb
+	$(CLEAN_MAKE) LEVEL=jhelum_flc THREADS=$(THREADS) BUILD=$(CI_FLOW)/jhelum_flc SHARD_BUILD=$(CI_SHARD) \
+	  SHARD_VIEWS=ci-shard-views synth
+	signoff run signoff/jhelum_flc.toml --early $(CI_FLOW)/jhelum_flc/1_synth.v -D shard=$(CI_SHARD) \
+	  --out $(CI_OUT)/jhelum_flc_early -j $(THREADS)
 
-.PHONY: ci
+# An empty SPEF makes the views estimate their parasitics from placement.
+ci-shard-views:
+	$(call view_stages,$(CI_SHARD),flc_shard,$(CI_SHARD)/3_3_place.odb,,$(SHARD_SDC),shard_view_libs)
+
+.PHONY: ci ci-shard-views

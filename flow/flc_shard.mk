@@ -45,7 +45,7 @@ HOLD_MARGIN = 12
 # ROUTING
 # The router reached 3 markers on its fifth pass and cleared none in the stubborn-tile
 # passes that followed, at 3 to 4 minutes each (run S9). It stops after six passes, and
-# the markers left are counted, not routed again (ROUTE_FIX). Detailed routing takes ten
-# threads, since it is most of the shard's run time.
+# the ECO stage routes the nets at any markers left. Detailed routing takes ten threads,
+# since it is most of the shard's run time.
 ROUTE_ITERATIONS = 6
 ROUTE_THREADS = 10

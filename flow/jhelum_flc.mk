@@ -15,7 +15,7 @@ SDC = constraints/jhelum_flc.sdc
 # SHARD VIEWS
 # Written from the routed shard, its extracted parasitics and its SDC, one openroad
 # session a corner. The kit has only a typical view of the SRAMs, so every corner reads
-# that one.
+# that one. CI sets SHARD_BUILD and SHARD_VIEWS to views of its own placed shard.
 SHARD_BUILD = build/flc_shard
 SHARD_DB = $(SHARD_BUILD)/6_final.odb
 SHARD_SPEF = $(SHARD_BUILD)/6_final.spef
@@ -29,14 +29,21 @@ shard_view_libs = $(call corner_cells,$(1)) $(LIB_DIR)/fakeram_256x128.lib $(LIB
 override MACRO_LEFS = $(SHARD_LEF)
 override MACRO_LIBS = $(call shard_lib,slow)
 corner_macro_libs = $(call shard_lib,$(1))
-BLOCK_GDS = $(SHARD_BUILD)/6_final.gds
-HANDOFF_EXTRA = $(BUILD)/bumps.csv
+HANDOFF_EXTRA = $(BUILD)/bumps.csv $(GRID_DESCRIPTION)
 
+# The block layout for the top's stream holds the shard's own cells only, with the kit
+# cells empty and the vias renamed, because the stream reads the kit's cells itself. From
+# the shard's full stream, every kit cell had its shapes twice (run T6).
+SHARD_BLOCK_GDS = $(SHARD_BUILD)/flc_shard_block.gds
+BLOCK_GDS = $(SHARD_BLOCK_GDS)
 .PHONY: views
 views: shard-final
 	$(call view_stages,$(SHARD_BUILD),flc_shard,$(SHARD_DB),$(SHARD_SPEF),$(SHARD_SDC),shard_view_libs)
+	@$(STAGE) $(SHARD_BLOCK_GDS) "$(KLAYOUT_VERSION)" flow/block_gds.py $(SHARD_BUILD)/6_final.gds $(CELL_GDS) -- \
+	  python3 flow/block_gds.py $(SHARD_BUILD)/6_final.gds $(SHARD_BLOCK_GDS) $(CELL_GDS)
 
-synth: views
+SHARD_VIEWS = views
+synth: $(SHARD_VIEWS)
 
 # FLOORPLAN
 # Synthesis gives 10,990 cells (10,307 without buffers and ties) in 1,827 um2, 3,618 of
@@ -64,12 +71,23 @@ TOP_ROUTING_LAYER = M7
 # its hclk flops chain 11.
 SCAN_CHAINS = clk:8,9,10 hclk:11
 SCAN_NOT_LAST = *first_stage*
+# Chains 0 to 7 leave the shards at the east end of each row, so each ends in a scan flop
+# by its port on the south edge.
+SCAN_TAIL_CELL = SDFHx1_ASAP7_75t_L
+SCAN_TAIL_CLOCK = clk
 
 # PLACEMENT
 # Repair may use SLVT here. The top holds few cells beside the eight shards, so its share
 # hardly moves the SLVT count over all levels (3% to 6% of the top's cells in trials).
 PLACE_DENSITY = 0.55
 PLACE_DONT_USE = $(DONT_USE)
+
+# The hclk logic is held on the spine above the centre channel, whose south end carries
+# the AHB pins. At 40% the box is about 50 um wide.
+PLACE_REGIONS = flow/jhelum_flc_regions.tcl
+REGION_DENSITY = 0.4
+PLACE_REGION_SETTINGS = REGION_DENSITY
+export REGION_DENSITY
 
 # BUMPS
 # The bump list is a hand-off file, checked against the M9 straps of the grid.

@@ -1,25 +1,43 @@
+import os
 import sys
 
 import odb
 
 database, output = sys.argv[1:3]
+if not os.path.isfile(database):
+    sys.exit(f"layout_boxes: no database {database}")
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 micron = block.getDbUnitsPerMicron()
 
+
+def microns(box):
+    return f"{box.xMin() / micron} {box.yMin() / micron} {box.xMax() / micron} {box.yMax() / micron}"
+
+
 # ONE LINE PER PLACED INSTANCE
+# Fillers and decaps are left out because after routing they cover every free site.
+# Blocks carry their master and orientation so that a picture can fill them from the
+# block's own database.
 with open(output, "w") as file:
-    die = block.getDieArea()
-    file.write(f"die {die.xMin() / micron} {die.yMin() / micron} {die.xMax() / micron} {die.yMax() / micron}\n")
+    file.write(f"die {block.getName()} {microns(block.getDieArea())}\n")
     for inst in block.getInsts():
-        box = inst.getBBox()
         master = inst.getMaster()
-        kind = "macro" if master.isBlock() else "tap" if "TAP" in master.getName() else "cell"
-        file.write(f"{kind} {inst.getName()} {box.xMin() / micron} {box.yMin() / micron} {box.xMax() / micron} {box.yMax() / micron}\n")
+        if master.getType() == "CORE_SPACER":
+            continue
+        if master.isBlock():
+            kind = "macro"
+        elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or "TAP" in master.getName():
+            kind = "tap"
+        elif master.isSequential():
+            kind = "flop"
+        else:
+            kind = "cell"
+        file.write(f"{kind} {inst.getName()} {microns(inst.getBBox())} {master.getName()} {inst.getOrient()}\n")
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
             continue
         for pin in term.getBPins():
             for shape in pin.getBoxes():
-                file.write(f"pin {term.getName()} {shape.xMin() / micron} {shape.yMin() / micron} {shape.xMax() / micron} {shape.yMax() / micron}\n")
+                file.write(f"pin {term.getName()} {microns(shape)}\n")

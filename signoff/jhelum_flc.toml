@@ -2,6 +2,10 @@ include = ["signoff/jhelum_flc.limits.toml", "signoff/jhelum_flc.sources.toml"]
 design = "design.json"
 patience = 4
 
+# CI points shard at views of its own placed shard.
+[vars]
+shard = "build/flc_shard"
+
 [files]
 synth = "build/jhelum_flc/1_synth.v"
 odb = "build/jhelum_flc/6_final.odb"
@@ -18,9 +22,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "flc_shard"
-lef = "build/flc_shard/flc_shard.lef"
-gds = "build/flc_shard/6_final.gds"
-lib = { slow = "build/flc_shard/flc_shard_slow.lib", fast = "build/flc_shard/flc_shard_fast.lib", typical = "build/flc_shard/flc_shard_typical.lib" }
+lef = "$shard/flc_shard.lef"
+gds = "$shard/6_final.gds"
+lib = { slow = "$shard/flc_shard_slow.lib", fast = "$shard/flc_shard_fast.lib", typical = "$shard/flc_shard_typical.lib" }
 
 # MODES
 [[mode]]

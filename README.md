@@ -69,7 +69,7 @@ The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), KLayout,
 
 ## Commands
 
-- Test (what CI runs): `make ci`
+- Test (what CI runs): `make ci`. It runs the reference model's tests, the function checks of both levels with coverage and mutants, the shard through placement with its floorplan check and early sign-off, and the scan shift through the placed shard's chains. The top is then synthesized against views of that placed shard and gets its own early sign-off on the netlist. The views take their parasitics from placement, so they are estimates, and they are kept under `build/ci/flow` apart from the routed build.
 - Everything, from the committed files to GDS, hand-off views, sign-off and the project's own checks: `make signoff`
 - A level to GDS and its hand-off views: `make LEVEL=flc_shard handoff`, `make LEVEL=jhelum_flc handoff` (stages: `synth`, `floorplan`, `place`, `cts`, `route`, `final`)
 - Floorplan and scan check of a placed level: `make LEVEL=flc_shard check`, `make LEVEL=jhelum_flc check`
