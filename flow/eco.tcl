@@ -138,7 +138,8 @@ if {![file exists $markers_path]} {
 # DETAILED ROUTE
 # Same passes as the routing stage. The first three go over the whole level however few
 # nets lost their wires, so the stage costs about as much as detailed routing (67 minutes
-# at four threads for the ECO on the shard of run S10).
+# at four threads for the ECO on the shard of run S10). When repair changed no wire, the
+# router is not run.
 # DRT-1231 (a pin without an access point) can stop an incremental route on nets that the
 # ECO never touched. Those nets lose their wires and the router runs again.
 proc route {block arguments} {
@@ -307,9 +308,25 @@ check_placement -verbose
 global_connect
 
 # ROUTE
-set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $build/5_3_eco_drc.rpt \
-  -verbose 1]
-lassign [route $block $arguments] violations access_nets
+# With no net to route again and the fill as it was, the wires are those of the input
+# database, and so are its markers.
+if {![llength $rerouted] && !$fill_changed} {
+  set violations 0
+  if {$markers_path ne ""} {
+    set violations $markers
+    if {$markers_path ne "$build/5_3_eco_drc.rpt"} {
+      file copy -force $markers_path $build/5_3_eco_drc.rpt
+    }
+  } else {
+    close [open $build/5_3_eco_drc.rpt w]
+  }
+  set access_nets {}
+  utl::info FLW 39 "ECO round $round changed no wire and no fill cell; detailed route skipped"
+} else {
+  set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $build/5_3_eco_drc.rpt \
+    -verbose 1]
+  lassign [route $block $arguments] violations access_nets
+}
 if {![design_is_routed]} {
   utl::error FLW 36 "some nets are not routed"
 }
