@@ -160,7 +160,11 @@ proc route {block arguments} {
     }
     set lines [join [concat [list $message] [regexp -all -inline -line {^.*DRT-1231.*$} $log]] \n]
     set found 0
-    foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) \(} $lines] {
+    # The router names the pin as "inst/pin (" or as "Pin inst/pin does not have access
+    # point".
+    set named [concat [regexp -all -inline {(\S+)/(\S+) \(} $lines] \
+      [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $lines]]
+    foreach {match inst_name pin_name} $named {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} continue
       set pin [$inst findITerm $pin_name]
