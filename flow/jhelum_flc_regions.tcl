@@ -49,16 +49,29 @@ proc without_shared {members group_registers} {
   return $members
 }
 
-# Each member keeps its rank in x and in y among the members, spread evenly over the box,
-# so that the placed order of the logic is kept.
+# Each member keeps its rank in x and in y among the members, and the ranks are spread
+# over the box by cell area, so that the placed order of the logic is kept at an even
+# density. Spread by count, the command queue's flops, which come first in x, filled the
+# box's west edge to 65% and overflowed it in global route (trial T7a).
 proc ranks {members axis} {
   set order [lsort -real -index 1 [lmap {name inst} $members {
     list $name [lindex [$inst getLocation] $axis]
   }]]
+  set areas [dict create]
+  set total 0.0
+  foreach entry $order {
+    set master [[dict get $members [lindex $entry 0]] getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    dict set areas [lindex $entry 0] $area
+    set total [expr {$total + $area}]
+  }
   set ranks [dict create]
-  set count [llength $order]
-  for {set index 0} {$index < $count} {incr index} {
-    dict set ranks [lindex $order $index 0] [expr {($index + 0.5) / $count}]
+  set before 0.0
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set area [dict get $areas $name]
+    dict set ranks $name [expr {($before + $area / 2) / $total}]
+    set before [expr {$before + $area}]
   }
   return $ranks
 }
