@@ -341,6 +341,30 @@ foreach {key value} [list added $added resized $resized removed $removed moved $
 utl::info FLW 37 "ECO round $round: $added cells added, $resized resized, $removed removed,\
   [llength $rerouted] nets routed again, $violations markers"
 
+# An ECO that leaves more markers than its input had is not kept: the input database
+# stands as the stage's result, and the report says so. On the shard of run S11 the
+# incremental route left 500 markers, 489 of them M1 and M2 spacing between VSS and
+# gated clock roots that repair had not touched, where detailed routing had left none.
+set markers_before [dict get $history markers]
+if {$violations > $markers_before} {
+  utl::warn FLW 40 "ECO round $round left $violations markers against $markers_before before;\
+    $input.odb stands"
+  if {$input ne "5_3_eco"} {
+    foreach extension {odb spef rpt} {
+      file copy -force $build/$input.$extension $build/5_3_eco.$extension
+    }
+    if {$markers_path ne ""} {
+      file copy -force $markers_path $build/5_3_eco_drc.rpt
+    } else {
+      close [open $build/5_3_eco_drc.rpt w]
+    }
+  }
+  set file [open $build/5_3_eco.rpt a]
+  puts $file "ECO round $round not kept: $violations markers after it, $markers_before before"
+  close $file
+  return
+}
+
 # The database is written before extraction, which drops the router's patches.
 write_db $build/5_3_eco.odb
 extract $build/5_3_eco.spef
