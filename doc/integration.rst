@@ -10,10 +10,11 @@ fabric clock ``hclk``. The interface document specifies the ports, registers
 and reset behaviour. These notes give what the chip owner must provide and what
 is handed over.
 
-Every figure below names the run that made it. The current final runs are S10
-for the shard and T6 for the top, built on S10. Both runs end in SIGNOFF OPEN,
-so the figures are those of a block that is not signed off (see Open items).
-The figures of a later run will replace them in these tables.
+Every figure below names the run that made it. The last routed runs are S11
+for the shard and T6 for the top, which was built on the older shard S10. The
+top has not been routed on S11, so the top's figures below are those of T6 on
+S10, of a block that is not signed off (see Open items). The figures of a later
+run will replace them in these tables.
 
 Hand-off views
 ==============
@@ -157,13 +158,20 @@ before the reset would be paired with a new packet. The classifier must also
 deliver wildcard results in packet order, each within 20 cycles of its key's
 acceptance.
 
-Fabric reset alone. The lookup path runs on without a break. The AHB slave
-answers OKAY without wait states while it is in reset, and the reset ends for
-the master at the third ``hclk`` edge after the last edge that samples
-``hresetn`` low. After it, ``CMD_GO`` and reads of ``CMD_INFO`` may wait for the
-reset handshake with the core, at most 9 ``hclk`` plus 5 ``clk`` periods after
-that last low edge, or 12 ``hclk`` plus 10 ``clk`` periods while the handshake
-of an earlier pulse is still running. Sequence numbers start again at 0.
+Fabric reset alone. The lookup path runs on without a break. The AHB port
+samples ``hresetn`` at each edge as well as through its synchronizer, so it
+never ends a transfer while the logic behind it is in reset (DR-17). A transfer
+whose address phase meets ``hresetn`` low ends with OKAY and has no effect; a
+master in reset drives IDLE, so only a master that ignores the reset reaches
+this case. A transfer whose address phase falls in the two ``hclk`` cycles
+after ``hresetn`` rises, while the synchronizer still holds the slave in reset,
+is held with ``hreadyout`` low and then served as if its address phase came at
+the third edge after ``hresetn`` rises, with the values after the reset. After
+the reset, ``CMD_GO`` and reads of ``CMD_INFO`` may wait for the reset
+handshake with the core, at most 9 ``hclk`` plus 5 ``clk`` periods after the
+last edge that samples ``hresetn`` low, or 12 ``hclk`` plus 10 ``clk`` periods
+while the handshake of an earlier pulse is still running. Sequence numbers
+start again at 0.
 
 The interface document (section Resets) gives the edge-by-edge rules.
 
@@ -185,7 +193,11 @@ Chain  Clock  Content                                                 Flops
 =====  =====  ======================================================  ======
 
 The lengths are those of T6 on S10 (``make LEVEL=jhelum_flc scan``). The
-chains are not inverted.
+chains are not inverted. From T7 on, each of chains 0 to 7 ends at one more
+flop (``scan_tail_N``, on ``clk``) next to its ``scan_out`` port, so that the
+last stage before the port no longer lies inside a shard across the die; those
+chains are then 4,293 flops long. The T7 trials were not routed, so this length
+has not been shifted through by ``make scan``.
 
 The shift is run as follows:
 
@@ -299,15 +311,24 @@ The following rest on estimates and will move once real views exist:
 Open items
 ==========
 
-At T6 on S10 the block is not signed off. The items that the chip owner sees
-at the boundary are:
+The shard is signed off at S11. The top is not: its last routed run is T6 on
+the older shard S10, and the top on S11 has not been routed (trials T7a and T7b
+stopped at global route). The items that the chip owner sees at the boundary,
+from T6, are:
 
 * ``hclk`` setup: -206.9 ps at SS on the AHB read path from ``haddr`` into the
-  ``hrdata`` registers (T6), inside the block's 1.0 ns share.
+  ``hrdata`` registers (T6), inside the block's 1.0 ns share. With the hclk
+  logic held by the AHB pins, the T7b trial has about 70 ps to spare after the
+  clock tree (placement parasitics, an estimate).
 * Hold on the ``hrdata`` outputs: -5.5 ps at FF on 19 ports against the 0 ps
   minimum output delay (T6). Until it is fixed, the AHB master must add at
   least that much hold margin outside.
-* ``clk`` setup: -23.2 ps into the issue credits, and -18.8 ps on
-  ``scan_out[5]`` in the ``func`` mode (T6). The shard misses setup by 12.3 ps
-  into ``rsp_action`` (S10).
-* The VSS drop of the eight-position study, above the top's share (T6).
+* ``clk`` setup: -23.2 ps into the issue credits, the result buffer and the
+  wildcard count, and -18.8 ps on ``scan_out[5]`` in the ``func`` mode (T6).
+  In the T7b trial the wildcard and key handshakes from the ``wc_valid`` and
+  ``key_valid`` pins miss by up to 90.9 ps after the clock tree; a register
+  stage on them is the planned change. The chain tails of T7 end each chain
+  that leaves the shards next to its ``scan_out`` port.
+* The eight-position IR study has not been run on the final levels; on T6 with
+  S10 its worst figure was 2.828% on VDD with the hot shard at south 4, against
+  3% (estimated loads).

@@ -179,3 +179,33 @@ Area is standard cells without SRAMs.
      - 0
      - 2,992.2
      - `top routing <top_route.rst>`_, `sign-off runs <signoff_runs.rst>`_
+   * - S11
+     - flc_shard
+     - routed and extracted (flow figures before the ECO)
+     - +5.8
+     - 0.0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 3,427.5
+     - `shard routing <shard_route.rst>`_, `sign-off runs <signoff_runs.rst>`_
+   * - T7a
+     - jhelum_flc
+     - clock tree, trial on the S11 views (estimate)
+     - -26.2
+     - -93.8
+     - +15.8
+     - 21
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_
+   * - T7b
+     - jhelum_flc
+     - clock tree, trial on the S11 views (estimate)
+     - -90.9
+     - -6,129.2
+     - +29.5
+     - 3
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_

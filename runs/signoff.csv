@@ -2,18 +2,18 @@ name,figure,value
 flc_shard,bench_lookups_per_kcycle,957
 flc_shard,bench_workload_end_ns,7486
 flc_shard,bench_workload_start_ns,3638
-flc_shard,cell_area_um2,3423.03
+flc_shard,cell_area_um2,3427.5
 flc_shard,core_area_um2,17521.7
 flc_shard,die_area_um2,17646.8
 flc_shard,excepted_endpoints,0
 flc_shard,exceptions,2
-flc_shard,hold_slack_ns,0.004622
+flc_shard,hold_slack_ns,0.002578
 flc_shard,period_ns,0.8
-flc_shard,power_mw,22.694
-flc_shard,setup_slack_ns,-0.012286
+flc_shard,power_mw,22.782
+flc_shard,setup_slack_ns,0.00577
 flc_shard,synth_cells,15271
 flc_shard,timed_endpoints,18810
-flc_shard,wire_length_um,235448
+flc_shard,wire_length_um,236072
 jhelum_flc,bench_latency_cycles,10
 jhelum_flc,bench_lookups_per_kcycle,957.6
 jhelum_flc,bench_window_end_ns,5763.4

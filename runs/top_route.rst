@@ -169,3 +169,106 @@ outside by 18.8 ps.
 The FF hold miss of -6.3 ps is on the ``hrdata`` outputs: their flops hang on the
 south hclk tap, which arrives about 50 ps ahead of the hclk mean arrival that the port
 budgets count from.
+
+Placement regions for the hclk logic (trials on T6's placement)
+--------------------------------------------------------------
+
+The hclk logic is the fan-in of every hclk register and of the AHB outputs, found by
+query in the placed netlist. ``flow/jhelum_flc_regions.tcl`` moves it after the first
+global placement into a box on the spine above the centre channel, keeping each cell's
+rank in x and y, holds it there (FIRM) and places the rest again around it. The
+placer's own regions stopped at the first iteration (GPL-0304, the region's density
+taken as zero), so the box is held by placement status instead.
+
+The trials ran global placement, repair and detailed placement on T6's synthesized
+netlist and S10's views, and were judged at placement with ideal clocks:
+
+- T6 as built: the haddr to hrdata path at -13 ps at placement (-206.9 ps once routed).
+- With the hclk box: +79 to +83 ps on that path over the trials; the clk group met
+  except where noted below.
+- Gates that also feed clk registers first went into the box. One of them stretched a
+  status queue write from the core reset indication across the spine and back; such
+  shared gates now stay out of the box. The clk registers that the hclk side reads
+  across the crossing first followed the read mux into the box and their writes missed
+  by 22 ps; they now keep the places of the first placement.
+- A second box for the key handshake logic by the key pins put ``u_issue.tokens`` at
+  -58 ps and was dropped.
+
+Chain tails
+-----------
+
+In T6, ``scan_out[5]`` missed its 5% share outside by 18.8 ps in the func mode, since
+the last flop of its chain sat inside ``u_shard7`` across the die. ``flow/scan_stitch.py``
+now ends each chain that leaves the shards (chains 0 to 7) at one added scan flop
+(``scan_tail_N``, ``SDFHx1``) by its ``scan_out`` port, clocked by ``clk``. Each of those
+chains is one flop longer.
+
+Trials T7a and T7b on the S11 shard
+-----------------------------------
+
+Both trials built the top with ``make LEVEL=jhelum_flc route``, T7a at commit 8cd3fb9 and
+T7b with the box change of 04e9401, from the RTL with DR-17,
+the hclk box and the chain tails, on views of the S11 shard written from its detailed
+route before the ECO (the ECO of S11 adds five buffers, so its views differ little).
+Both stopped at global route with overflow, so neither was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Box spread
+     - Threads
+     - Placed clk WNS (ps)
+     - Tree clk WNS (ps)
+     - Tree hclk WNS (ps)
+     - Global route overflow
+   * - T7a
+     - by count
+     - 4
+     - -2.5
+     - -26.2
+     - not kept (+108.5 placed)
+     - 21, at x = 227 um
+   * - T7b
+     - by area
+     - 8
+     - -50.7
+     - -90.9
+     - +72.8
+     - 3, one gcell at x = 200 um
+
+The hclk group, which missed by 206.9 ps in T6, now has about 70 ps to spare after the
+tree, and the hclk insertion fell from 462.9 ps to 335.2 ps with 38.2 ps of skew (T7b,
+placement parasitics).
+
+T7a overflowed in a column of gcells 2.5 um inside the box's west edge. The box had
+spread its cells evenly by count, and the command queue's flops, which come first in x,
+filled that column to 65% of its area (142 flops and hold buffers in 3 um by 31 um).
+The box now spreads by cell area. In T7b the column is gone and the only overflow is one
+gcell in the clk logic west of the box.
+
+The clk group misses on the same paths in both trials, and by more in T7b:
+
+- ``wc_valid`` into ``u_result.wildcard_owed``, ``wildcard_pointer`` and ``wc_ready``.
+  The port's budget leaves half the period outside, and the path inside runs from the
+  pin through about 110 ps of wire buffers and eight gates of the accept, count and
+  room logic before the registers.
+- ``key_valid`` into ``u_issue.tokens`` (-26.8 ps in a query on T7a's tree), the same
+  shape: the port's 40% outside, then the handshake and credit count.
+- ``u_command.sequence_number`` in T7b (-60.8 ps).
+
+The first two are port-to-register paths whose logic cannot be moved closer to the
+pins than it is. The latency run uses 10 of its 13 cycles, so a register stage on the
+wildcard and key handshakes is the next change. It changes the pipeline, so it needs the
+fresh review and its row in the design review, and both benches, coverage and mutants
+again; it was not started in this session.
+
+IR study by position
+--------------------
+
+``scripts/ir_study.tcl`` now reports, for each hot-shard position and rail, the top's
+drop, the hot shard's own drop at 1.25 times its power and their sum against 3%, and
+the VSS straps of the spine match the VDD straps. It ran once on the databases of T6
+and S10: the worst sum was 2.828% on VDD with the hot shard at south 4, and every
+position passed on both rails (estimated loads). That table was not kept in this
+record, and the study has not run on a top built on S11.
