@@ -38,6 +38,14 @@ with the same figures, which it wrote to ``runs/signoff.csv``. The mutant surviv
 the condition of the drain job in the engine); the last wants a better test, which was
 not written in this session.
 
+``signoff run signoff/flc_shard.toml --release -j 6`` (18 minutes) on the same database
+then applied the release bars and compared the figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+The top's ``--release`` run was not made, since the top has not been routed on S11.
+
 Runs S10 and T6
 ---------------
 

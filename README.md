@@ -34,7 +34,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 | Static IR drop, top | 2% to the shard pins and top cells | 1.07% on VDD, 1.05% on VSS at the workload's 190 mW (estimate) | T6, sign-off |
 | Static IR drop, study | 3% at 1.25 x peak load, each of eight positions, top and shard drop added | worst 2.828% on VDD with the hot shard at south 4 (estimate) | T6 with S10, `make ir-study` |
 | Scan | every chain shifts | the shard's 4 chains (S11); 12 top chains, 8 of them through the four shards of a row (T6) | `make scan` |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, on the database of its detailed route, since its ECO was not kept | S11 |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`, on the database of its detailed route, since its ECO was not kept | S11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup on the AHB read path and in the clk group, one clock pin's slew, three slew pins and the shard level | T6 |
 
 ## What is closed and what is open
