@@ -206,6 +206,38 @@ if {$markers_path ne ""} {
     dict set history markers $markers
   }
 }
+
+# INPUT THAT STANDS
+# The input database is the stage's result, and the report says why.
+proc keep_input {input markers_path reason} {
+  set build $::env(BUILD)
+  if {$input ne "5_3_eco"} {
+    foreach extension {odb spef rpt} {
+      file copy -force $build/$input.$extension $build/5_3_eco.$extension
+    }
+    if {$markers_path ne ""} {
+      file copy -force $markers_path $build/5_3_eco_drc.rpt
+    } else {
+      close [open $build/5_3_eco_drc.rpt w]
+    }
+  }
+  set file [open $build/5_3_eco.rpt a]
+  puts $file $reason
+  close $file
+  utl::info FLW 41 $reason
+}
+
+# NOTHING TO MEND
+# With timing met at both corners and no slew or capacitance miss, the ECO has no work
+# that sign-off would see. It is not run, because its incremental route is judged by
+# markers, and the router already counts 290 on the detailed route of the shard of run
+# S11 once it is read again, where the routing stage and sign-off's DRC counted none.
+if {$round == 1 && [timing_met [dict get $history before]] && [sta::max_slew_violation_count] == 0 && \
+  [sta::max_capacitance_violation_count] == 0} {
+  keep_input $input $markers_path "ECO not run: timing met and no slew or capacitance miss at its input"
+  exit
+}
+
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -347,22 +379,9 @@ utl::info FLW 37 "ECO round $round: $added cells added, $resized resized, $remov
 # gated clock roots that repair had not touched, where detailed routing had left none.
 set markers_before [dict get $history markers]
 if {$violations > $markers_before} {
-  utl::warn FLW 40 "ECO round $round left $violations markers against $markers_before before;\
-    $input.odb stands"
-  if {$input ne "5_3_eco"} {
-    foreach extension {odb spef rpt} {
-      file copy -force $build/$input.$extension $build/5_3_eco.$extension
-    }
-    if {$markers_path ne ""} {
-      file copy -force $markers_path $build/5_3_eco_drc.rpt
-    } else {
-      close [open $build/5_3_eco_drc.rpt w]
-    }
-  }
-  set file [open $build/5_3_eco.rpt a]
-  puts $file "ECO round $round not kept: $violations markers after it, $markers_before before"
-  close $file
-  return
+  keep_input $input $markers_path "ECO round $round not kept: $violations markers after it,\
+    $markers_before before"
+  exit
 }
 
 # The database is written before extraction, which drops the router's patches.
@@ -376,7 +395,7 @@ if {$round == 1 && ![timing_met [timing_summary]]} {
   set ::env(ECO_ROUND) 2
   set ::env(ECO_HISTORY) $history
   exec openroad -exit -no_init -threads [ord::thread_count] flow/eco.tcl >@ stdout 2>@ stderr
-  return
+  exit
 }
 
 # REPORT
