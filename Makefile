@@ -195,7 +195,7 @@ route: cts
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
 	@$(STAGE) $(BUILD)/5_3_eco.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_SETTINGS))" \
-	  flow/eco.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef -- \
+	  flow/eco.tcl flow/eco_markers.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef -- \
 	  $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl
 	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_eco.rpt | grep -v '^ \|^-\|^$$' | head -n 30

@@ -238,6 +238,22 @@ if {$round == 1 && [timing_met [dict get $history before]] && [sta::max_slew_vio
   exit
 }
 
+# MARKERS AS READ
+# The router's own check of a database read again, in a session of its own. The ECO's
+# route is judged against this count, taken the same way on its input, and not against
+# the routing stage's, which counts none of the markers that reading adds.
+proc router_markers {odb report} {
+  set log [exec env MARKER_DB=$odb MARKER_REPORT=$report TOP_ROUTING_LAYER=$::env(TOP_ROUTING_LAYER) \
+    openroad -exit -no_init -threads [ord::thread_count] flow/eco_markers.tcl 2>@ stderr]
+  if {![regexp {eco_markers: checked} $log] || ![file exists $report]} {
+    utl::error FLW 42 "the router's check of $odb did not finish"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -361,6 +377,7 @@ if {![llength $rerouted] && !$fill_changed} {
 } else {
   set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $build/5_3_eco_drc.rpt \
     -verbose 1]
+  set markers_read [router_markers $build/$input.odb $build/5_3_eco_input_markers.rpt]
   lassign [route $block $arguments] violations access_nets
 }
 if {![design_is_routed]} {
@@ -373,19 +390,23 @@ foreach {key value} [list added $added resized $resized removed $removed moved $
 utl::info FLW 37 "ECO round $round: $added cells added, $resized resized, $removed removed,\
   [llength $rerouted] nets routed again, $violations markers"
 
-# An ECO that leaves more markers than its input had is not kept: the input database
-# stands as the stage's result, and the report says so. On the shard of run S11 the
-# incremental route left 500 markers, 489 of them M1 and M2 spacing between VSS and
-# gated clock roots that repair had not touched, where detailed routing had left none.
-set markers_before [dict get $history markers]
-if {$violations > $markers_before} {
-  keep_input $input $markers_path "ECO round $round not kept: $violations markers after it,\
-    $markers_before before"
-  exit
-}
-
 # The database is written before extraction, which drops the router's patches.
-write_db $build/5_3_eco.odb
+write_db $build/5_3_eco_round.odb
+
+# An ECO whose route leaves more markers than its input had, both counted by the
+# router's check of the database read again, is not kept: the input database stands as
+# the stage's result, and the report says so.
+if {[info exists markers_read]} {
+  set markers_after [router_markers $build/5_3_eco_round.odb $build/5_3_eco_markers.rpt]
+  utl::info FLW 43 "router's check: $markers_read markers on $input.odb, $markers_after after ECO round $round"
+  dict set history checked [list $markers_read $markers_after]
+  if {$markers_after > $markers_read} {
+    keep_input $input $markers_path "ECO round $round not kept: the router's check counts\
+      $markers_after markers after it, $markers_read on its input"
+    exit
+  }
+}
+file rename -force $build/5_3_eco_round.odb $build/5_3_eco.odb
 extract $build/5_3_eco.spef
 
 # SECOND ROUND
@@ -414,6 +435,9 @@ dict set figures "nets routed again" [dict get $history rerouted]
 dict set figures "nets routed again after DRT-1231" [dict get $history access]
 dict set figures "fill cells placed anew" [dict get $history fill]
 dict set figures "markers before" [dict get $history markers]
+if {[dict exists $history checked]} {
+  dict set figures "router's check before and after" [dict get $history checked]
+}
 dict set figures "detailed route violations" $violations
 dict set figures "antenna violations" [check_antennas]
 write_route_report 5_3_eco $figures
