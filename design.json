@@ -14,6 +14,7 @@
     "rtl/flc_shard_engine.sv",
     "rtl/flc_shard.sv",
     "rtl/flc_hash.sv",
+    "rtl/flc_key_skid.sv",
     "rtl/flc_issue.sv",
     "rtl/flc_spine.sv",
     "rtl/flc_result_buffer.sv",

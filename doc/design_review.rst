@@ -236,3 +236,83 @@ flop samples the pin, and ``hreadyout`` takes it directly. Its rise comes on an
 ``hclk`` edge and is timed like any input. Its fall is asynchronous, so the
 sampling flop can go metastable, and it feeds only flops that the rest of the
 slave reads one edge later.
+
+Review of the key and wildcard input registers
+==============================================
+
+Trial T7b timed the top after its clock tree and missed ``clk`` by up to
+90.9 ps on paths from ``key_valid`` and ``wc_valid``. Both arrive late in the
+cycle, and each reached tens of flops through the issue arbiter or the
+wildcard count, one of them across the die. One of the three spare latency
+stages went to a key input register, and the wildcard accept was moved into a
+register of its own (DR-18). The changed plan was then reviewed against the
+requirements alone, without the RTL, which gave DR-19 to DR-21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - serious
+     - ``key_valid`` selects the slot's owner, so it reached the token count,
+       the grant, the command dispatch and the command sequence numbers in one
+       cycle. ``wc_valid`` enters at the north end of a channel and reached
+       the wildcard count, pointer and ``wc_ready`` at the east end. After the
+       tree of trial T7b these paths missed by 60 to 91 ps, with placement
+       parasitics.
+     - A two-entry key input register at edge 0, whose data flops load while
+       an entry is free, so that ``key_valid`` reaches only its valid bits,
+       pointer and ``key_ready``. The issue stage works from its flops, and the
+       latency is 11 cycles. The wildcard transfer is registered, the count and
+       pointer follow one edge later, and the late transfer only selects the
+       next ``wc_ready``.
+     - ``latency``, ``workload``, every run, the top's routed timing
+   * - DR-19
+     - serious
+     - A key enters the input register just before three reserved slots (three
+       re-probes, or four tokens spent on grants and commands). It issues at
+       edge 4 and its result comes at edge 14, over the limit of 13. Before,
+       ``key_ready`` was low in a reserved slot, so the wait fell before the
+       acceptance.
+     - A key that has waited two slots is due and takes the next slot ahead of
+       any reserved work. A re-probe is delayed by two slots at most and is
+       still never stale.
+     - ``reprobe``, ``workload``, ``random``
+   * - DR-20
+     - serious
+     - ``res_ready`` is held low and the buffer is full, while key K waits in
+       the input register. Software inserts K. The command takes a slot that
+       no key can use, completes and returns its status. When ``res_ready``
+       rises, K issues and gets the new result, although it was accepted
+       before the ``CMD_GO`` transfer ended.
+     - ``key_ready`` is high only when the buffer has a free entry for every
+       key in the input register and one more, so a key there never waits for
+       the buffer. With the wait bounded by DR-19, a key accepted before the
+       transfer ends issues by its third edge, and a command is dispatched no
+       earlier than the fifth ``clk`` edge after the transfer ends (two
+       synchronizer edges, the queue head, the candidate and the issue
+       register).
+     - ``commands``, ``backpressure``
+   * - DR-21
+     - moderate
+     - The owed count lags the registered wildcard transfer by one edge. If the
+       registered transfer is left out of the next ``wc_ready``, one owed entry
+       and a transfer leave ``wc_ready`` high for a cycle with nothing owed, and
+       a result for a key still in the input register is paired with the wrong
+       packet. If the value is too cautious, ``wc_ready`` falls every other
+       cycle and the rate goal fails.
+     - The specification gives the count and the select: the count, plus the
+       registered allocation, less the registered transfer, above one after a
+       transfer and above zero without one.
+     - ``workload``, ``latency``
+
+The review also found the outstanding count, the reset of the new registers
+and several statements of the specification stale, and those were corrected.
+It found the lookup rate, back-pressure on the result port, the handshake
+rules, the test mode and the renumbered edges sound. The fixes of DR-19 to
+DR-21 were not put to a second review.

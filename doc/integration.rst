@@ -156,7 +156,9 @@ discard every packet in flight before ``key_ready`` rises. The block pairs
 wildcard results with keys by order only, so a wildcard result left over from
 before the reset would be paired with a new packet. The classifier must also
 deliver wildcard results in packet order, each within 20 cycles of its key's
-acceptance.
+acceptance. A key first waits in the block's two-entry key input register, for
+two slots at most, and ``wc_ready`` rises only at the fourth edge after the key
+leaves it, so a wildcard result can be held back by that wait.
 
 Fabric reset alone. The lookup path runs on without a break. The AHB port
 samples ``hresetn`` at each edge as well as through its synchronizer, so it

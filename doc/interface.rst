@@ -99,14 +99,16 @@ are high. Every ready and valid output of the block comes from a flop and does
 not depend on the partner's signal in the same cycle.
 
 * Key. The parser holds ``key_valid`` high and ``key_data`` stable until the
-  transfer. ``key_ready`` may be low in any cycle, in particular while the
-  result buffer is full, in a slot reserved for a command, an engine step or a
-  re-probe, from a core reset until the clear after reset is done, and while
-  ``test_mode`` is 1.
+  transfer. ``key_ready`` may be low in any cycle. It is low in particular
+  while the result buffer has no entry free for another key, and while the
+  block's two-entry key input register is full after slots reserved for
+  commands, engine steps or re-probes. It is also low from a core reset until
+  the clear after reset is done, and while ``test_mode`` is 1.
 * Wildcard result. The classifier presents results in packet order, each within
   20 cycles of the acceptance of its packet's key, and holds ``wc_valid``,
   ``wc_hit`` and ``wc_action`` stable until the transfer. ``wc_ready`` is high
-  only while an accepted packet has no wildcard result.
+  only while an accepted packet has no wildcard result, and not for a packet
+  whose key still waits in the key input register.
 * Merged result. The block holds ``res_valid``, ``res_action`` and ``res_src``
   stable until the transfer. ``res_ready`` may stay low for any time, and the
   block then fills its 32-entry buffer and lowers ``key_ready``. A core reset
@@ -270,9 +272,9 @@ Core reset alone
   after the clear is accepted.
 * Results of keys accepted up to edge 3 are never returned, and a result
   waiting on the result port is dropped.
-* The block takes no wildcard result until a new key has been accepted, and
-  it cannot tell a result left over from before the reset from a new one. The
-  upstream rule below keeps the old results out.
+* The block takes no wildcard result until the issue stage has taken a new
+  key, and it cannot tell a result left over from before the reset from a new
+  one. The upstream rule below keeps the old results out.
 * AHB reads and writes of ``CMD_KEY0`` to ``CMD_ACTION`` work as usual.
 * ``CMD_GO`` gets ERROR while the fabric side sees the core in reset, which is
   the window in which ``CMD_INFO[16]`` reads 0. This window starts a few

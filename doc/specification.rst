@@ -30,8 +30,9 @@ x 16 bucket matrix would cost about 16,000 flops.
 
 A lookup flows through the block as follows:
 
-* The key register at the west end of the spine accepts the key and allocates
-  its entry in the 32-entry result buffer. The entry index is the tag.
+* The key input register at the west end of the spine accepts the key. The
+  issue stage next to it takes the key into the key register and allocates its
+  entry in the 32-entry result buffer. The entry index is the tag.
 * The key is hashed, and the request register at the spine centre broadcasts it
   to all eight shards. Only the selected shard sees ``req_valid``.
 * The shard reads both buckets, compares the four slots and the stash, and
@@ -46,42 +47,47 @@ Pipeline
 ========
 
 Edges are numbered from the rising ``clk`` edge that accepts the key (edge 0).
-Each edge in the table loads the register named.
+Each edge in the table loads the register named. A key waits in the input
+register while the issue stage serves a reserved slot, and every later edge
+moves by that wait.
 
 ====  ==================  ====================================================
 Edge  Place               Register
 ====  ==================  ====================================================
-0     top, west end       key register, tag allocated (issue)
-1     top, west end       hash register (``H3_0``, ``H3_1``)
-2     top, spine centre   request register, drives ``req_*`` of all shards
-3     shard S0            request registers at the shard edge
-4     shard S1            all six SRAMs sample the read, stash compare result
-5     shard S2            read data (4 x 128 key bits, 2 x 64 action bits)
-6     shard S3            response register, or a re-probe queue entry
-7     top, spine centre   return register (masked OR of eight responses)
-8     top, east end       merger input register
-9     top, east end       result buffer write
-10    top, east end       result output register, ``res_valid``
+0     top, west end       key input register (two entries)
+1     top, west end       key register, tag allocated (issue)
+2     top, west end       hash register (``H3_0``, ``H3_1``)
+3     top, spine centre   request register, drives ``req_*`` of all shards
+4     shard S0            request registers at the shard edge
+5     shard S1            all six SRAMs sample the read, stash compare result
+6     shard S2            read data (4 x 128 key bits, 2 x 64 action bits)
+7     shard S3            response register, or a re-probe queue entry
+8     top, spine centre   return register (masked OR of eight responses)
+9     top, east end       merger input register
+10    top, east end       result buffer write
+11    top, east end       result output register, ``res_valid``
 ====  ==================  ====================================================
 
-Between edges 3 and 4 the shard selects the SRAM address, enables and write
+Between edges 4 and 5 the shard selects the SRAM address, enables and write
 data for the lookup, a re-probe or the engine. In the same cycle it compares
 the S0 key with the stash flops and registers the hit, index and action at
-edge 4. The stash compare and the SRAM read therefore see the same table, with
-all engine changes made at edges up to 3. The engine cannot write an SRAM at
-edge 4, because the lookup holds all six memories in that cycle.
+edge 5. The stash compare and the SRAM read therefore see the same table, with
+all engine changes made at edges up to 4. The engine cannot write an SRAM at
+edge 5, because the lookup holds all six memories in that cycle.
 
-Between edges 5 and 6 the shard makes the four slot compares (valid bit and
+Between edges 6 and 7 the shard makes the four slot compares (valid bit and
 equal key), selects the action and runs the stale check. The priority is way 0
 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1, then the stash. A key has at
 most one copy except for a few cycles during a move or a stash drain, and both
 copies then carry the same action. The slot compares take exactly one cycle
 from registered read data, as the requirements fix.
 
-The latency is 10 cycles, counted from the edge that accepts the key to the
+The latency is 11 cycles, counted from the edge that accepts the key to the
 edge after which ``res_valid`` presents its result, with the wildcard result
-waiting and no re-probe. The limit is 13, and the three spare stages are kept
-for timing closure. Each issue slot carries one operation to one shard and all
+waiting and no re-probe. The limit is 13. Of the three stages that the limit
+left, one went to the key input register at edge 0, because the late
+``key_valid`` could not reach the issue logic in one cycle (see the design
+review); two remain for timing closure. Each issue slot carries one operation to one shard and all
 shards have the same fixed latency. At most one response is therefore on the
 return bus in a cycle, and the return path is a plain OR. The top masks each
 shard's response fields with its ``rsp_valid`` before the OR, because a
@@ -92,9 +98,9 @@ Re-probe window
 ---------------
 
 A lookup is stale if the engine writes one of its two buckets, or changes the
-stash, at edge 5 or edge 6 of its timeline, that is after its read and up to
+stash, at edge 6 or edge 7 of its timeline, that is after its read and up to
 its compare. A stale lookup that hits is answered as usual. A stale lookup that
-misses is not answered. It is written into the re-probe queue at edge 6 instead
+misses is not answered. It is written into the re-probe queue at edge 7 instead
 of the response register.
 
 Issue slots and throughput
@@ -109,9 +115,20 @@ The line rate fixes the lookup rate. A minimum Ethernet frame occupies 84 bytes
 This is 952 lookups per 1000 cycles. The remaining slots carry commands, engine
 steps and re-probes.
 
-The issue stage sends one operation per slot at edge 0. A slot that carries no
-parser key is a non-lookup slot. ``key_ready`` is a flop output, and the
-arbiter reserves a slot by holding ``key_ready`` low in that cycle. A token
+The issue stage sends one operation per slot at edge 1. A slot that carries no
+parser key is a non-lookup slot. The issue stage takes a key from the head of
+the key input register only when its own ready flop is high, and the arbiter
+reserves a slot by holding that flop low in that cycle. The key then waits in
+the input register, for two slots at most. A key that has waited two slots is
+due and takes the next slot ahead of any reserved work, which moves to the slot
+after it. The latency from the port is therefore 11 to 13 cycles.
+
+``key_ready`` at the port is a flop output. It is high when an entry of the
+input register will be free at the next edge even if the issue stage takes no
+key then, and when the result buffer will still have a free entry for every key
+in the input register and one more. A key in the input register thus never
+waits for a buffer entry, and at most 32 keys are accepted and not yet in the
+output register. A token
 count gains one token every 24 slots. It saturates at 4 and does not go below
 -4. The slot goes to the first of:
 
@@ -122,13 +139,19 @@ count gains one token every 24 slots. It saturates at 4 and does not go below
    and each costs one token.
 3. a waiting key.
 
-A slot in which no key can be accepted (no ``key_valid``, or the buffer full)
-serves non-lookup work without a token.
+A slot in which no key can be taken (the input register empty, or the buffer
+full) serves non-lookup work without a token.
 
-``key_valid`` arrives late in the cycle and must reach the 154 flops of the
-issue register. The register's key, action and op therefore select on the
-accepted key alone. In a slot that carries neither a key nor a command they hold
-the command's fields, which nothing reads without a valid.
+``key_valid`` arrives late in the cycle at the west edge. It reaches only the
+valid bits and write pointer of the two-entry input register and the last gate
+of the ``key_ready`` flop. An entry's 128 data flops load ``key_data`` at every
+edge while the entry is free, so the key bus meets no late enable. The issue
+stage works from the input register's flops. The issue register's key, action
+and op select on the taken key alone. In a slot that carries neither a key nor
+a command they hold the command's fields, which nothing reads without a valid.
+
+A due key delays a re-probe by at most two slots. The re-probe is still never
+stale, because the engine makes no write while the queue holds an entry.
 
 With a key always waiting, each slot taken ahead of a key costs a token and
 tokens arrive once per 24 slots. At least 23/24 of the slots therefore carry
@@ -286,28 +309,42 @@ The engine makes no write while the queue holds an entry or a re-probe is
 between S1 and its compare. A re-probe is therefore never stale, and the few
 writes that can land before the first stale lookup reaches the queue cannot
 fill it (the pipeline model checks this). Each re-probe gets the next slot, and
-no lookup stays in the queue. A re-probed result reaches ``res_valid`` about 20
+no lookup stays in the queue. A re-probed result reaches ``res_valid`` about 21
 cycles after its key (planned), and the buffer returns it in packet order.
 
 Merger and result buffer
 ========================
 
-The buffer has 32 entries, allocated in packet order when a key is accepted.
-The exact result is written by tag at edge 9. A wildcard result is written into
-the oldest allocated entry that has none, and ``wc_ready`` (a flop) is high
-while such an entry exists. A wildcard result is thus accepted only for a
-packet whose key has been accepted. The head entry moves into the output
-register when both results are present, and the output register holds the
-result until ``res_ready``. ``key_ready`` falls when no entry is free. The
-merger prefers an exact hit, and the source codes are listed in the interface
-document.
+The buffer has 32 entries, allocated in packet order when the issue stage
+takes a key. The exact result is written by tag at edge 10. A wildcard result
+is written into the oldest allocated entry that has none. A wildcard result is
+thus accepted only for a packet whose key has been taken by the issue stage.
+``wc_ready`` is a flop. The allocation reaches the east end through the hash
+and request registers and one register there, so ``wc_ready`` rises at the
+fourth edge after the issue register takes a key that has no wildcard result
+(edge 5 for a key that did not wait). It stays high until no allocated entry
+lacks a wildcard result.
 
-An entry is held from the acceptance of the key until both results are in and
-it has left. At one key per cycle the buffer holds one entry per cycle of the
+``wc_valid`` arrives late in the cycle, at the north end of a channel. The
+transfer is registered at its edge in a valid flop, and the 25 flops of the
+hit and action load ``wc_hit`` and ``wc_action`` at every edge. The count of
+entries owed a result and the pointer to the oldest of them follow from the
+valid flop one edge later. The count after an edge is the count, plus the
+allocation registered at the east end, less the registered transfer. The late
+transfer only selects the next ``wc_ready``, which is that count above one
+after a transfer and above zero without one. The entry is written at the second
+edge after the transfer. The head entry moves into the output
+register when both results are present, and the output register holds the
+result until ``res_ready``. ``key_ready`` falls when the buffer has no entry
+free for another key. The merger prefers an exact hit, and the source codes are
+listed in the interface document.
+
+An entry is held from the issue of the key until both results are in and it
+has left. At one key per cycle the buffer holds one entry per cycle of the
 longest wait, which is 10 cycles for the exact result, about 20 with a
 re-probe, and up to 20 for the wildcard result, which the classifier delivers
-within 20 cycles. 32 entries cover this with about ten to spare, so
-``key_ready`` falls only under back-pressure on the result port.
+within 20 cycles of the key's acceptance. 32 entries cover this with about ten
+to spare, so the buffer fills only under back-pressure on the result port.
 
 Clocking
 ========
@@ -350,7 +387,8 @@ No flop has an asynchronous reset, because no ASAP7 scan flop has one.
 the AHB port also samples ``hresetn`` directly. In
 the core, the synchronized ``rst_n`` closes the lookup ports (``key_ready``,
 ``wc_ready``, ``res_valid``), and one flop later it resets the rest of the
-logic, the shards included. A port can only close at the edge after the reset
+logic, the shards, the key input register and the registered wildcard transfer
+included. A port can only close at the edge after the reset
 is seen, so a transfer taken at that edge must meet logic that is not yet in
 reset, and the reset one edge later discards it with the rest of the
 pipeline. The AHB slave cannot close its port that way, because a transfer
@@ -447,8 +485,8 @@ on either side of the spine, which holds all top logic.
 * North row: ``u_shard0`` to ``u_shard3``, west to east.
 * South row: ``u_shard4`` to ``u_shard7``, west to east, mirrored about the x
   axis. All shards face the spine with their pin edge.
-* The west end of the spine holds the key register and the hash. Keys enter on
-  the west edge at the spine.
+* The west end of the spine holds the key input register, the key register
+  and the hash. Keys enter on the west edge at the spine.
 * The spine centre holds the request and return registers, the AHB slave and
   the command logic.
 * The east end of the spine holds the merger and the result buffer. Results
@@ -538,7 +576,7 @@ bits, 8 engine and re-probe bits and four scan outputs. The 120 um edge has
 
 Timing margins:
 
-* Latency is 10 cycles against the limit of 13.
+* Latency is 11 cycles against the limit of 13.
 * Clock insertion is planned at 250 + 300 = 550 ps against 600 ps.
 * The lookup rate is at least 958 per 1000 cycles against 952.
 
@@ -550,8 +588,8 @@ block's.
 ==============  =======  ========  =========================================
 Interface       Outside  Inside    Register placement
 ==============  =======  ========  =========================================
-key             320 ps   455 ps    key register at the west end, by the pins
-wildcard        400 ps   375 ps    east end, about 170 um from the pins
+key             320 ps   455 ps    key input register at the west end
+wildcard        400 ps   375 ps    wildcard input register, ahead of the east end
 result          360 ps   415 ps    output register at the east end
 AHB-Lite        1.0 ns   975 ps    AHB slave at the spine centre
 scan (shift)    5.0 ns   4.975 ns  chain ends at the south edge

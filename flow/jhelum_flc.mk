@@ -8,7 +8,7 @@ THREADS = 6
 TOP = jhelum_flc
 RTL_FILES = rtl/flc_pkg.sv rtl/flc_h3_pkg.sv rtl/flc_sync.sv rtl/flc_clock_gate.sv \
   rtl/flc_reset_bridge.sv rtl/flc_async_fifo.sv rtl/flc_ahb_slave.sv rtl/flc_command_ctrl.sv \
-  rtl/flc_issue.sv rtl/flc_hash.sv rtl/flc_spine.sv rtl/flc_result_buffer.sv rtl/jhelum_flc.sv
+  rtl/flc_key_skid.sv rtl/flc_issue.sv rtl/flc_hash.sv rtl/flc_spine.sv rtl/flc_result_buffer.sv rtl/jhelum_flc.sv
 MACROS =
 SDC = constraints/jhelum_flc.sdc
 

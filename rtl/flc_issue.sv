@@ -8,10 +8,12 @@ module flc_issue
   input  logic                   test_mode,
   input  logic                   clear_done,
 
-  // parser
+  // key input register
   input  logic                   key_valid,
   output logic                   key_ready,
   input  logic [KEY_BITS-1:0]    key_data,
+  input  logic                   key_due,          // key must go in the next slot
+  output logic [TAG_BITS:0]      free_next,
 
   // shard requests, registered at the spine
   input  logic [SHARDS-1:0]      reprobe_request,
@@ -194,7 +196,6 @@ module flc_issue
   logic                tokens_positive;
   logic                reserve;
   logic [TAG_BITS:0]   free_kept;
-  logic [TAG_BITS:0]   free_next;
   logic                key_room;
   logic                key_open;
 
@@ -222,13 +223,12 @@ module flc_issue
   assign key_room = (free_entries > (TAG_BITS + 1)'(1)) | release_entry | ((free_entries == (TAG_BITS + 1)'(1)) & ~accept);
   assign key_open = ~test_mode & clear_done & key_room;
 
-  // key_ready falls one edge before the logic enters reset, so a key taken at that edge is
-  // dropped by the reset that follows.
+  // A due key takes the slot ahead of the reserved work, which waits for the next one.
   always_ff @(posedge clk) begin
     if (reset | port_reset) begin
       key_ready <= 1'b0;
     end else begin
-      key_ready <= key_open & ~reserve;
+      key_ready <= key_open & (~reserve | key_due);
     end
   end
 

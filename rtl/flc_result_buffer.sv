@@ -57,22 +57,22 @@ module flc_result_buffer
   end
 
   // WILDCARD INPUT REGISTER
-  logic [TAG_BITS:0]      wildcard_owed;           // allocated entries without a wildcard result
-  logic [TAG_BITS:0]      wildcard_owed_kept;
-  logic [TAG_BITS:0]      wildcard_owed_next;
-  logic [TAG_BITS-1:0]    wildcard_pointer;        // oldest entry without a wildcard result
+  // wc_valid arrives late in the cycle and far from here, so an accepted result is only
+  // registered at its edge. The count and the pointer take it one edge later, from that
+  // register, and the late accept reaches nothing but the register and the last gate of
+  // wc_ready.
+  logic [TAG_BITS:0]      wildcard_owed;           // allocated entries without a registered result
+  logic [TAG_BITS:0]      wildcard_owed_kept;      // same, less the result registered now
+  logic [TAG_BITS-1:0]    wildcard_pointer;        // oldest entry without a registered result
   logic                   wildcard_accept;
   logic                   wildcard_room;
   logic                   wildcard_hold_valid;
-  logic [TAG_BITS-1:0]    wildcard_hold_index;
   logic                   wildcard_hold_hit;
   logic [ACTION_BITS-1:0] wildcard_hold_action;
 
   assign wildcard_accept = wc_valid & wc_ready;
-  assign wildcard_room = (wildcard_owed > (TAG_BITS + 1)'(1)) | allocate_east | ((wildcard_owed == (TAG_BITS + 1)'(1)) & ~wildcard_accept);
-  // The late accept only picks between two counts that are ready early.
-  assign wildcard_owed_kept = wildcard_owed + (TAG_BITS + 1)'(allocate_east);
-  assign wildcard_owed_next = wildcard_accept ? wildcard_owed_kept - 1'b1 : wildcard_owed_kept;
+  assign wildcard_owed_kept = wildcard_owed + (TAG_BITS + 1)'(allocate_east) - (TAG_BITS + 1)'(wildcard_hold_valid);
+  assign wildcard_room = wildcard_accept ? (wildcard_owed_kept > (TAG_BITS + 1)'(1)) : (wildcard_owed_kept != '0);
 
   // wc_ready and res_valid fall one edge before the logic enters reset, so a transfer at that
   // edge is dropped by the reset that follows.
@@ -90,13 +90,12 @@ module flc_result_buffer
       wildcard_pointer <= '0;
       wildcard_hold_valid <= 1'b0;
     end else begin
-      wildcard_owed <= wildcard_owed_next;
-      if (wildcard_accept) begin
+      wildcard_owed <= wildcard_owed_kept;
+      if (wildcard_hold_valid) begin
         wildcard_pointer <= wildcard_pointer + 1'b1;
       end
       wildcard_hold_valid <= wildcard_accept;
     end
-    wildcard_hold_index <= wildcard_pointer;
     wildcard_hold_hit <= wc_hit;
     wildcard_hold_action <= wc_action;
   end
@@ -123,7 +122,7 @@ module flc_result_buffer
     logic [ACTION_BITS-1:0] wildcard_action_stored;
 
     assign exact_write = merge_valid & (merge_tag == i[TAG_BITS-1:0]);
-    assign wildcard_write = wildcard_hold_valid & (wildcard_hold_index == i[TAG_BITS-1:0]);
+    assign wildcard_write = wildcard_hold_valid & (wildcard_pointer == i[TAG_BITS-1:0]);
     assign head_here = head_leaves & (head == i[TAG_BITS-1:0]);
 
     flc_clock_gate u_exact_gate (
@@ -232,7 +231,7 @@ module flc_result_buffer
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_check
     exact_once : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(merge_valid && merge_tag == i[TAG_BITS-1:0]) || !exact_done[i]);
-    wildcard_once : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(wildcard_hold_valid && wildcard_hold_index == i[TAG_BITS-1:0]) || !wildcard_done[i]);
+    wildcard_once : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(wildcard_hold_valid && wildcard_pointer == i[TAG_BITS-1:0]) || !wildcard_done[i]);
   end
 
 endmodule

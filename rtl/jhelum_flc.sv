@@ -220,7 +220,33 @@ module jhelum_flc
     .status_word      (status_write_word)
   );
 
-  // ISSUE AND KEY REGISTER (EDGE 0)
+  // KEY INPUT REGISTER (EDGE 0)
+  logic                   skid_valid;
+  logic                   skid_taken;
+  logic [KEY_BITS-1:0]    skid_key;
+  logic                   issue_key_ready;
+  logic                   skid_due;
+  logic [TAG_BITS:0]      free_next;
+
+  flc_key_skid u_key_skid (
+    .clk        (clk),
+    .reset      (core_reset),
+    .port_reset (core_port_reset),
+    .test_mode  (test_mode),
+    .clear_done (clear_done),
+    .free_next  (free_next),
+    .key_valid  (key_valid),
+    .key_ready  (key_ready),
+    .key_data   (key_data),
+    .head_valid (skid_valid),
+    .head_taken (skid_taken),
+    .head_key   (skid_key),
+    .head_due   (skid_due)
+  );
+
+  assign skid_taken = issue_key_ready;
+
+  // ISSUE AND KEY REGISTER (EDGE 1)
   logic                   issue_lookup;
   logic                   issue_command;
   logic                   issue_grant;
@@ -239,9 +265,11 @@ module jhelum_flc
     .port_reset       (core_port_reset),
     .test_mode        (test_mode),
     .clear_done       (clear_done),
-    .key_valid        (key_valid),
-    .key_ready        (key_ready),
-    .key_data         (key_data),
+    .key_valid        (skid_valid),
+    .key_ready        (issue_key_ready),
+    .key_data         (skid_key),
+    .key_due          (skid_due),
+    .free_next        (free_next),
     .reprobe_request  (reprobe_request),
     .engine_request   (engine_request),
     .command_ready    (command_ready),

@@ -6,6 +6,7 @@ module flc_tb;
   import flc_tb_pkg::*;
 
   localparam int BUFFER_ENTRIES = 32;
+  localparam int INPUT_ENTRIES = 2;        // key input register ahead of the issue stage
   localparam int CLEAR_CYCLES = 256;       // one bucket a cycle after rst_n
   // rst_n reaches the logic through a two-flop synchronizer. A transfer at the first two edges that sample
   // it low is taken before the reset acts and is discarded upstream, and from the third edge on the
@@ -15,8 +16,10 @@ module flc_tb;
   localparam int RELEASE_EDGES = 11;       // a held CMD_GO or CMD_INFO read ends by this hclk edge after hresetn rises
   localparam int WC_LIMIT = 20;            // the classifier answers within this many cycles
   localparam int LATENCY_LIMIT = 13;
-  localparam int PIPELINE_LATENCY = 10;
-  localparam int WC_WAITING = 6;           // a wildcard result taken this early waits for the exact one
+  localparam int PIPELINE_LATENCY = 11;    // key transfer to res_valid, for a key taken at the next edge
+  localparam int ISSUE_WAIT = 2;           // reserved slots a key may wait in the input register
+  localparam int WC_READY_EDGES = 4;       // wc_ready rises this many edges after the issue
+  localparam int WC_WAITING = 6;           // a wildcard result taken this soon after the issue waits for the exact one
   localparam real LOOKUP_FLOOR = 952.0;
 
   // CLOCKS AND RESETS
@@ -166,6 +169,10 @@ module flc_tb;
   logic clean[logic [127:0]];          // absent keys whose buckets no command of the run writes
   int latency_count[64];
   int keys_in_fabric_reset = 0;
+  logic lookup_open = 1'b0;            // key_ready seen high since the last core reset
+  logic key_ready_reported = 1'b0;
+  logic wc_late_reported = 1'b0;
+  logic capacity_reported = 1'b0;
 
   // TRAFFIC SETTINGS
   logic traffic_on = 1'b0;
@@ -177,7 +184,7 @@ module flc_tb;
   int wc_delay_max = 10;
   int wc_hit_pct = 50;
   int wc_stall_pct = 0;
-  int ready_mode = 0;                  // 0 always ready, 1 random, 2 long stretches low
+  int ready_mode = 0;                  // 0 always ready, 1 random, 2 long stretches low, 3 held low
   int ready_pct = 100;
   int stretch_left = 0;
   int hot_pct = 0;
@@ -280,11 +287,15 @@ module flc_tb;
   endfunction
 
   // RESULT CHECK
+  int version_floor[logic [127:0]];    // oldest version a later packet of the key may still return
+
   function automatic void take_result(logic [23:0] action, logic [1:0] src);
     packet_t packet;
     logic matched;
     int latency;
     longint due;
+    int first_allowed;
+    int oldest;
     if (packets.size() == 0) begin
       fail($sformatf("result %06h source %02b with no key outstanding", action, src));
       return;
@@ -299,36 +310,45 @@ module flc_tb;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
     latency_count[latency < 63 ? latency : 63]++;
-    if (latency < PIPELINE_LATENCY)
-      fail($sformatf("key %032h (accepted at cycle %0d): result after %0d cycles, earlier than the pipeline", packet.key,
-                     packet.accepted, latency));
-    if (latency > PIPELINE_LATENCY + 4 && latency > int'(packet.wc_taken - packet.accepted) + 4) late_results++;
+    if (result_first < packet.issue_earliest + PIPELINE_LATENCY)
+      fail($sformatf("key %032h (accepted at cycle %0d, taken at cycle %0d or later, %s): result after %0d cycles, earlier than the pipeline",
+                     packet.key, packet.accepted, packet.issue_earliest, packet.issue_reason, latency));
+    if (result_first > packet.issue_latest + PIPELINE_LATENCY + 4 && latency > int'(packet.wc_taken - packet.accepted) + 4)
+      late_results++;
 
-    // results leave in order, so a settled key is due at the pipeline latency or right behind the previous one
-    due = packet.accepted + PIPELINE_LATENCY + 1;
+    // results leave in order, so a settled key is due at the pipeline latency from its issue or right behind
+    // the previous one
+    due = packet.issue_latest + PIPELINE_LATENCY;
     if (last_taken + 1 > due) due = last_taken + 1;
-    if (packet.wc_taken != 0 && packet.wc_taken <= packet.accepted + WC_WAITING && result_first > due
+    if (packet.wc_taken != 0 && packet.wc_taken <= packet.issue_earliest + WC_WAITING && result_first > due
         && settled(packet.key, packet.accepted, cycle))
-      fail($sformatf("key %032h (shard %0d, accepted at cycle %0d): %s %0d cycles late with the wildcard result waiting",
-                     packet.key, shard_of(packet.key), packet.accepted, clean.exists(packet.key) ? "clean miss" : "hit",
-                     result_first - due));
+      fail($sformatf("key %032h (shard %0d, accepted at cycle %0d, taken by cycle %0d): %s %0d cycles late with the wildcard result waiting",
+                     packet.key, shard_of(packet.key), packet.accepted, packet.issue_latest,
+                     clean.exists(packet.key) ? "clean miss" : "hit", result_first - due));
     last_taken = cycle;
 
+    // A key accepted before a CMD_GO transfer ends sees the table without that command, and once a key has
+    // returned a version, later packets of the key see it or a newer one.
     matched = 1'b0;
     if (!versions.exists(packet.key)) begin
       matched = merged(1'b0, '0, packet.wc_hit, packet.wc_action) == {src, action};
     end else begin
-      for (int i = 0; i < versions[packet.key].size(); i++) begin
+      first_allowed = version_floor.exists(packet.key) ? version_floor[packet.key] : 0;
+      for (int i = versions[packet.key].size() - 1; i >= first_allowed; i--) begin
         version_t value = versions[packet.key][i];
-        if (value.from_cycle <= cycle && value.until_cycle >= packet.accepted
-            && merged(value.present, value.action, packet.wc_hit, packet.wc_action) == {src, action})
+        if (value.from_cycle < packet.accepted && value.until_cycle >= packet.accepted
+            && merged(value.present, value.action, packet.wc_hit, packet.wc_action) == {src, action}) begin
           matched = 1'b1;
+          oldest = i;
+        end
       end
+      if (matched) version_floor[packet.key] = oldest;
     end
     if (!matched)
-      fail($sformatf("key %032h (shard %0d, accepted at cycle %0d): result %06h source %02b, table allows%s, wildcard %s %06h",
+      fail($sformatf("key %032h (shard %0d, accepted at cycle %0d): result %06h source %02b, table allows%s%s, wildcard %s %06h",
                      packet.key, shard_of(packet.key), packet.accepted, action, src,
-                     versions_text(packet.key, packet.accepted, cycle), packet.wc_hit ? "hit" : "miss",
+                     versions_text(packet.key, packet.accepted, packet.accepted - 1),
+                     first_allowed > 0 ? $sformatf(" from version %0d on", first_allowed) : "", packet.wc_hit ? "hit" : "miss",
                      packet.wc_action));
   endfunction
 
@@ -336,6 +356,9 @@ module flc_tb;
     packet_t packet;
     packet.key = key;
     packet.accepted = cycle;
+    packet.issue_earliest = cycle + 1;
+    packet.issue_latest = cycle + 1 + ISSUE_WAIT;
+    packet.issue_reason = "after its transfer";
     packet.wc_hit = chance(STREAM_WC, wc_hit_pct);
     packet.wc_action = random_word(STREAM_WC);
     packet.wc_delay = random_range(STREAM_WC, wc_delay_min, wc_delay_max);
@@ -343,7 +366,7 @@ module flc_tb;
     packets.push_back(packet);
     accepted_count++;
     if (packets.size() > max_outstanding) max_outstanding = packets.size();
-    // the buffer's 32 entries and the result output register
+    // 32 keys in the buffer and the input register, and one in the result output register
     if (packets.size() == BUFFER_ENTRIES + 2)
       fail($sformatf("%0d keys outstanding, more than the result buffer holds", packets.size()));
   endfunction
@@ -371,6 +394,7 @@ module flc_tb;
     reset_port_reported = 1'b0;
     packets.delete();
     wc_index = 0;
+    lookup_open = 1'b0;
     foreach (versions[key]) begin
       for (int i = 0; i < versions[key].size(); i++)
         if (versions[key][i].until_cycle > cycle) versions[key][i].until_cycle = cycle;
@@ -384,6 +408,70 @@ module flc_tb;
 
   function automatic void closed_port(string what);
     fail($sformatf("%s %0d cycles after rst_n fell, before the clear is done", what, cycle - core_fall));
+  endfunction
+
+  // ISSUE BOUNDS
+  // The edge at which the issue stage takes a key from the input register is not seen at the ports, so
+  // each packet keeps the first and last edge at which it can have been taken. Both readies seen at an
+  // edge were loaded at the edge before. key_ready high means that at most the youngest key still waits,
+  // and with the buffer far from full, key_ready low means that both input entries hold keys. wc_ready
+  // is high exactly while a packet taken WC_READY_EDGES edges before has no wildcard result.
+  function automatic void bound_issue();
+    int count;
+    int head;
+    count = packets.size();
+
+    if (count - int'(res_valid) > BUFFER_ENTRIES && !capacity_reported) begin
+      fail($sformatf("%0d keys outstanding and not in the output register, more than the result buffer holds",
+                     count - int'(res_valid)));
+      capacity_reported = 1'b1;
+    end
+
+    if (key_ready) begin
+      for (int i = 0; i < count - 1; i++)
+        if (packets[i].issue_latest > cycle - 1) packets[i].issue_latest = cycle - 1;
+    end else if (count < INPUT_ENTRIES) begin
+      if (!key_ready_reported)
+        fail($sformatf("key_ready low with %0d keys outstanding, so neither the input register nor the buffer is full", count));
+      key_ready_reported = 1'b1;
+    end else if (count <= BUFFER_ENTRIES - INPUT_ENTRIES) begin
+      for (int i = count - INPUT_ENTRIES; i < count; i++) begin
+        if (packets[i].issue_latest <= cycle - 1) begin
+          if (!key_ready_reported)
+            fail($sformatf("key_ready low with %0d keys outstanding, though key %032h (accepted at cycle %0d) left the input register by cycle %0d",
+                           count, packets[i].key, packets[i].accepted, packets[i].issue_latest));
+          key_ready_reported = 1'b1;
+        end else if (packets[i].issue_earliest < cycle) begin
+          packets[i].issue_earliest = cycle;
+          packets[i].issue_reason = $sformatf("key_ready low at cycle %0d", cycle);
+        end
+      end
+    end
+
+    head = wc_index;
+    if (wc_ready) begin
+      if (head >= count || packets[head].issue_earliest > cycle - 1 - WC_READY_EDGES) begin
+        if (!wc_ready_reported)
+          fail(head >= count ? "wc_ready high with every accepted packet holding its wildcard result"
+                             : $sformatf("wc_ready high for key %032h (accepted at cycle %0d, taken at cycle %0d or later, %s)",
+                                         packets[head].key, packets[head].accepted, packets[head].issue_earliest,
+                                         packets[head].issue_reason));
+        wc_ready_reported = 1'b1;
+      end else if (packets[head].issue_latest > cycle - 1 - WC_READY_EDGES) begin
+        packets[head].issue_latest = cycle - 1 - WC_READY_EDGES;
+      end
+    end else if (head < count) begin
+      if (packets[head].issue_latest <= cycle - 1 - WC_READY_EDGES) begin
+        if (!wc_late_reported)
+          fail($sformatf("wc_ready low though key %032h (accepted at cycle %0d) was taken by cycle %0d, %0d edges before, and has no wildcard result",
+                         packets[head].key, packets[head].accepted, packets[head].issue_latest,
+                         cycle - 1 - packets[head].issue_latest));
+        wc_late_reported = 1'b1;
+      end else if (packets[head].issue_earliest < cycle - WC_READY_EDGES) begin
+        packets[head].issue_earliest = cycle - WC_READY_EDGES;
+        packets[head].issue_reason = $sformatf("wc_ready low at cycle %0d", cycle);
+      end
+    end
   endfunction
 
   // LOOKUP PORTS
@@ -421,6 +509,14 @@ module flc_tb;
       reset_port_reported = 1'b1;
     end
     if (!hresetn && key_valid && key_ready) keys_in_fabric_reset++;
+    if (!core_lag && !core_quiet) begin
+      if (key_ready) lookup_open = 1'b1;
+      if (lookup_open) bound_issue();
+      else if (wc_ready && !wc_ready_reported) begin
+        fail("wc_ready high before key_ready first rose after reset");
+        wc_ready_reported = 1'b1;
+      end
+    end
 
     // result port
     if (!core_lag && !core_quiet && held_valid && (!res_valid || {res_src, res_action} != held_result))
@@ -438,10 +534,6 @@ module flc_tb;
     held_result = {res_src, res_action};
 
     // wildcard port
-    if (!core_lag && !core_quiet && wc_ready && wc_index >= packets.size() && !wc_ready_reported) begin
-      fail("wc_ready high with every accepted packet holding its wildcard result");
-      wc_ready_reported = 1'b1;
-    end
     if (wc_valid && wc_ready) begin
       if (core_quiet) begin
         closed_port("wildcard result taken");
@@ -499,6 +591,7 @@ module flc_tb;
     else case (ready_mode)
       0: res_ready <= 1'b1;
       1: res_ready <= chance(STREAM_SINK, ready_pct);
+      3: res_ready <= 1'b0;
       default: begin
         // long stretches with res_ready low, so that the buffer fills and key_ready falls
         if (stretch_left > 0) begin
@@ -1646,6 +1739,7 @@ module flc_tb;
   task automatic run_backpressure();
     logic [127:0] keys[$];
     logic [127:0] key;
+    logic [3:0] code;
     insert_spread(3, keys);
     collect(4000, "back-pressure setup");
     foreach (keys[i]) pool.push_back(keys[i]);
@@ -1668,9 +1762,28 @@ module flc_tb;
     end
     drain("back-pressure");
     note($sformatf("%0d key stalls, at most %0d keys outstanding", key_stalls, max_outstanding));
-    if (max_outstanding < BUFFER_ENTRIES) fail($sformatf("result buffer never filled (%0d entries)", max_outstanding));
+    if (max_outstanding < BUFFER_ENTRIES + 1)
+      fail($sformatf("result buffer never filled behind a waiting result (%0d keys outstanding)", max_outstanding));
     ready_mode = 0;
     sweep(keys, "after back-pressure");
+
+    // One flow fills the buffer behind a held result, and its INSERT completes before the result port
+    // opens again. Every key of the flow then in the block was accepted before the CMD_GO and must
+    // return the old action.
+    key = random_key(STREAM_SOFT);
+    run_command(OP_INSERT, key, random_action(), ST_INSERTED, code);
+    repeat (BUFFER_ENTRIES + 8) script.push_back(key);
+    key_pct = 0;
+    ready_mode = 3;
+    traffic_on = 1'b1;
+    wait_cycles(80);
+    if (key_ready || packets.size() != BUFFER_ENTRIES + 1)
+      fail($sformatf("key_ready %b with %0d keys outstanding behind a result held for 80 cycles, not low with %0d",
+                     key_ready, packets.size(), BUFFER_ENTRIES + 1));
+    run_command(OP_INSERT, key, random_action(), ST_UPDATED, code);
+    ready_mode = 0;
+    while (script.size() != 0) @(posedge clk);
+    drain("one flow behind a held result");
   endtask
 
   task automatic expect_error(logic [11:0] addr, logic write, logic [2:0] size, string what);
@@ -2162,6 +2275,42 @@ module flc_tb;
     drain("fabric reset");
     sweep(pool, "end of fabric reset");
     sweep(hot_pool, "end of fabric reset");
+    bunched_commands(longs[0]);
+  endtask
+
+  // Three commands wait behind the long INSERT, the first for its shard, and all leave once its status is
+  // queued, each in a slot paid from a full token count. Keys of the other shards arrive every cycle, so
+  // a key waits in the input register while they leave, and it must still be taken by its third slot.
+  // The chain is first rebuilt in a shard emptied of every other key.
+  task automatic bunched_commands(int long_index);
+    logic [127:0] long_key;
+    logic [127:0] others[$];
+    int shard;
+    int ids[$];
+
+    long_key = case_key[long_index];
+    shard = shard_of(long_key);
+    issue_quiet(OP_DELETE, long_key, '0, ST_DELETED);
+    foreach (case_key[i]) if (case_section[i] == "setup") issue_quiet(OP_DELETE, case_key[i], '0, ST_DELETED);
+    foreach (pool[i]) if (shard_of(pool[i]) == shard) issue_quiet(OP_DELETE, pool[i], '0, CODE_ANY);
+    collect(4000, "chain cleared");
+    run_section("setup", 1'b0);
+    collect(8000, "chain rebuilt");
+
+    foreach (pool[i]) if (shard_of(pool[i]) != shard) others.push_back(pool[i]);
+    pool = others;
+    hot_pct = 0;
+    set_traffic(100, 2, 10, 0, 100);
+    wait_cycles(200);
+    ids.push_back(push_command(long_key, case_action[long_index], OP_INSERT, case_code[long_index]));
+    ids.push_back(push_command(random_key_in_shard(STREAM_SOFT, shard), random_action(), OP_INSERT, ST_INSERTED));
+    for (int step = 1; step < 3; step++)
+      ids.push_back(push_command(random_key_in_shard(STREAM_SOFT, (shard + step) % 8), random_action(), OP_INSERT,
+                                 ST_INSERTED));
+    ahb_wait(ids[$]);
+    foreach (ids[i]) if (ahb_seq[ids[i]] < 0) fail("CMD_GO refused behind a long INSERT with the queue free");
+    collect(4000, "commands behind a long INSERT");
+    drain("commands behind a long INSERT");
   endtask
 
   // FIRST CYCLE AFTER HRESETN

@@ -55,6 +55,9 @@ package flc_tb_pkg;
   typedef struct {
     logic [127:0] key;
     longint accepted;         // clk edge of the key transfer
+    longint issue_earliest;   // first clk edge at which the issue stage may have taken the key
+    longint issue_latest;     // clk edge by which the issue stage is known to have taken it
+    string issue_reason;      // the port state that set issue_earliest
     logic wc_hit;
     logic [23:0] wc_action;
     int wc_delay;
