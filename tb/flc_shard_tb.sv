@@ -41,6 +41,7 @@ module flc_shard_tb;
   localparam int DO_WATCH = 16;
   localparam int DO_LATE = 17;
   localparam int DO_PAIR = 18;
+  localparam int DO_BLOCKED = 19;
 
   // LAST WRITE OF A COMMAND
   localparam int WHERE_NONE = 0;
@@ -201,6 +202,7 @@ module flc_shard_tb;
   int command_start;
   int last_done;
   int expected_stash;
+  bit stash_blocked;                      // every stash entry has failed its drain walk
 
   // RESET
   int reset_remaining;
@@ -480,6 +482,7 @@ module flc_shard_tb;
         "watch": add_step(DO_WATCH, word_key(1), word_key(2), word_where(3), 0, 0, 0);
         "late": add_step(DO_LATE, words[1].atoi(), 0, 0, 0, 0, 0);
         "pair": add_step(DO_PAIR, words[1].atoi(), 0, 0, 0, 0, 0);
+        "blocked": add_step(DO_BLOCKED, 0, 0, 0, 0, 0, 0);
         "end": ended = 1;
         default: fatal($sformatf("%s line %0d: unknown step %s", path, line_number, words[0]));
       endcase
@@ -728,12 +731,16 @@ module flc_shard_tb;
     if (command_active && cycle >= command_start + 6 && !eng_done && !eng_busy) begin
       error($sformatf("eng_busy low while the command dispatched at edge %0d runs", command_start));
     end
-    if (ready && !command_active && !command_pending && cycle >= last_done + 2 && expected_stash == 0) begin
+    // A drain walk that fails blocks its entry until a DELETE frees a table slot, so a stash of blocked
+    // entries leaves the engine as idle as an empty one.
+    if (ready && !command_active && !command_pending && cycle >= last_done + 2 &&
+        (expected_stash == 0 || stash_blocked)) begin
       if (eng_busy) begin
-        error("eng_busy high with no command and an empty stash");
+        error("eng_busy high with no command and nothing to drain");
       end
       if (eng_slot_req && cycle >= last_done + 4) begin
-        error("eng_slot_req high with no command and an empty stash");
+        error($sformatf("eng_slot_req high with no command and %s",
+                        stash_blocked ? "every stash entry blocked" : "an empty stash"));
       end
     end
     // A pending re-probe also holds the engine back, and only a grant clears it.
@@ -767,6 +774,7 @@ module flc_shard_tb;
     deferred_waiting = 0;
     command_active = 1'b0;
     expected_stash = 0;
+    stash_blocked = 1'b0;
     tokens = 0;
     token_phase = 0;
     check_next = check_end;
@@ -884,6 +892,7 @@ module flc_shard_tb;
     command_pending = 1'b0;
     command_active = 1'b1;
     command_start = slot;
+    stash_blocked = 1'b0;
   endfunction
 
   function automatic void send_grant(int slot);
@@ -1224,6 +1233,7 @@ module flc_shard_tb;
           late_next = 1'b0;
         end
         DO_PAIR: pair = step_arg[number][0] != 0;
+        DO_BLOCKED: stash_blocked = 1'b1;
         default: ;
       endcase
     end
@@ -1290,6 +1300,7 @@ module flc_shard_tb;
     command_start = 0;
     last_done = -100;
     expected_stash = 0;
+    stash_blocked = 1'b0;
     reset_remaining = 0;
     again_delay = 0;
     in_reset = 1'b0;

@@ -178,6 +178,10 @@ class Script:
             self.emit("delete", self.index[key], STATUS_NAMES[status], self.model.stash_count())
         self.settle(settle)
         self.compare()
+        # After the drains every entry left in the stash has failed its walk, and the engine idles until
+        # the next command.
+        if settle and self.model.stash_count():
+            self.emit("blocked")
         return status
 
     def insert(self, key, action=None, expect=None):
