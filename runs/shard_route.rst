@@ -218,6 +218,37 @@ builds the same result; that branch has not run yet. Sign-off's electrical check
 found no slew miss on this database and does not limit fanout, so nothing that the
 ECO would have mended is missed.
 
+ECO stage on S11, reproduced
+----------------------------
+
+The router's own DRC (``drt::check_drc``) on the detailed route of S11, read into a new
+session with nothing changed, counts 290 markers: 186 end-of-line keep-outs, 48 metal
+spacing, 32 corner spacing, 17 end-of-line spacing and 7 minimum width. The routing
+stage ended at 0 on the same wires, and sign-off's DRC finds none in the GDS. So the
+ECO's route starts from markers that exist only in the router's view of a database
+read again, and its count cannot be set against the routing stage's. A trial that left
+the supply pins of fill unconnected during the ECO's route, to test whether the
+decaps' pins caused the clock-root markers, counted 782 at the first pass against 626
+with them connected, so that was not the cause and the change was dropped.
+
+The ECO stage now runs only where it has work that sign-off would see: timing met at
+both corners and no slew or capacitance miss at its input leave the input database
+as the stage's result. Where it does route, its result is judged by the router's check
+of the written result against the same check of its input, each in a session of its
+own (``flow/eco_markers.tcl``), and no longer against the routing stage's count. That
+check gives 290 on S11's route in 5.5 minutes on four threads, and fails when its
+database is missing. No ECO that routes has run since. The fallback ended with a top-level ``return``, which openroad
+refuses in a script, so the branch that had never run would have failed; it now exits.
+On the shard the stage reports::
+
+    [INFO FLW-0041] ECO not run: timing met and no slew or capacitance miss at its input
+
+and the final database, its GDS, SPEF, LEF and Liberty views are byte for byte those of
+the signed-off S11. A clean checkout built S11 through detailed routing to the same
+database (same digest) in the previous release run, so ``make`` on a clean checkout
+now rebuilds the signed-off shard. The full clean-checkout ``make signoff`` of both levels
+has not been run.
+
 Own checks on the final S11 shard: ``make LEVEL=flc_shard clock-share`` passes with
 298.6 ps of insertion against the 300 ps share and 69.5 ps of skew (SS, extracted), and
 ``make LEVEL=flc_shard scan`` shifts its 4 chains (36 s).

@@ -263,6 +263,81 @@ wildcard and key handshakes is the next change. It changes the pipeline, so it n
 fresh review and its row in the design review, and both benches, coverage and mutants
 again; it was not started in this session.
 
+Runs T8 and T9: key and wildcard input registers
+------------------------------------------------
+
+A query on T7b's tree gave the shape of both misses (SS, placement parasitics)::
+
+    wc_valid (in)          400.0 outside, then 47.6 at the pin
+    wire16497, wire3736    wire buffers down the channel, 65 ps
+    NAND2, 2 buffers, OR2, AO21, OR2, AO21, OAI21, AND3
+    u_result.wildcard_owed[5]_reg/D                       slack -134.2
+
+    key_valid (in)         320.0 outside, then 53.7 at the pin
+    3 wire buffers         107 ps
+    NAND2, AND4, OA211, AOI211, 2 buffers, AND3, AO21, OA21
+    u_issue.tokens[1]_reg/D                               slack -95.4
+
+Synthesis had folded the late accept deep into the count and room logic, so both pins
+drove eight gates after a long wire. The change (DR-18 to DR-21 in the design review):
+
+- a two-entry key input register at edge 0, whose data flops load while an entry is
+  free, so that ``key_valid`` reaches only its valid bits, pointer and ``key_ready``;
+  the issue stage works from its flops, a key waits there two slots at most, and the
+  latency is 11 cycles;
+- the wildcard transfer registered in its own valid flop, with the owed count and
+  pointer one edge behind it and the late transfer only selecting the next
+  ``wc_ready``.
+
+T8 placed and routed globally the first form of the change (the key register without
+the due rule of DR-19 and the buffer check of DR-20), and T9 the final form. Both ran on
+the S11 shard's views, with the same flow as T7b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stage
+     - SS setup WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - T7b, clock tree
+     - -79.1
+     - -3,783.2
+     - +14.9
+     - 2,727 hold buffers, 10,212 cells without buffers
+   * - T8, placement
+     - +21.2
+     - 0.0
+     - n/a
+     - 11,136 cells without buffers
+   * - T8, clock tree
+     - +23.9
+     - 0.0
+     - +13.7
+     - 2,781 hold buffers
+   * - T8, global route
+     - +24.7
+     - 0.0
+     - +14.9
+     - overflow 0
+   * - T9, placement
+     - +24.3
+     - 0.0
+     - n/a
+     - 11,120 cells without buffers
+   * - T9, clock tree
+     - +21.9
+     - 0.0
+     - +15.0
+     - 3,223 hold buffers; clk 498.0 ps and 43.4 ps of skew flat, hclk 332.8 ps and
+       37.5 ps (estimates)
+
+The clk group is met after the tree in both, and T8's global route has no overflow.
+The one gcell of overflow that T7b had in the clk logic is gone with the wider logic
+around it. The key register adds about 900 cells (256 data flops and their muxes).
+T8 was stopped at the start of detailed routing, because its RTL is not the final form.
+
 IR study by position
 --------------------
 
