@@ -282,7 +282,7 @@ requirements alone, without the RTL, which gave DR-19 to DR-21.
      - A key that has waited two slots is due and takes the next slot ahead of
        any reserved work. A re-probe is delayed by two slots at most and is
        still never stale.
-     - ``reprobe``, ``workload``, ``random``
+     - ``commands``, ``reprobe``, ``workload``, ``random``
    * - DR-20
      - serious
      - ``res_ready`` is held low and the buffer is full, while key K waits in

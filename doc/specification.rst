@@ -659,7 +659,9 @@ Top run                      Checks
 ``ahb``                      register map, reset values and every error response
 ``backpressure``             stalls on every handshake
 ``commands``                 eight back-to-back commands to eight shards with late status
-                             reads, and back-to-back commands on one key
+                             reads, back-to-back commands on one key, and stash updates
+                             in four shards released together among their misses, so
+                             that keys wait two slots behind re-probes and commands
 ``shards``                   lookups alternating between shards with different actions
                              and tags, and a designed collision for every bucket bit of
                              both hashes
@@ -674,10 +676,12 @@ The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Both benches pass every run. Sign-off's mutant draw catches 26 of 30 and 15 of
+Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 15 of
 20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. Some
 survivors can show at no port: the bucket version bits, which no output reads,
-path entries that are rewritten before they are read, a clock gate's inverted
+path entries that are rewritten before they are read (the shard's survivor 90
+marks one more path entry when a walk ends on a full bucket, and every walk
+clears the path before it reads it), a clock gate's inverted
 clock on an entry that is written once per lookup, and an address reloaded with
 the value it holds. Others are open and want sharper runs: a re-probe queue push
 and pop in the same cycle whose phantom entry re-probes an absent key, a command

@@ -18,7 +18,7 @@ module flc_key_skid
   output logic                head_valid,
   input  logic                head_taken,
   output logic [KEY_BITS-1:0] head_key,
-  output logic                head_due          // head must be taken at the next edge
+  output logic                head_due          // head must go in the next slot
 );
 
   logic [1:0]          valid;
@@ -74,19 +74,10 @@ module flc_key_skid
 
   // DUE KEY
   // A key waits here at most two slots, so that its latency stays within 13 cycles. The
-  // issue stage then takes it ahead of any reserved slot.
-  logic next_head_age_due;
-
-  assign next_head_age_due = taken ? (valid[~read_pointer] & (age[~read_pointer] != 2'd0))
-                                   : (valid[read_pointer] & (age[read_pointer] != 2'd0));
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_due <= 1'b0;
-    end else begin
-      head_due <= next_head_age_due;
-    end
-  end
+  // issue stage's ready flop takes this at the edge before that slot, so it is not
+  // registered here.
+  assign head_due = taken ? (valid[~read_pointer] & (age[~read_pointer] != 2'd0))
+                          : (valid[read_pointer] & (age[read_pointer] != 2'd0));
 
   // READY
   // key_ready is high when an entry will be free at the next edge even if the issue stage

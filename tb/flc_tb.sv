@@ -21,6 +21,8 @@ module flc_tb;
   localparam int WC_READY_EDGES = 4;       // wc_ready rises this many edges after the issue
   localparam int WC_WAITING = 6;           // a wildcard result taken this soon after the issue waits for the exact one
   localparam real LOOKUP_FLOOR = 952.0;
+  localparam int TOKEN_SLOTS = 24;         // slots per token of the issue stage
+  localparam int TOKEN_SPAN = 8;           // tokens from the floor of -4 to the ceiling of 4
 
   // CLOCKS AND RESETS
   real clk_period = 0.8;
@@ -165,6 +167,8 @@ module flc_tb;
   int latency_min = 1000;
   int latency_max = 0;
   int late_results = 0;                // results later than the pipeline and the wildcard explain
+  int keys_waited = 0;                 // keys seen to wait ISSUE_WAIT slots in the input register
+  int keys_waited_timed = 0;           // those of them whose result was held to the latency bound
   longint last_taken = 0;              // edge that took the previous result
   logic clean[logic [127:0]];          // absent keys whose buckets no command of the run writes
   int latency_count[64];
@@ -294,6 +298,7 @@ module flc_tb;
     logic matched;
     int latency;
     longint due;
+    logic timed;
     int first_allowed;
     int oldest;
     if (packets.size() == 0) begin
@@ -320,8 +325,13 @@ module flc_tb;
     // the previous one
     due = packet.issue_latest + PIPELINE_LATENCY;
     if (last_taken + 1 > due) due = last_taken + 1;
-    if (packet.wc_taken != 0 && packet.wc_taken <= packet.issue_earliest + WC_WAITING && result_first > due
-        && settled(packet.key, packet.accepted, cycle))
+    timed = packet.wc_taken != 0 && packet.wc_taken <= packet.issue_earliest + WC_WAITING
+            && settled(packet.key, packet.accepted, cycle);
+    if (packet.issue_earliest >= packet.accepted + 1 + ISSUE_WAIT) begin
+      keys_waited++;
+      if (timed) keys_waited_timed++;
+    end
+    if (timed && result_first > due)
       fail($sformatf("key %032h (shard %0d, accepted at cycle %0d, taken by cycle %0d): %s %0d cycles late with the wildcard result waiting",
                      packet.key, shard_of(packet.key), packet.accepted, packet.issue_latest,
                      clean.exists(packet.key) ? "clean miss" : "hit", result_first - due));
@@ -482,6 +492,7 @@ module flc_tb;
   logic result_shown = 1'b0;
   longint result_first = 0;            // first edge that sampled the head result valid
   longint key_stalls = 0;
+  longint last_stall = 0;              // last edge at which a key waited for key_ready
   logic wc_ready_reported = 1'b0;
 
   always @(posedge clk) begin : lookup_ports
@@ -544,7 +555,10 @@ module flc_tb;
     end
 
     // key port
-    if (traffic_on && key_valid && !key_ready && !core_lag && !core_quiet) key_stalls++;
+    if (traffic_on && key_valid && !key_ready && !core_lag && !core_quiet) begin
+      key_stalls++;
+      last_stall = cycle;
+    end
     if (key_valid && key_ready) begin
       if (core_quiet) closed_port("key accepted");
       else if (!core_lag) accept_key(key_data);
@@ -977,6 +991,8 @@ module flc_tb;
     histogram = "";
     foreach (latency_count[i]) if (latency_count[i] != 0) histogram = {histogram, $sformatf(" %0d:%0d", i, latency_count[i])};
     $display("latency in cycles, with counts:%s", histogram);
+    $display("keys that waited %0d slots: %0d, %0d of them with the result timed", ISSUE_WAIT, keys_waited,
+             keys_waited_timed);
     $display("run %s: %0d cycles, %0d keys, %0d results, %0d statuses, latency %0d to %0d cycles, most outstanding %0d",
              test_name, cycle, accepted_count, result_count, statuses_taken, latency_min, latency_max, max_outstanding);
     if (errors == 0) $display("BENCH PASS");
@@ -1653,6 +1669,106 @@ module flc_tb;
     sweep(all, "hash cases");
   endtask
 
+  // UPDATE BUNCHES
+  // Four stash updates wait in the command queue behind four unread statuses, and four STATUS reads
+  // release them together. A stash write makes every miss of its shard in flight stale, so each update
+  // sends back as re-probes the misses issued just after its own command slot, and these re-probes meet
+  // the later command slots and one another. A key in the input register then meets three or more
+  // reserved slots in a row, and it must still be taken by its third edge.
+  // Each shard's misses must follow its own command slot. A first bunch among clean keys shows at which
+  // edge after the release key_ready falls, and the later bunches send their misses, two per shard in
+  // the order of the commands, from two keys before that edge. They also try one and two keys either
+  // side of it, because the edge of a stash write inside the shard is not seen at the ports.
+  localparam int SHIFTS[6] = '{0, -1, 1, -2, 2, 0};
+
+  task automatic update_bunches();
+    logic [127:0] misses[8][$];
+    logic [127:0] key;
+    ahb_request_t status_read;
+    int updates[$];
+    int ids[$];
+    int filler;
+    int ahead;                         // clean keys sent ahead of the misses
+    int waited_before;
+    int timed_before;
+    longint released;
+
+    load_case("tests/cases/top_commands.txt");
+    run_section("bunchset", 1'b0);
+    collect(4000, "bunch setup");
+    case_indices("bunch", "insert", updates);
+    if (updates.size() != 4) begin
+      fail("bunch case: four stash updates expected");
+      return;
+    end
+
+    // absent keys of the four shards, and clean ones of a fifth shard between them
+    filler = 0;
+    foreach (updates[i]) begin
+      int shard;
+      shard = shard_of(case_key[updates[i]]);
+      repeat (4) misses[shard].push_back(random_key_in_shard(STREAM_SOFT, shard));
+    end
+    while (misses[filler].size() != 0) filler++;
+    pool.delete();
+    hot_pool.delete();
+    repeat (8) begin
+      key = random_key_in_shard(STREAM_SOFT, filler);
+      pool.push_back(key);
+      clean[key] = 1'b1;
+    end
+    hot_pct = 0;
+    set_traffic(100, 1, 3, 0, 100);
+    status_read = request(ADDR_STATUS, 1'b0, '0);
+    status_read.kind = KIND_STATUS;
+    waited_before = keys_waited;
+    timed_before = keys_waited_timed;
+    ahead = -1;
+
+    // The first bunch leaves as it arrives, and its statuses are left unread.
+    for (int bunch = 0; bunch < $size(SHIFTS) + 2; bunch++) begin
+      ids.delete();
+      updates.shuffle();
+      foreach (updates[i]) ids.push_back(push_command(case_key[updates[i]], random_action(), OP_INSERT, ST_UPDATED));
+      ahb_wait(ids[$]);
+      foreach (ids[i]) if (ahb_seq[ids[i]] < 0) fail("stash update refused with room in the command queue");
+      if (bunch == 0) continue;
+
+      // The token count refills while the bunch waits. The release starts at an even hclk edge, so that
+      // every bunch crosses into the core in the same phase.
+      wait_cycles(TOKEN_SPAN * TOKEN_SLOTS);
+      do @(posedge hclk); while (hcycle % 2 != 0);
+      @(posedge clk);
+      released = cycle;
+      if (ahead >= 0) begin
+        repeat (ahead + SHIFTS[bunch - 2]) script.push_back(pool[random_range(STREAM_KEY, 0, pool.size() - 1)]);
+        foreach (updates[i]) begin
+          int shard;
+          shard = shard_of(case_key[updates[i]]);
+          repeat (2) script.push_back(misses[shard][random_range(STREAM_KEY, 0, misses[shard].size() - 1)]);
+        end
+      end
+      repeat (4) ids.push_back(ahb_push(status_read));
+      while (last_stall <= released && cycle < released + 100) @(posedge clk);
+      if (last_stall <= released) begin
+        fail("update bunch released, but key_ready never fell");
+        break;
+      end
+      if (ahead < 0) ahead = int'(last_stall - released) - 2;
+      ahb_wait(ids[$]);
+      wait_cycles(80);
+    end
+    collect(4000, "update bunches");
+    drain("update bunches");
+    foreach (pool[i]) clean.delete(pool[i]);
+
+    note($sformatf("update bunches: %0d keys waited %0d slots, %0d of them with the result timed",
+                   keys_waited - waited_before, ISSUE_WAIT, keys_waited_timed - timed_before));
+    if (keys_waited == waited_before) fail("update bunches: no key waited two slots in the input register");
+    else if (keys_waited_timed == timed_before)
+      fail("update bunches: no key that waited two slots had its result held to the latency bound");
+  endtask
+
   task automatic run_commands();
     logic [127:0] keys[8];
     logic [127:0] key;
@@ -1734,6 +1850,7 @@ module flc_tb;
     local_keys.push_back(other);
     foreach (keys[s]) local_keys.push_back(keys[s]);
     sweep(local_keys, "commands");
+    update_bunches();
   endtask
 
   task automatic run_backpressure();

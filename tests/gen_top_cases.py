@@ -479,6 +479,29 @@ def hash_cases(seed):
     case.write("top_shards.txt", "Keys whose statuses depend on each bucket bit of H3_0 and H3_1.")
 
 
+# COMMAND CASES
+
+BUNCH_SHARDS = (2, 3, 5, 6)
+
+
+def command_cases(seed):
+    """A full bucket pair and a stashed key in each of four shards, then an update of each stashed key.
+
+    A stash write makes every miss of its shard in flight stale, whatever buckets the miss has.
+    """
+    case = Case(seed)
+    for shard in BUNCH_SHARDS:
+        a, b = case.bucket(shard, 0), case.bucket(shard, 1)
+        for _ in range(4):
+            case.insert("bunchset", case.key(shard, a, b), code=ST_INSERTED)
+        case.insert("bunchset", case.key(shard, a, b), code=ST_STASHED)
+        stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
+        if len(stashed) != 1:
+            raise AssertionError("bunch case leaves no single key in the stash")
+        case.insert("bunch", stashed[0], code=ST_UPDATED)
+    case.write("top_commands.txt", "Stashed keys in four shards, updated in bunches among their misses.")
+
+
 def reset_cases(name, seed, shard, length, description):
     case = Case(seed)
     spare = case.bucket(shard, 1)
@@ -516,6 +539,7 @@ def main(argv=None):
     reprobe_cases(0x5250)
     stash_cases(0x5354)
     hash_cases(0x4833)
+    command_cases(0x434D)
     reset_cases("top_core_reset.txt", 0x4352, 4, 9, "A kickout chain in shard 4 for an INSERT cut by rst_n.")
     reset_cases("top_fabric_reset.txt", 0x4652, 7, 15, "A 15-kickout chain in shard 7 for an INSERT cut by hresetn.")
     reset_transfer_cases(0x4654)
