@@ -282,7 +282,8 @@ requirements alone, without the RTL, which gave DR-19 to DR-21.
      - A key that has waited two slots is due and takes the next slot ahead of
        any reserved work. A re-probe is delayed by two slots at most and is
        still never stale.
-     - ``commands``, ``reprobe``, ``workload``, ``random``
+     - ``commands``, whose last phase makes keys wait two slots, and
+       ``reprobe``
    * - DR-20
      - serious
      - ``res_ready`` is held low and the buffer is full, while key K waits in
@@ -315,4 +316,8 @@ The review also found the outstanding count, the reset of the new registers
 and several statements of the specification stale, and those were corrected.
 It found the lookup rate, back-pressure on the result port, the handshake
 rules, the test mode and the renumbered edges sound. The fixes of DR-19 to
-DR-21 were not put to a second review.
+DR-21 were not put to a second review. The first form of the DR-19 fix passed
+the due rule through a flop of its own ahead of the issue stage's ready flop,
+so a key that had waited behind the head was taken at its fourth edge (latency
+14). The ``commands`` run found it once it made keys wait two slots, and the
+rule now feeds the ready flop directly.
