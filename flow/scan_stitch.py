@@ -133,6 +133,10 @@ if tail_cell:
         if len(drivers) != 1 or not drivers[0].getInst().getMaster().isBlock():
             continue
         port = int(bterm.getName()[len("scan_out["):-1])
+        # The chain net keeps the port's name once the port leaves it, and the written
+        # netlist then drives scan_out[N] from both the chain and the tail flop (run T9).
+        if chain_net.getName() == bterm.getName():
+            chain_net.rename(f"scan_tail_{port}_D")
         flop = odb.dbInst_create(block, master, f"scan_tail_{port}")
         flop.findITerm("D").connect(chain_net)
         flop.findITerm("SI").connect(chain_net)
