@@ -209,3 +209,23 @@ Area is standard cells without SRAMs.
      - n/a
      - not kept
      - `top routing <top_route.rst>`_
+   * - T8
+     - jhelum_flc
+     - global route, input registers in their first form, on the S11 views
+     - +24.7
+     - 0.0
+     - +14.9
+     - 0
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_
+   * - T9
+     - jhelum_flc
+     - routed and extracted, trial on the S11 views; RTL before the due fix of DR-19
+     - -0.2
+     - -0.2
+     - -1.5
+     - 0
+     - 0
+     - not kept
+     - `top routing <top_route.rst>`_

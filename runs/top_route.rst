@@ -333,10 +333,48 @@ the S11 shard's views, with the same flow as T7b.
      - 3,223 hold buffers; clk 498.0 ps and 43.4 ps of skew flat, hclk 332.8 ps and
        37.5 ps (estimates)
 
-The clk group is met after the tree in both, and T8's global route has no overflow.
-The one gcell of overflow that T7b had in the clk logic is gone with the wider logic
-around it. The key register adds about 900 cells (256 data flops and their muxes).
-T8 was stopped at the start of detailed routing, because its RTL is not the final form.
+The clk group is met after the tree in both, and neither global route overflows. The
+key register adds about 900 cells (256 data flops and their muxes). T8 was stopped at
+the start of detailed routing, because its RTL was not the final form.
+
+T9 then ran to the end of detailed routing, which took 179 minutes on ten threads
+(6,776, 1,058, 741, 21, 9, 3 and 0 markers, so the route ends clean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - T9 stage
+     - SS setup WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - global route
+     - +9.7
+     - 0.0
+     - +9.3
+     - overflow 0
+   * - detailed route, extracted
+     - -0.2
+     - -0.2
+     - -1.5
+     - 0 markers; hold TNS -2.0 ps
+
+The one setup miss is ``return_action[0]``, the return register at the spine centre,
+and the hold misses are an ``exact_action`` flop of the result buffer (-1.5 ps) and a
+scan input there (-0.5 ps). The worst FF hold fell from +9.3 ps at global route to
+-1.5 ps extracted, 10.8 ps apart (T6: 19.3 ps), so the tree stage's 15 ps hold margin
+(3,223 hold buffers in T9) is not more than the layout takes, and it was left as it is. The ECO stage found 1 slew and 1 fanout miss, the
+setup endpoint and 72 hold endpoints under its 6 ps margin (2 repair buffers, 1 Vt
+swap, 59 hold buffers), and was stopped during the router's check of its input.
+
+T9 is a trial, not the final top. While it routed, the ``commands`` run of the top bench
+was given a phase that makes keys wait two slots, and it found the first form of the
+due rule of DR-19 one edge late: the due flag went through a flop of its own before the
+issue stage's ready flop, so a key that had waited behind the head was taken at its
+fourth edge (latency 14). The rule now feeds the ready flop directly (commit 4d45b74),
+so T9's netlist is not that of the RTL. The top is to be run again from synthesis on
+that RTL. T9 was finished from its detailed route with the ECO stage bypassed in a
+scratch checkout, for the routed picture and a sign-off trial of its layout.
 
 IR study by position
 --------------------

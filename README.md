@@ -2,62 +2,63 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is routed and signed off at run S11 (SIGNOFF PASS, on the database of its detailed route, since its ECO was not kept). The top's last routed run, T6 on the older S10 shard, ended in SIGNOFF OPEN; the top on the S11 shard (trials T7a and T7b) has not yet passed global route. What stays open is listed below and, with its figures, in `signoff/pending`.
+**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which closed its clk group: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74), so the top must be built again from synthesis before it can be signed off. What stays open is listed below and, with its figures, in `signoff/pending`.
 
-![top with its shards](runs/pictures/jhelum_flc_placed.png)
+![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
-The top of trial T7b after its clock tree, with the routed S11 shard in each of the eight places: two rows of four shards, the south row mirrored, and the top's logic in the spine between them (key register and hash red at the west end, issue brown, AHB slave and command logic purple over the centre channel that carries the AHB pins, result buffer dark blue at the east end). Inside each shard the six SRAMs (grey), the stash (green), both ways, the re-probe queue and the insert engine. The top is not routed in this picture; `make picture-routed` draws the routed top once it is.
+The routed top of trial T9 with the routed S11 shard in each of the eight places: two rows of four shards, the south row mirrored, and the top's logic in the spine between them (key input register and hash at the west end, issue brown, AHB slave and command logic purple over the centre channel that carries the AHB pins, result buffer dark blue at the east end). Inside each shard the six SRAMs (grey), the stash (green), both ways, the re-probe queue and the insert engine. Drawn by `make picture-routed`.
 
 ## Targets and results
 
-Each figure names the run that made it; `runs/runs.rst` lists the runs, and their records name the commits they were built from. The shard's figures are from S11, built by `make signoff` from a clean checkout of commit 8cd3fb9 up to detailed routing. Its ECO stage then left 500 routing markers where detailed routing had left none, so the signed-off shard was finished (`final`, GDS, views) from the detailed route with the ECO stage bypassed by hand in a scratch checkout. The ECO stage (`flow/eco.tcl`) now keeps its input whenever it leaves more markers than it found, so that `make` builds the same database, but that path has not yet run. The top's routed figures are from T6 on the S10 shard, the last top that was routed; T7b's figures are estimates from placement parasitics. Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
+Each figure names the run that made it; `runs/runs.rst` lists the runs, and their records name the commits they were built from. The shard's figures are from S11, built by `make signoff` from a clean checkout of commit 8cd3fb9 up to detailed routing. The ECO stage (`flow/eco.tcl`) now leaves a database that meets timing with no slew or capacitance miss as it is, so `make LEVEL=flc_shard handoff` rebuilds the signed-off S11 database, GDS and views byte for byte. The top's routed figures are from T9 on the S11 views (the flow's merged-mode timing of the extracted layout) and, where T9 was not measured, from T6 on the older S10 shard. Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lookup rate | at least 952 per 1000 cycles | 957.6 | top bench, workload |
-| Key to merged result | at most 13 cycles | 10 (`bench_latency_cycles`) | top bench, latency |
+| Key to merged result | at most 13 cycles | 11 (`bench_latency_cycles`); 11 to 13 when the key waits for reserved slots | top bench, latency and commands |
 | Core clock at SS, shard | 800 ps | +5.8 ps (`rsp_action[11]`) | S11, sign-off |
 | Hold at FF, shard | met | +2.6 ps | S11, sign-off |
-| Clock at SS, top, clk | 800 ps | -23.2 ps into the issue credits, the result buffer and the wildcard count (routed); -90.9 ps on the wildcard handshake after the tree (estimate) | T6 sign-off; T7b |
-| Clock at SS, top, hclk | 2 ns | -206.9 ps on the AHB read path (routed); +72.8 ps with the hclk logic held by its pins (estimate) | T6 sign-off; T7b |
-| Hold, top | met | met inside; -5.5 ps at FF on the `hrdata` outputs | T6, sign-off |
+| Clock at SS, top, clk | 800 ps | -0.2 ps on `return_action[0]` (routed, flow timing); +9.7 ps at global route | T9 |
+| Clock at SS, top, hclk | 2 ns | +8.4 ps on the AHB table registers (routed, flow timing) | T9 |
+| Hold, top | met | -1.5 ps at FF on one result buffer flop (routed, flow timing) | T9 |
 | Shard utilization | 54% | 54.0% at synthesis | S11 |
 | Outline, shard | at most 17,800 um2 | 17,647 um2 | S11, sign-off |
 | Outline, top | at most 168,000 um2, about 3:2 | 496.9 x 334.8 um = 166,365 um2, 1.48:1 | T6, T7b |
 | Channels between shards | at most 12 um | 11.124 um | T6, T7b |
 | SLVT share | at most 28% over all levels | 7.03% over the final levels (shard 6.73%, top 9.79%) | S10, T6, `make slvt` |
 | Shard size | 26,000 cells planned | 15,271 synthesized at STASH_DEPTH 12 | S11 |
-| Top size | 16,000 cells planned | 10,212 without buffers and ties | T7b |
-| Insertion and skew | 600 ps and 100 ps from `clk`, flat | 498.9 ps and 66.6 ps at SS, 370.3 ps and 79.7 ps at FF, flat (routed); 504.0 ps and 54.2 ps after the tree (estimate) | T6 with S10, `make flat`; T7b |
+| Top size | 16,000 cells planned | 11,120 without buffers and ties | T9 |
+| Insertion and skew | 600 ps and 100 ps from `clk`, flat | 498.9 ps and 66.6 ps at SS, 370.3 ps and 79.7 ps at FF, flat (routed); 498.0 ps and 43.4 ps after the tree (estimate) | T6 with S10, `make flat`; T9 |
 | Shard clock share | 300 ps of the 600 ps | 301.6 ps after the tree (estimate); 298.6 ps and 69.5 ps of skew routed | S11, `make clock-share` |
 | Static IR drop, shard | 0.4% of the 3% | 0.260% on VDD, 0.195% on VSS at the workload's 22.8 mW (estimate) | S11, sign-off |
 | Static IR drop, top | 2% to the shard pins and top cells | 1.07% on VDD, 1.05% on VSS at the workload's 190 mW (estimate) | T6, sign-off |
 | Static IR drop, study | 3% at 1.25 x peak load, each of eight positions, top and shard drop added | worst 2.828% on VDD with the hot shard at south 4 (estimate) | T6 with S10, `make ir-study` |
 | Scan | every chain shifts | the shard's 4 chains (S11); 12 top chains, 8 of them through the four shards of a row (T6) | `make scan` |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`, on the database of its detailed route, since its ECO was not kept | S11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup on the AHB read path and in the clk group, one clock pin's slew, three slew pins and the shard level | T6 |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`; rebuilt by `make` | S11 |
+| Top sign-off | SIGNOFF PASS | not run on a top of the final RTL; T6 ended in SIGNOFF OPEN | T6 |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, integration notes and review table;
 - the Python reference model and both Murphi models (`make model`, outside CI);
-- the whole RTL of both levels, frozen as described below, with one change after the freeze (DR-17);
+- the whole RTL of both levels, frozen as described below, with two changes after the freeze (DR-17, and DR-18 to DR-21);
 - both benches, with sign-off's coverage and mutant bars met at both levels, and coverage and mutants in CI;
-- the shard from RTL to GDS and its hand-off views, signed off with SIGNOFF PASS at S11 (`runs/signoff_runs.rst`), and its own checks: scan shift of its 4 chains and its clock share;
+- the shard from RTL to GDS and its hand-off views, signed off with SIGNOFF PASS at S11 (`runs/signoff_runs.rst`) and rebuilt by `make` from the committed files, and its own checks: scan shift of its 4 chains and its clock share;
+- the top's clk group: the key and wildcard handshakes, which missed by up to 90.9 ps after the tree (T7b), now end in registers of their own, and T9 routes clean within 1.5 ps of timing (`runs/top_route.rst`);
+- the ECO stage (`flow/eco.tcl`): it leaves a database that meets timing as it is, and judges a route by the router's own check of its input and of its result, each read again (`runs/shard_route.rst`);
 - routed estimates that predict the extracted layout: on the shard's `rsp_action` path global route read 31.6 ps too optimistic in S10 and 6.2 ps in S11 (`runs/shard_route.rst`);
 - the project's own checks, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`, top and hot-shard drop added against 3%), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
-- the top on the S11 shard: global route of trial T7b still overflows in one gcell, and its clk group misses after the tree on the wildcard and key handshakes (-90.9 ps), port-to-register paths for which a register stage is the next change (`runs/top_route.rst`);
+- the top on the final RTL: T9 was built before the due rule's fix (commit 4d45b74), so the top must be built again from synthesis, routed (about three hours of detailed routing on ten threads), repaired by the ECO stage and signed off;
 - hence the top's sign-off, flat timing, IR study, scan and hand-off on the final levels, and release 1.0;
-- the ECO stage (`flow/eco.tcl`, in place of the route fix that rerouted the whole level): on S11 its incremental route left 500 markers on nets it had not touched, so its result was not kept; the cause is not found, and the stage now keeps its input in that case, a branch that has not run yet (`runs/shard_route.rst`);
-- the hold margins set from measured differences: the top still repairs hold with 15 ps on top of the uncertainty, since no top was routed on the new routed estimates;
+- the ECO stage has not yet routed a change: on T9 it found 1 slew, 1 fanout, 1 setup and 72 hold endpoints and was stopped, since T9 is not the final top;
 - every row in `signoff/pending`, with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit b0db75f. The last changes before it came from the clock tree and routing runs: clock gates split to at most 64 flops with an early re-probe enable (S6 to S8), and the issue select and the two late-accept counts at the top (T3, T4). From here on an RTL change needs a reason from a report, a review or a failing test, and both benches, coverage and mutants are run again. One change has come since: the AHB slave holds a transfer whose address phase meets the fabric reset and serves it after the reset (DR-17, commit ff1f937), after which both benches, coverage and mutants ran again and pass their bars in CI.
+The RTL is frozen at commit b0db75f. The last changes before it came from the clock tree and routing runs: clock gates split to at most 64 flops with an early re-probe enable (S6 to S8), and the issue select and the two late-accept counts at the top (T3, T4). From here on an RTL change needs a reason from a report, a review or a failing test, and both benches, coverage and mutants are run again. Two changes have come since. The AHB slave holds a transfer whose address phase meets the fabric reset and serves it after the reset (DR-17, commit ff1f937). The top has a two-entry key input register at edge 0 and registers the wildcard accept, because the late `key_valid` and `wc_valid` missed by up to 90.9 ps after the tree (DR-18); a fresh review of the changed plan gave DR-19 to DR-21, and the latency is 11 cycles (commits cddb600 and 4d45b74). After each, both benches, coverage and mutants ran again and pass their bars in CI.
 
 ## Layout
 
