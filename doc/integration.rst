@@ -11,10 +11,11 @@ and reset behaviour. These notes give what the chip owner must provide and what
 is handed over.
 
 Every figure below names the run that made it. The last routed runs are S11
-for the shard and T6 for the top, which was built on the older shard S10. The
-top has not been routed on S11, so the top's figures below are those of T6 on
-S10, of a block that is not signed off (see Open items). The figures of a later
-run will replace them in these tables.
+for the shard and the trial T9 for the top, on S11, which was built before the
+last RTL fix and went through no full sign-off. The top's tables below therefore
+still give T6 on the older shard S10, the last top that went through sign-off,
+of a block that is not signed off (see Open items). The figures of a later run
+will replace them in these tables.
 
 Hand-off views
 ==============
@@ -313,24 +314,25 @@ The following rest on estimates and will move once real views exist:
 Open items
 ==========
 
-The shard is signed off at S11. The top is not: its last routed run is T6 on
-the older shard S10, and the top on S11 has not been routed (trials T7a and T7b
-stopped at global route). The items that the chip owner sees at the boundary,
-from T6, are:
+The shard is signed off at S11. The top is not. Trial T9 on S11 routed clean
+with -0.2 ps of setup and -1.5 ps of FF hold in the flow's own timing, but it
+was built from the RTL before the last fix of the key input register, so the
+top is to be built again. The last top that went through sign-off is T6 on the
+older shard S10. The items that the chip owner sees at the boundary are:
 
 * ``hclk`` setup: -206.9 ps at SS on the AHB read path from ``haddr`` into the
-  ``hrdata`` registers (T6), inside the block's 1.0 ns share. With the hclk
-  logic held by the AHB pins, the T7b trial has about 70 ps to spare after the
-  clock tree (placement parasitics, an estimate).
+  ``hrdata`` registers in T6, inside the block's 1.0 ns share. With the hclk
+  logic held by the AHB pins, T9 has +8.4 ps in the hclk group after detailed
+  routing (flow timing).
 * Hold on the ``hrdata`` outputs: -5.5 ps at FF on 19 ports against the 0 ps
   minimum output delay (T6). Until it is fixed, the AHB master must add at
   least that much hold margin outside.
 * ``clk`` setup: -23.2 ps into the issue credits, the result buffer and the
   wildcard count, and -18.8 ps on ``scan_out[5]`` in the ``func`` mode (T6).
-  In the T7b trial the wildcard and key handshakes from the ``wc_valid`` and
-  ``key_valid`` pins miss by up to 90.9 ps after the clock tree; a register
-  stage on them is the planned change. The chain tails of T7 end each chain
-  that leaves the shards next to its ``scan_out`` port.
+  The key and wildcard handshakes now end in input registers, and T9 misses by
+  0.2 ps on one return register after detailed routing (flow timing). The
+  chain tails end each chain that leaves the shards next to its ``scan_out``
+  port. They have not been shifted at the top.
 * The eight-position IR study has not been run on the final levels; on T6 with
   S10 its worst figure was 2.828% on VDD with the hot shard at south 4, against
   3% (estimated loads).
