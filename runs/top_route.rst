@@ -385,3 +385,40 @@ the VSS straps of the spine match the VDD straps. It ran once on the databases o
 and S10: the worst sum was 2.828% on VDD with the hot shard at south 4, and every
 position passed on both rails (estimated loads). That table was not kept in this
 record, and the study has not run on a top built on S11.
+
+Sign-off trial of T9
+--------------------
+
+``signoff run signoff/jhelum_flc.toml --only ...`` on T9's final database, in the
+scratch checkout that built it (so without the lock, and with the bench of the fixed
+RTL against T9's older RTL), with the bench-derived checks and DRC left for the
+result. It gave::
+
+    FAIL  structure    fail drivers: 8 nets with drivers that can fight ...: scan_out[0], scan_out[1], ...
+    FAIL  crossings    fail unlisted/func: hresetn (asynchronous) to hreadyout_reg (hclk)
+    OPEN  electrical   fail slew/func/SS: 1 pins over; worst wire15128/A 0.3387 ns (at most 0.32)
+    FAIL  slack        fail hold/func/FF: -0.00154 ns, u_result.merge_action[15]_reg/QN to u_result.exact_action[567]_reg/D
+                       fail setup/func/SS: -0.000163 ns, u_shard5/rsp_action[0] to return_action[0]_reg/D
+    FAIL  clocks       fail port_skew/func/SS/clk: 0.040418 ns (at most 0.04), scan_tail_6/CLK at 0.4655, mean 0.4251
+    PASS  placement, size, design, grid, macros, parasitics, corners, power, exceptions,
+          constrained, sdc, routing, lvs, ir
+
+The sign-off trial no longer fails T6's setup at TT, the output setup of
+``scan_out[5]``, the hold of the ``hrdata`` outputs or the clock pin's slew, so those
+pending rows were removed. What it found, and what follows:
+
+- The chain tails left the chain net with its port's name, so the written netlist
+  drove each ``scan_out[0]`` to ``[7]`` twice. ``flow/scan_stitch.py`` now renames
+  that net; its output for the shard is unchanged byte for byte.
+- The AHB slave's ``hreadyout`` flop, which samples ``hresetn`` (DR-17), is now named
+  ``hreadyout_reg`` by synthesis, and the crossing entry names it so.
+- The scan tail flops by the south pins are clocked 40 ps after the mean of the port
+  registers, through the delay chains of the south taps, against a 40 ps limit.
+- Flat timing of T9 with S11 (``make flat``, func SS) passes setup (+8.2 ps) and hold
+  (+25.8 ps), but the clk skew over all flops is 111.7 ps against 100 ps: the west
+  shards' flops (``u_shard0``, ``1``, ``4``, ``5``) are clocked about 39 ps after the
+  east ones. The trunk's halves mirror each other, and their shard pins were 0.9 ps
+  apart after the tree with placement parasitics, so the routing of the trunk is the
+  place to look. The same run left 16 nets of the ``scan_out`` buffers unannotated.
+
+None of these was rerun, because the top must be built again on the fixed RTL.
