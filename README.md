@@ -35,7 +35,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 | Static IR drop, study | 3% at 1.25 x peak load, each of eight positions, top and shard drop added | worst 2.828% on VDD with the hot shard at south 4 (estimate) | T6 with S10, `make ir-study` |
 | Scan | every chain shifts | the shard's 4 chains (S11); 12 top chains, 8 of them through the four shards of a row (T6) | `make scan` |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`; rebuilt by `make` | S11 |
-| Top sign-off | SIGNOFF PASS | not run on a top of the final RTL; T6 ended in SIGNOFF OPEN | T6 |
+| Top sign-off | SIGNOFF PASS | not run on a top of the final RTL; a trial on T9 fails setup by 0.2 ps, hold by 1.5 ps, one slew pin, the scan tails' port skew and drivers, and passes routing, LVS, IR and power | T9 trial |
 
 ## What is closed and what is open
 
@@ -54,6 +54,7 @@ Open:
 - the top on the final RTL: T9 was built before the due rule's fix (commit 4d45b74), so the top must be built again from synthesis, routed (about three hours of detailed routing on ten threads), repaired by the ECO stage and signed off;
 - hence the top's sign-off, flat timing, IR study, scan and hand-off on the final levels, and release 1.0;
 - the ECO stage has not yet routed a change: on T9 it found 1 slew, 1 fanout, 1 setup and 72 hold endpoints and was stopped, since T9 is not the final top;
+- what the sign-off trial of T9 found and the next top run must show mended: the scan tails' double drivers on `scan_out[0]` to `[7]` (mended in `flow/scan_stitch.py`), the scan tail flops clocked 40.4 ps after the port mean against 40 ps, and a flat clk skew of 111.7 ps against 100 ps, with the west shards clocked about 39 ps after the east ones once routed (`runs/top_route.rst`);
 - every row in `signoff/pending`, with its figure.
 
 ## RTL freeze
