@@ -108,6 +108,18 @@ def chain(case, section, shard, length, spare, check=True):
     return new_key, keys, buckets
 
 
+def stash_one(case, shard, section):
+    """Fills one bucket pair of the shard, pushes one more key into its stash and returns that key."""
+    a, b = case.bucket(shard, 0), case.bucket(shard, 1)
+    for _ in range(4):
+        case.insert(section, case.key(shard, a, b), code=ST_INSERTED)
+    case.insert(section, case.key(shard, a, b), code=ST_STASHED)
+    stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
+    if len(stashed) != 1:
+        raise AssertionError(f"{section} leaves no single key in the stash of shard {shard}")
+    return stashed[0]
+
+
 def hot_traffic(name, seed, shard, lengths, hot_misses, description):
     case = Case(seed)
     spare = case.bucket(shard, 1)
@@ -218,19 +230,13 @@ def reprobe_cases(seed):
 
     # stashed keys in two shards, updated back to back
     for shard in PAIR_SHARDS:
-        a, b = case.bucket(shard, 0), case.bucket(shard, 1)
-        for _ in range(4):
-            case.insert("pairset", case.key(shard, a, b), code=ST_INSERTED)
-        case.insert("pairset", case.key(shard, a, b), code=ST_STASHED)
-        stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
-        if len(stashed) != 1:
-            raise AssertionError("pair case leaves no single key in the stash")
+        stashed = stash_one(case, shard, "pairset")
         for _ in range(PAIR_UPDATES):
-            case.insert("pair", stashed[0], code=ST_UPDATED)
+            case.insert("pair", stashed, code=ST_UPDATED)
         for _ in range(16):
             case.lookup("pairhot", case.key(shard))
         if shard == PAIR_SHARDS[0]:
-            solo = stashed[0]
+            solo = stashed
     for _ in range(SOLO_UPDATES):
         case.insert("solo", solo, code=ST_UPDATED)
     case.write("top_reprobe.txt", "Kickout chains in every shard with stale, hit and clean lookups around them.")
@@ -491,14 +497,7 @@ def command_cases(seed):
     """
     case = Case(seed)
     for shard in BUNCH_SHARDS:
-        a, b = case.bucket(shard, 0), case.bucket(shard, 1)
-        for _ in range(4):
-            case.insert("bunchset", case.key(shard, a, b), code=ST_INSERTED)
-        case.insert("bunchset", case.key(shard, a, b), code=ST_STASHED)
-        stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
-        if len(stashed) != 1:
-            raise AssertionError("bunch case leaves no single key in the stash")
-        case.insert("bunch", stashed[0], code=ST_UPDATED)
+        case.insert("bunch", stash_one(case, shard, "bunchset"), code=ST_UPDATED)
     case.write("top_commands.txt", "Stashed keys in four shards, updated in bunches among their misses.")
 
 
