@@ -676,7 +676,7 @@ The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 15 of
+Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 16 of
 20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. Some
 survivors can show at no port: the bucket version bits, which no output reads,
 path entries that are rewritten before they are read (the shard's survivor 90
