@@ -418,7 +418,14 @@ pending rows were removed. What it found, and what follows:
   (+25.8 ps), but the clk skew over all flops is 111.7 ps against 100 ps: the west
   shards' flops (``u_shard0``, ``1``, ``4``, ``5``) are clocked about 39 ps after the
   east ones. The trunk's halves mirror each other, and their shard pins were 0.9 ps
-  apart after the tree with placement parasitics, so the routing of the trunk is the
-  place to look. The same run left 16 nets of the ``scan_out`` buffers unannotated.
+  apart after the tree with placement parasitics. Routed, the one net from the
+  trunk buffer at the spine centre to both arm buffers reaches ``clock_west_1/A``
+  after 59.4 ps of wire with a 180.9 ps slew, and ``clock_east_1/A``, as far away,
+  after 25.9 ps with 93.8 ps. Its east branch runs 113.8 um on M6, while the west
+  branch took 65.6 um of M6, 55.8 um of M4 and 18 um of M2 and M3 through the
+  spine's crowded west half. The trunk nets have no non-default rule and may use
+  any layer from M4 up. Holding them to M6 and M7, or giving them a wide rule,
+  is the next change. The same run left 16 nets of the ``scan_out`` buffers
+  unannotated.
 
 None of these was rerun, because the top must be built again on the fixed RTL.
