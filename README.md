@@ -46,14 +46,14 @@ Closed:
 - both benches, with sign-off's coverage and mutant bars met at both levels, and coverage and mutants in CI;
 - the shard from RTL to GDS and its hand-off views, signed off with SIGNOFF PASS at S11 (`runs/signoff_runs.rst`) and rebuilt by `make` from the committed files, and its own checks: scan shift of its 4 chains and its clock share;
 - the top's clk group: the key and wildcard handshakes, which missed by up to 90.9 ps after the tree (T7b), now end in registers of their own, and T9 routes clean within 1.5 ps of timing (`runs/top_route.rst`);
-- the ECO stage (`flow/eco.tcl`): it leaves a database that meets timing as it is, and judges a route by the router's own check of its input and of its result, each read again (`runs/shard_route.rst`);
+- the ECO stage (`flow/eco.tcl`) leaves a database that meets timing as it is, so `make` rebuilds the signed-off shard (`runs/shard_route.rst`);
 - routed estimates that predict the extracted layout: on the shard's `rsp_action` path global route read 31.6 ps too optimistic in S10 and 6.2 ps in S11 (`runs/shard_route.rst`);
 - the project's own checks, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`, top and hot-shard drop added against 3%), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
 - the top on the final RTL: T9 was built before the due rule's fix (commit 4d45b74), so the top must be built again from synthesis, routed (about three hours of detailed routing on ten threads), repaired by the ECO stage and signed off;
 - hence the top's sign-off, flat timing, IR study, scan and hand-off on the final levels, and release 1.0;
-- the ECO stage has not yet routed a change: on T9 it found 1 slew, 1 fanout, 1 setup and 72 hold endpoints and was stopped, since T9 is not the final top;
+- the ECO stage has not yet routed a change. Its route is now judged by the router's own check of its input and of its result, each read again, a path that has not run. On T9 it found 1 slew, 1 fanout, 1 setup and 72 hold endpoints and was stopped, since T9 is not the final top;
 - what the sign-off trial of T9 found and the next top run must show mended: the scan tails' double drivers on `scan_out[0]` to `[7]` (mended in `flow/scan_stitch.py`), the scan tail flops clocked 40.4 ps after the port mean against 40 ps, and a flat clk skew of 111.7 ps against 100 ps, with the west shards clocked about 39 ps after the east ones once routed (`runs/top_route.rst`);
 - every row in `signoff/pending`, with its figure.
 
