@@ -229,3 +229,13 @@ Area is standard cells without SRAMs.
      - 0
      - not kept
      - `top routing <top_route.rst>`_
+   * - T10
+     - jhelum_flc
+     - clock tree, final RTL on the S11 views (estimate)
+     - -147.6
+     - -28,603.5
+     - +14.8
+     - n/a
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_

@@ -429,3 +429,24 @@ pending rows were removed. What it found, and what follows:
   unannotated.
 
 None of these was rerun, because the top must be built again on the fixed RTL.
+
+Run T10: the final RTL
+----------------------
+
+T10 builds the top from synthesis on the RTL with the due fix and on the mended scan
+stitch, with the same flow as T9. It placed at -140.8 ps (TNS -20,416 ps, ideal
+clocks), against +24.3 ps for T9, and was at -147.6 ps after the tree. The worst paths
+start at the status queue's synchronised read pointer, run through ten XNOR gates of
+its Gray decode into the status credit, ``command_ready`` and the issue arbiter, and
+end in ``u_issue.tokens``, ``u_issue.candidate_*`` and ``u_command.sequence_number``::
+
+    u_status_queue.g_sync[2].u_read_to_writer.out_reg/QN     80.4
+    _11980_ ... _11988_ (XNOR2 x 9, one buffer)              529.1
+    _12002_ AO211, AND4, OA211, AOI211, 2 buffers, OR2, OAI21, OA21
+    u_issue.tokens[1]_reg/D                                  885.2   slack -140.8
+
+The same logic was in T9, whose placement report does not list it among its worst
+paths, and why it became critical in T10 was not established. Registering the
+decoded status count before it reaches the credit would cost the command path one
+cycle and take the chain out of the arbiter's cycle. That change is not made, and T10
+was not routed further.

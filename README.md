@@ -51,7 +51,7 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`, top and hot-shard drop added against 3%), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
-- the top on the final RTL: T9 was built before the due rule's fix (commit 4d45b74), so the top must be built again from synthesis, routed (about three hours of detailed routing on ten threads), repaired by the ECO stage and signed off;
+- the top on the final RTL: T9 was built before the due rule's fix (commit 4d45b74), so the top must be built again from synthesis, routed (about three hours of detailed routing on ten threads), repaired by the ECO stage and signed off. T10, the first build on the final RTL, placed at -140.8 ps on a path from the status queue's Gray decode through the command credit into the issue arbiter (`runs/top_route.rst`);
 - hence the top's sign-off, flat timing, IR study, scan and hand-off on the final levels, and release 1.0;
 - the ECO stage has not yet routed a change. Its route is now judged by the router's own check of its input and of its result, each read again, a path that has not run. On T9 it found 1 slew, 1 fanout, 1 setup and 72 hold endpoints and was stopped, since T9 is not the final top;
 - what the sign-off trial of T9 found and the next top run must show mended: the scan tails' double drivers on `scan_out[0]` to `[7]` (mended in `flow/scan_stitch.py`), the scan tail flops clocked 40.4 ps after the port mean against 40 ps, and a flat clk skew of 111.7 ps against 100 ps, with the west shards clocked about 39 ps after the east ones once routed (`runs/top_route.rst`);
