@@ -2,7 +2,7 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which closed its clk group: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74), so the top must be built again from synthesis before it can be signed off. What stays open is listed below and, with its figures, in `signoff/pending`.
+**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which took the key and wildcard handshakes out of its clk misses: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74). T10, the first build of the final RTL, placed at -140.8 ps on another path, from the status queue's Gray decode into the issue arbiter, so the top is not yet routed on its final RTL. What stays open is listed below and, with its figures, in `signoff/pending`.
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -45,7 +45,7 @@ Closed:
 - the whole RTL of both levels, frozen as described below, with two changes after the freeze (DR-17, and DR-18 to DR-21);
 - both benches, with sign-off's coverage and mutant bars met at both levels, and coverage and mutants in CI;
 - the shard from RTL to GDS and its hand-off views, signed off with SIGNOFF PASS at S11 (`runs/signoff_runs.rst`) and rebuilt by `make` from the committed files, and its own checks: scan shift of its 4 chains and its clock share;
-- the top's clk group: the key and wildcard handshakes, which missed by up to 90.9 ps after the tree (T7b), now end in registers of their own, and T9 routes clean within 1.5 ps of timing (`runs/top_route.rst`);
+- the key and wildcard handshake paths, which missed by up to 90.9 ps after the tree (T7b): they now end in registers of their own, and T9 routed clean within 1.5 ps of timing (`runs/top_route.rst`);
 - the ECO stage (`flow/eco.tcl`) leaves a database that meets timing as it is, so `make` rebuilds the signed-off shard (`runs/shard_route.rst`);
 - routed estimates that predict the extracted layout: on the shard's `rsp_action` path global route read 31.6 ps too optimistic in S10 and 6.2 ps in S11 (`runs/shard_route.rst`);
 - the project's own checks, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`, top and hot-shard drop added against 3%), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
