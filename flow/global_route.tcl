@@ -11,9 +11,14 @@ set_dont_use $::env(DONT_USE)
 source flow/layer_rc.tcl
 
 # LAYERS
-# The clock stays on M4 and above, where the tree was estimated.
+# The clock tree's inner nets stay on M4 and above, or from the level's CLOCK_BOTTOM_LAYER
+# up. Nets into flops and clock gates take the signal layers.
 set top_layer $::env(TOP_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set clock_bottom M4
+if {[info exists ::env(CLOCK_BOTTOM_LAYER)] && $::env(CLOCK_BOTTOM_LAYER) ne ""} {
+  set clock_bottom $::env(CLOCK_BOTTOM_LAYER)
+}
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer
 
 # The lower layers keep more spare tracks, because cell pins and the supply vias crowd
 # them. Layers above the level's top are left out.

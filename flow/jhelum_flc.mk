@@ -81,6 +81,13 @@ SCAN_TAIL_CLOCK = clk
 # hardly moves the SLVT count over all levels (3% to 6% of the top's cells in trials).
 PLACE_DENSITY = 0.55
 PLACE_DONT_USE = $(DONT_USE)
+# The placer stops at 12% overflow; legalization places the rest. In run T10 it went on
+# from 14% to its default of 10% for 1,280 more iterations, its density penalty rising
+# from 1e-5 to 1e16, and the wire length doubled (240,000 to 489,000 um) as the top's
+# cells were spread over the channels. Setup went from +24.3 ps (T9) to -140.8 ps.
+PLACE_OVERFLOW = 0.12
+PLACE_LEVEL_SETTINGS = PLACE_OVERFLOW
+export PLACE_OVERFLOW
 
 # The hclk logic is held on the spine above the centre channel, whose south end carries
 # the AHB pins. At 40% the box is about 50 um wide.
@@ -88,6 +95,14 @@ PLACE_REGIONS = flow/jhelum_flc_regions.tcl
 REGION_DENSITY = 0.4
 PLACE_REGION_SETTINGS = REGION_DENSITY
 export REGION_DENSITY
+
+# CLOCK ROUTING
+# The trunk, the tap routes and the tree's inner nets route on M5 and above, where the
+# tree was estimated. With M4 allowed, T9 routed the west arm of the clk trunk on M4 to
+# M2 (59.4 ps of wire against 25.9 ps for the east arm on M6), which put the west shards'
+# clk pins 39 ps late in flat timing.
+CLOCK_BOTTOM_LAYER = M5
+ROUTE_LEVEL_SETTINGS = CLOCK_BOTTOM_LAYER
 
 # BUMPS
 # The bump list is a hand-off file, checked against the M9 straps of the grid.

@@ -125,8 +125,7 @@ foreach cell [get_fanin -to $hclk_data -flat -only_cells -startpoints_only] {
 }
 utl::info FLW 21 "hclk logic: $crossing registers across the crossing kept in place"
 
-global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
+place_globally -skip_initial_place
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
