@@ -97,12 +97,14 @@ PLACE_REGION_SETTINGS = REGION_DENSITY
 export REGION_DENSITY
 
 # CLOCK ROUTING
-# The trunk, the tap routes and the tree's inner nets route on M5 and above, where the
-# tree was estimated. With M4 allowed, T9 routed the west arm of the clk trunk on M4 to
-# M2 (59.4 ps of wire against 25.9 ps for the east arm on M6), which put the west shards'
-# clk pins 39 ps late in flat timing.
-CLOCK_BOTTOM_LAYER = M5
-ROUTE_LEVEL_SETTINGS = CLOCK_BOTTOM_LAYER
+# The nets of the trunk, its arms and the tap routes, which the tree stage builds from
+# placed buffers, are routed at twice the width and spacing. In T9 the west arm of the
+# clk trunk took M4 to M2 (59.4 ps of wire against 25.9 ps for the east arm on M6),
+# which put the west shards' clk pins 39 ps late in flat timing. The short nets into
+# the shard pins and along the delay chains keep the default rule: with all clock_*
+# nets wide, the router had to give up the rule of clock_u_shard4_net (run T11).
+CLOCK_TRUNK_NETS = clock_trunk_* clock_west_* clock_east_* clock_tap_* hclk_trunk_*
+ROUTE_LEVEL_SETTINGS = CLOCK_TRUNK_NETS
 
 # BUMPS
 # The bump list is a hand-off file, checked against the M9 straps of the grid.
