@@ -186,14 +186,18 @@ ROUTE_THREADS ?= 12
 DETAIL_ROUTE_SETTINGS = SDC_MODE ROUTE_THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
 ECO_SETTINGS = $(DETAIL_ROUTE_SETTINGS) DONT_USE MAX_FANOUT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
-  CLOCK_TRUNK_NETS="$(CLOCK_TRUNK_NETS)" \
+  CLOCK_TRUNK_NETS="$(CLOCK_TRUNK_NETS)" BALANCE_LIMIT=$(BALANCE_LIMIT) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
   RCX_RULES=$(RCX_RULES) DECAP_CELLS="$(DECAP_CELLS)" FILL_CELLS="$(FILL_CELLS)"
 ROUTE_INPUTS = flow/route_common.tcl $(COMMON) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(RCX_RULES)
+GRT_INPUT = $(if $(ROUTE_BALANCE),4_2_balance,4_1_cts)
 route: cts
+	$(if $(ROUTE_BALANCE),@$(STAGE) $(BUILD)/4_2_balance.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
+	  $(ROUTE_BALANCE) flow/global_route_setup.tcl flow/layer_rc.tcl $(COMMON) $(BUILD)/4_1_cts.odb -- \
+	  $(ROUTE_ENV) $(OPENROAD) $(ROUTE_BALANCE))
 	@$(STAGE) $(BUILD)/5_1_grt.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
-	  flow/global_route.tcl flow/layer_rc.tcl $(ROUTE_INPUTS) $(BUILD)/4_1_cts.odb -- \
-	  $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
+	  flow/global_route.tcl flow/global_route_setup.tcl flow/layer_rc.tcl $(ROUTE_INPUTS) $(BUILD)/$(GRT_INPUT).odb -- \
+	  $(ROUTE_ENV) GRT_INPUT=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl

@@ -104,7 +104,13 @@ export REGION_DENSITY
 # the shard pins and along the delay chains keep the default rule: with all clock_*
 # nets wide, the router had to give up the rule of clock_u_shard4_net (run T11).
 CLOCK_TRUNK_NETS = clock_trunk_* clock_west_* clock_east_* clock_tap_* hclk_trunk_*
-ROUTE_LEVEL_SETTINGS = CLOCK_TRUNK_NETS
+
+# At global route the delay chains of taps whose port registers lie more than 20 ps
+# after the mean clk register arrival are shortened (flow/jhelum_flc_balance.tcl), half
+# of sign-off's 40 ps.
+ROUTE_BALANCE = flow/jhelum_flc_balance.tcl
+BALANCE_LIMIT = 20
+ROUTE_LEVEL_SETTINGS = CLOCK_TRUNK_NETS BALANCE_LIMIT
 
 # BUMPS
 # The bump list is a hand-off file, checked against the M9 straps of the grid.

@@ -450,3 +450,72 @@ paths, and why it became critical in T10 was not established. Registering the
 decoded status count before it reaches the credit would cost the command path one
 cycle and take the chain out of the arbiter's cycle. That change is not made, and T10
 was not routed further.
+
+Run T11: the cause of T10's miss, and wide trunk nets
+-----------------------------------------------------
+
+T10's placement was not a change of logic. Its netlist matches T9's within 21 cells,
+but its wire length after global placement was twice T9's (489,000 um against 242,000
+um, measured over all signal nets of ``3_1_global.odb``), and every worst path ran
+through long wires. The top places twice: once free, and once more after the hclk logic
+is held in its box (``flow/jhelum_flc_regions.tcl``). In T10 the second placement
+reached 14% overflow at 400 iterations with 240,000 um, then went on toward the
+placer's default stop of 10% for 1,280 more iterations while its density penalty rose
+from 1e-5 to 1e16, and the wire length grew to 489,000 um::
+
+      400 |   0.1424 |  2.404838e+05 |   -0.11% |  2.43e-05
+      700 |   0.1125 |  3.150122e+05 |   +1.05% |  2.69e+00
+     1300 |   0.1063 |  4.396689e+05 |   +0.34% |  3.31e+10
+     1682 |   0.0999 |  4.892249e+05 |          |  9.11e+16
+
+The top's cells fill 13% of the free area outside the shards, and the placer spread
+them over the channels to take the last few percent of overflow out. T9 had reached the
+same stop without that. Both placements now stop at 12% (``PLACE_OVERFLOW``), and
+legalization places the rest. T11, on the same netlist as T10::
+
+    3_1_global   wire length 248,000 um (second placement ends at iteration 506)
+    3_place      setup WNS +23.9 ps (T10 -140.8 ps), ideal clocks
+    4_cts        SS setup +25.0 ps, hold +15.1 ps; FF hold +10.0 ps; 2,963 hold buffers
+    5_1_grt      SS setup +24.2 ps, hold +25.4 ps; FF hold +15.0 ps; overflow 0
+
+The shard's placement and global route with the changed scripts were rebuilt and are
+unchanged byte for byte, so S11 stands.
+
+The clock trunk. Two ways of keeping the trunk nets off M4 to M2 were tried on T11
+and dropped. With every non-leaf clock net held to M5 and up (``set_routing_layers
+-clock``), about 600 nets of the tap trees competed for M6 in the spine, and global
+route still had overflow after 60 rounds, dropping the wide rule of one net after
+each 30. Routing only the trunk nets again from M5 up after the first global route
+(drivers taken off and on again between ``-start_incremental`` and
+``-end_incremental``) left their guides exactly as they were. The router has no
+per-net layer range. The 28 nets of the trunk, its arms and the tap routes now carry
+a rule of twice the width and spacing (``CLOCK_TRUNK_NETS``). With it the router put
+them mostly on M4 (guides: M4 1,250 um, M5 545 um, M6 129 um), where twice the width
+gives about 9 ohm/um against 11.9 ohm/um for M6 at its own width. With the short nets
+into the shard pins and along the delay chains also wide, the router gave up the rule
+of ``clock_u_shard4_net`` after 30 rounds, so those nets keep the default.
+
+Port skew at global route. The global route stage of T11 measured each tap's port
+registers against the mean clk register arrival (slow corner, late arrivals with the
+5% derate, global route parasitics): the eight ``scan_tail_*`` flops came 46.2 ps
+after the mean of 455.3 ps over 2,924 registers, and the reset synchronizer's first
+stage, alone on the other south tap, 57.5 ps after it. T9's sign-off had found the
+tails 40.4 ps after the mean (0.4655 ns against 0.4251 ns). In that sign-off,
+grouped by tap, ``clk_gates_3`` (1,000 flops, no delay buffer) came at 406.7 ps,
+while the tree stage had estimated it 10 ps under its target, and the tails at
+465.4 ps on their 19 delay buffers: a big group without a chain, which the shared
+chain cannot slow without slowing all, sets the mean low, and the tails sit at the
+target. A stage between the tree and global route (``flow/jhelum_flc_balance.tcl``,
+``4_2_balance``) now routes the level globally as the next stage does, measures each
+tap's port registers against the mean, and shortens the delay chain of any tap whose
+latest port register lies more than 20 ps after it (half of sign-off's 40 ps), by the
+measured delay of its buffers. Done inside the global route stage, the incremental
+route after the edits made the next repair stop with EST-0104, and a second full
+global route in the same session left one gcell of overflow, so the stage is apart
+and global route starts afresh from its result. In T11 it took buffers out of the
+chains of both south taps::
+
+    tap clk_flops_2_south   46.2 ps after the mean, 2 delay buffers of 20.3 ps out
+    tap clk_flops_1_south   57.5 ps after the mean (the reset synchronizer), 3 out
+    other taps' port registers from -7.1 to +19.5 ps, unchanged
+    after (a query of the same edits on T11's first global route): -6.9 to +19.5 ps
