@@ -239,3 +239,13 @@ Area is standard cells without SRAMs.
      - n/a
      - not kept
      - `top routing <top_route.rst>`_
+   * - T11
+     - jhelum_flc
+     - global route, final RTL on the S11 views, placement stopped at 12% overflow, wide trunk nets, port registers balanced
+     - +24.8
+     - 0.0
+     - +11.6 (FF)
+     - 0
+     - n/a
+     - not kept
+     - `top routing <top_route.rst>`_
