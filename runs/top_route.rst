@@ -519,3 +519,15 @@ chains of both south taps::
     tap clk_flops_1_south   57.5 ps after the mean (the reset synchronizer), 3 out
     other taps' port registers from -7.1 to +19.5 ps, unchanged
     after (a query of the same edits on T11's first global route): -6.9 to +19.5 ps
+
+Detailed routing of T11 on 14 threads (``ROUTE_THREADS=14``) was still running when
+this record was written. Violations after each iteration, against T9's on 10 threads::
+
+    iteration   T11 markers   T11 minutes   T9 markers   T9 minutes
+    0           9,367         31.4          6,776        32.3
+    1           1,546         50.1          1,058        52.1
+    2           1,308         42.3            741        38.2
+    3             237         32.6             21        25.9
+
+T11 converges more slowly than T9. The trunk nets' double-width rule on M4 is the one
+routing change between them, and whether it is the cause was not looked at.
