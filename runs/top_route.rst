@@ -529,5 +529,12 @@ this record was written. Violations after each iteration, against T9's on 10 thr
     2           1,308         42.3            741        38.2
     3             237         32.6             21        25.9
 
-T11 converges more slowly than T9. The trunk nets' double-width rule on M4 is the one
-routing change between them, and whether it is the cause was not looked at.
+T11 converges more slowly than T9, and its markers include a kind that T9's never
+had: "Rect Only" (shapes that must be plain rectangles), 214 after the second
+iteration and 159 after the third (M2 18, M3 9, M4 42, M5 90), while the other kinds
+fell by more than four fifths. The trunk nets' rule of twice the width is the one
+routing change between the two runs and the likely source, since a wide wire's jogs
+and via landings make the shapes that rule forbids; this was read from the router's
+tables, not traced to the nets. If the markers stay, the rule must change (spacing
+only, or width only on the layers where the trunk runs straight) and T11 be routed
+again.

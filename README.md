@@ -2,7 +2,7 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which took the key and wildcard handshakes out of its clk misses: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74). T10, the first build of the final RTL, placed at -140.8 ps because its second global placement spread the top's cells over the channels; with that placement stopped at 12% overflow, T11 on the same RTL is at +24.8 ps setup and +11.6 ps FF hold at global route, with the clock trunk at twice the width and the port registers balanced against the mean clk arrival (`runs/top_route.rst`). T11's detailed routing, sign-off and hand-off are what remain for the top; its detailed routing converges more slowly than T9's (`runs/top_route.rst`). What stays open is listed below and, with its figures, in `signoff/pending`.
+**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which took the key and wildcard handshakes out of its clk misses: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74). T10, the first build of the final RTL, placed at -140.8 ps because its second global placement spread the top's cells over the channels; with that placement stopped at 12% overflow, T11 on the same RTL is at +24.8 ps setup and +11.6 ps FF hold at global route, with the clock trunk at twice the width and the port registers balanced against the mean clk arrival (`runs/top_route.rst`). T11's detailed routing, sign-off and hand-off are what remain for the top; its detailed routing converges more slowly than T9's, with "Rect Only" markers that T9 never had and that likely come from the trunk nets' double-width rule (`runs/top_route.rst`). What stays open is listed below and, with its figures, in `signoff/pending`.
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
