@@ -23,12 +23,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # CLOCK TRUNKS
-# A level may give the clock nets named in CLOCK_TRUNK_NETS twice the width and spacing
-# of each layer. The layer that the router takes for them then matters less: in T9 the
-# west arm of the clk trunk took M4 to M2 through the crowded west spine (59.4 ps of
-# wire against 25.9 ps for the east arm on M6). Holding only these nets to M5 and up
-# cannot be said to the router, and all clock nets held there left overflow that 60
-# rounds did not clear (run T11).
+# A level may give the clock nets named in CLOCK_TRUNK_NETS twice the spacing of each
+# layer, which lowers their coupling. In T9 the west arm of the clk trunk took M4 to M2
+# through the crowded west spine (59.4 ps of wire against 25.9 ps for the east arm on
+# M6). Holding only these nets to M5 and up cannot be said to the router, and all clock
+# nets held there left overflow that 60 rounds did not clear (run T11). Twice the width
+# as well (T11) left "Rect Only" markers that the detailed router cleared slowly (159
+# after its third iteration, none in T9), since the kit's standard vias do not cover a
+# wire of twice the width where it ends or turns, so the rule keeps the width.
 proc trunk_guides {nets} {
   set lengths {}
   foreach net $nets {
@@ -57,7 +59,7 @@ if {[info exists ::env(CLOCK_TRUNK_NETS)] && $::env(CLOCK_TRUNK_NETS) ne ""} {
   }
   set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
   if {$rule eq "NULL"} {
-    create_ndr -name clock_trunk -width *2 -spacing *2
+    create_ndr -name clock_trunk -spacing *2
     set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
   }
   foreach net $trunks {
