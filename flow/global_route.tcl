@@ -24,12 +24,15 @@ proc route {args} {
 }
 
 # GLOBAL ROUTE
-route -congestion_iterations 30 -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
+# Up to 60 rounds of rip-up and reroute: T12's first route left one M4 cell by the AHB
+# pins one track over after 30 (run T12). A level that ends with no overflow in fewer
+# rounds routes the same.
+route -congestion_iterations 60 -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 if {$overflow eq "unknown"} {
   utl::error FLW 10 "global_route printed no congestion report"
 }
 if {[llength $trunks]} {
-  utl::info FLW 12 "[llength $trunks] clock trunk nets at twice the width and spacing, guides: [trunk_guides $trunks]"
+  utl::info FLW 12 "[llength $trunks] clock trunk nets at twice the spacing, guides: [trunk_guides $trunks]"
 }
 
 # CONSTRAINTS ON ROUTED ESTIMATES
