@@ -71,6 +71,8 @@ PLACE_REGIONS ?=
 PLACE_REGION_SETTINGS ?=
 PLACE_LEVEL_SETTINGS ?=
 ROUTE_LEVEL_SETTINGS ?=
+# Passes of electrical repair after timing repair at global route (flow/global_route.tcl).
+GRT_REPAIR_PASSES ?= 0
 
 export LEVEL BUILD TOP RTL_FILES SDC SDC_MODE SYNTH_LIBS LIB_FILES MACRO_LIBS TECH_LEF CELL_LEFS \
   MACRO_LEFS SETRC TRACKS DONT_USE ABC_DELAY ABC_DRIVER ABC_LOAD TIEHI TIELO PORT_BUFFER \
@@ -195,9 +197,9 @@ route: cts
 	$(if $(ROUTE_BALANCE),@$(STAGE) $(BUILD)/4_2_balance.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
 	  $(ROUTE_BALANCE) flow/global_route_setup.tcl flow/layer_rc.tcl $(COMMON) $(BUILD)/4_1_cts.odb -- \
 	  $(ROUTE_ENV) $(OPENROAD) $(ROUTE_BALANCE))
-	@$(STAGE) $(BUILD)/5_1_grt.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS))" \
+	@$(STAGE) $(BUILD)/5_1_grt.odb "$(OPENROAD_VERSION) $(call settings,$(ROUTE_SETTINGS) GRT_REPAIR_PASSES)" \
 	  flow/global_route.tcl flow/global_route_setup.tcl flow/layer_rc.tcl $(ROUTE_INPUTS) $(BUILD)/$(GRT_INPUT).odb -- \
-	  $(ROUTE_ENV) GRT_INPUT=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl
+	  $(ROUTE_ENV) GRT_INPUT=$(GRT_INPUT) GRT_REPAIR_PASSES=$(GRT_REPAIR_PASSES) $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(DETAIL_ROUTE_SETTINGS))" \
 	  flow/detail_route.tcl $(ROUTE_INPUTS) $(BUILD)/5_1_grt.odb -- \
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl

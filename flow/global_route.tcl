@@ -57,6 +57,32 @@ detailed_placement
 route -end_incremental
 check_placement -verbose
 
+# ELECTRICAL REPAIR AFTER TIMING REPAIR
+# Timing repair and its incremental route can leave a net over its slew or capacitance
+# limit, which the ECO stage would then mend at the cost of a detailed route over the
+# whole level. In T12 the scan input net from wire16782 across the spine to wire16480
+# came out of the incremental route mostly on M2 and M3, at 365.2 ps against 320 ps
+# (run T12); T9's one slew miss after extraction, at wire15128/A, was of the same kind.
+# Repair runs again while a miss is left, at most GRT_REPAIR_PASSES times (none on a
+# level that leaves the setting out).
+set repair_passes 0
+if {[info exists ::env(GRT_REPAIR_PASSES)] && $::env(GRT_REPAIR_PASSES) ne ""} {
+  set repair_passes $::env(GRT_REPAIR_PASSES)
+}
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  if {!$slew_misses && !$capacitance_misses} break
+  utl::info FLW 13 "$slew_misses slew and $capacitance_misses capacitance misses after timing\
+    repair; electrical repair, pass $pass"
+  repair_design
+  route -start_incremental
+  detailed_placement
+  route -end_incremental
+  check_placement -verbose
+}
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so repair finds nothing here today.
 repair_antennas -iterations 5 -ratio_margin 30
@@ -64,6 +90,8 @@ set antennas [check_antennas -report_file $build/5_1_grt_antennas.rpt]
 
 # CHECKS
 estimate_parasitics -global_routing
-write_route_report 5_1_grt [dict create "global route overflow" $overflow "antenna violations" $antennas]
+write_route_report 5_1_grt [dict create "global route overflow" $overflow "antenna violations" $antennas \
+  "slew misses" [sta::max_slew_violation_count] \
+  "capacitance misses" [sta::max_capacitance_violation_count]]
 check_constraints
 write_db $build/5_1_grt.odb

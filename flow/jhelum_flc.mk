@@ -98,7 +98,8 @@ export REGION_DENSITY
 
 # CLOCK ROUTING
 # The nets of the trunk, its arms and the tap routes, which the tree stage builds from
-# placed buffers, are routed at twice the width and spacing. In T9 the west arm of the
+# placed buffers, are routed at twice the spacing (twice the width too left "Rect Only"
+# markers in detailed routing, run T11). In T9 the west arm of the
 # clk trunk took M4 to M2 (59.4 ps of wire against 25.9 ps for the east arm on M6),
 # which put the west shards' clk pins 39 ps late in flat timing. The short nets into
 # the shard pins and along the delay chains keep the default rule: with all clock_*
@@ -111,6 +112,13 @@ CLOCK_TRUNK_NETS = clock_trunk_* clock_west_* clock_east_* clock_tap_* hclk_trun
 ROUTE_BALANCE = flow/jhelum_flc_balance.tcl
 BALANCE_LIMIT = 20
 ROUTE_LEVEL_SETTINGS = CLOCK_TRUNK_NETS BALANCE_LIMIT
+
+# After timing repair at global route, electrical repair runs again while a slew or
+# capacitance miss is left, at most three times, since the ECO stage would mend such a
+# miss with a detailed route over the whole top (T9's one slew miss; run T12). The shard
+# keeps none: there the same pass found 17 slew misses at the global route estimate,
+# where the extracted layout of S11 has none, and would change the signed-off shard.
+GRT_REPAIR_PASSES = 3
 
 # BUMPS
 # The bump list is a hand-off file, checked against the M9 straps of the grid.

@@ -249,3 +249,13 @@ Area is standard cells without SRAMs.
      - n/a
      - not kept
      - `top routing <top_route.rst>`_
+   * - T12
+     - jhelum_flc
+     - global route, as T11 with the trunk nets at twice the spacing only and up to 60 rounds of global route
+     - +24.9
+     - 0.0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - in build
+     - `top routing <top_route.rst>`_
