@@ -538,3 +538,66 @@ and via landings make the shapes that rule forbids; this was read from the route
 tables, not traced to the nets. If the markers stay, the rule must change (spacing
 only, or width only on the layers where the trunk runs straight) and T11 be routed
 again.
+
+T11's detailed routing was ended by the end of its session in the fourth iteration and
+was not run again: T12 replaces it.
+
+Run T12: trunk nets at twice the spacing, electrical repair after timing repair
+-------------------------------------------------------------------------------
+
+T12 is T11 from its clock tree (the same ``4_1_cts.odb``, final RTL on the S11 views)
+with three changes to the route stages:
+
+- The trunk rule keeps the layer's width and doubles only the spacing
+  (``flow/global_route_setup.tcl``), so no wire is wider than the kit's vias. T11's
+  "Rect Only" markers are the reason.
+- Global route takes up to 60 rounds of rip-up and reroute (``flow/global_route.tcl``).
+  With 30, the first global route of T12 ended with one M4 cell at (226.9, 174.4) um,
+  by the AHB pins, one track over (capacity 17, usage 18, nets of the command logic and
+  the ``hclk`` queue synchronizer). With 60 it ends at no overflow after 32 rounds.
+- After timing repair, electrical repair runs again while a slew or capacitance miss is
+  left (``GRT_REPAIR_PASSES``, 3 on the top, none on the shard), and the stage report
+  counts both. T12's timing repair and its incremental route had left the ``scan_in[2]``
+  net from ``wire16782`` across the spine to ``wire16480/A`` (122 um, guides mostly on
+  M2 and M3) at 365.2 ps against 320 ps. Nothing checked slew after timing repair, and
+  T9's one slew miss after extraction (``wire15128/A``, 338.7 ps) was of the same kind;
+  the ECO stage would have mended it with a detailed route over the whole top. One pass
+  inserted one buffer and left no miss. On the shard the same pass found 17 slew misses
+  at the global route estimate where S11's extracted layout has none, so it stays off
+  there and the signed-off shard is unchanged: its global route with the changed scripts
+  was rebuilt and is the same byte for byte.
+
+The balance stage, with the narrower trunk, measured the port registers of every tap
+within 20.2 ps of the mean clk register arrival (492.7 ps; 455.3 ps in T11). It took one
+20.3 ps buffer out of the reset synchronizer's chain (20.2 ps late) and left the scan
+tails (8.8 ps late) as they were. The tails' own arrival is the same in T11 and T12
+(501.5 ps): the wide rule of T11 made the rest of the tree about 37 ps earlier through
+the trunk, which put the tails 46.2 ps after the mean there.
+
+The shard clock pins at global route (slow corner, a query of ``5_1_grt.odb`` with
+global route parasitics, estimate), T12 against T11::
+
+    pins                          T12 (ps)        T11 (ps)
+    west, u_shard0, 1, 4, 5       234.8 to 235.8  193.8 to 194.4
+    east, u_shard2, 3, 6, 7       247.7 to 248.1  198.0 to 198.2
+
+The wide rule was worth about 40 ps of insertion and 9 ps of skew between the rows of
+pins at this estimate. T9's routed split, 39 ps the other way, came from the detailed
+route of the west arm, which this estimate does not see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T12 stage
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - global route
+     - +24.9
+     - +27.6
+     - +15.0
+     - overflow 0 after 32 rounds; slew and capacitance misses 0; trunk guides M4
+       1,247 um, M5 521 um, M6 129 um
+
+Detailed routing of T12 started at 04:27 on 14 threads.
