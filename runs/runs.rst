@@ -251,11 +251,11 @@ Area is standard cells without SRAMs.
      - `top routing <top_route.rst>`_
    * - T12
      - jhelum_flc
-     - global route, as T11 with the trunk nets at twice the spacing only and up to 60 rounds of global route
-     - +24.9
+     - routed and extracted before the ECO stage; as T11 from its tree, with the trunk nets at twice the spacing only and electrical repair after timing repair at global route (global route: +24.9 ps, +15.0 ps FF hold, overflow 0)
+     - +9.9
      - 0.0
-     - +15.0 (FF)
+     - -1.1 (FF)
      - 0
-     - n/a
-     - in build
+     - 0
+     - not measured
      - `top routing <top_route.rst>`_

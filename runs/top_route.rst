@@ -600,4 +600,42 @@ route of the west arm, which this estimate does not see.
      - overflow 0 after 32 rounds; slew and capacitance misses 0; trunk guides M4
        1,247 um, M5 521 um, M6 129 um
 
-Detailed routing of T12 started at 04:27 on 14 threads.
+   * - detailed route, extracted
+     - +9.9
+     - +18.9
+     - -1.1
+     - 0 markers; FF hold TNS -1.1 ps (one endpoint)
+
+Detailed routing on 14 threads took 150 minutes (8,045, 1,159, 854, 65, 4, 4 and 0
+markers after its iterations, against T9's 6,776, 1,058, 741, 21, 9, 3 and 0 on ten
+threads), with no "Rect Only" marker in any iteration. The worst setup paths end in
+``hash_valid[7]`` and ``return_tag[3]`` (+9.9 ps), the one hold miss in
+``u_result.wildcard_hold_action[12]`` (-1.1 ps at FF). The setup loss from global route
+to extraction is 15.0 ps (T9: 9.9 ps) and the FF hold loss 16.1 ps (T9: 10.8 ps).
+
+The clock after routing, from a query of ``5_2_route.odb`` with its extracted SPEF
+(slow corner, late arrivals; the flow's timing, not sign-off)::
+
+    shard clock pins              201.0 to 210.4 ps (u_shard2 and 6 latest, 0, 1, 4, 5 at 201.0 to 201.5)
+    mean over 2,924 clk registers 455.0 ps
+    scan_tail_0 to 7              490.5 to 490.8 ps, 35.5 to 35.8 ps after the mean
+    reset synchronizer, first     477.7 ps, 22.7 ps after the mean
+
+The west and east shard pins are now 9.4 ps apart at most, against T9's 39 ps, so the
+trunk's twice-spacing rule and this route leave the west arm without the detour of T9.
+The scan tails stay under sign-off's 40 ps, but by 4.2 ps only. The balance stage's
+estimate was wrong in its mean: global route put the mean at 492.7 ps and the tails at
+501.5 ps, and the extracted layout gives 455.0 ps and 490.8 ps, so the bulk of the
+tree came out 37.7 ps earlier and the tails 10.7 ps earlier than global route said.
+Global route does not predict the clock tree's own wires within a few ps on this
+level, and the stage's 20 ps limit is measured on that estimate. Flat timing and
+sign-off's port skew were not run on T12 at this record.
+
+The ECO stage on T12 found one fanout miss and the hold endpoint, and inserted one
+buffer for the fanout and four hold buffers (margin 6 ps). Its detailed route stopped
+after 17 minutes of its first iteration with DRT-1231 (no access point on
+``u_result.exact_action[18]_reg/SE``). The stage takes that net's wires off and starts
+the router again, which begins its first iteration over the whole level anew: the
+second start had 907 markers after it and 871 after the next. The stage was still
+routing when this record was written, so T12 has no final database, sign-off, flat
+timing, scan shift or IR study yet.

@@ -2,7 +2,7 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which took the key and wildcard handshakes out of its clk misses: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74). T10, the first build of the final RTL, placed at -140.8 ps because its second global placement spread the top's cells over the channels; with that placement stopped at 12% overflow, T11 on the same RTL reached +24.8 ps setup and +11.6 ps FF hold at global route. T11's trunk rule of twice the width left "Rect Only" markers in detailed routing, so T12 repeats it from the clock tree with the trunk at twice the spacing only and with electrical repair after timing repair at global route: +24.9 ps setup and +15.0 ps FF hold at global route, no overflow and no slew miss, and no Rect Only marker after the router's first iteration (`runs/top_route.rst`). T12's detailed routing, sign-off and hand-off are what remain for the top. What stays open is listed below and, with its figures, in `signoff/pending`.
+**Status: the block (`jhelum_flc`) is not signed off, and release 1.0 is not declared.** The shard is signed off at run S11 (SIGNOFF PASS), and `make` rebuilds that database from the committed files. The top gained a key input register and a registered wildcard accept (DR-18 to DR-21), which took the key and wildcard handshakes out of its clk misses: trial T9 routed clean with -0.2 ps of setup and -1.5 ps of FF hold left in the flow's own timing. T9 was built from the RTL before the last fix of the key register's due rule (commit 4d45b74). T10, the first build of the final RTL, placed at -140.8 ps because its second global placement spread the top's cells over the channels; with that placement stopped at 12% overflow, T11 on the same RTL reached +24.8 ps setup and +11.6 ps FF hold at global route. T11's trunk rule of twice the width left "Rect Only" markers in detailed routing, so T12 repeats it from the clock tree with the trunk at twice the spacing only and with electrical repair after timing repair at global route. T12 routed with no marker at +9.9 ps setup (SS) and -1.1 ps hold on one endpoint (FF) in the flow's timing of the extracted layout; its shard clock pins are within 9.4 ps of each other (T9: 39 ps) and its scan tails 35.8 ps after the mean clk arrival, under 40 ps (a query of the routed database, not sign-off; `runs/top_route.rst`). Its ECO stage (one fanout buffer, four hold buffers) was still in its detailed route at this commit, so T12's final database, sign-off, own checks and hand-off are what remain for the top. What stays open is listed below and, with its figures, in `signoff/pending`.
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -18,9 +18,9 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 | Key to merged result | at most 13 cycles | 11 (`bench_latency_cycles`); 11 to 13 when the key waits for reserved slots | top bench, latency and commands |
 | Core clock at SS, shard | 800 ps | +5.8 ps (`rsp_action[11]`) | S11, sign-off |
 | Hold at FF, shard | met | +2.6 ps | S11, sign-off |
-| Clock at SS, top, clk | 800 ps | +24.9 ps at global route, final RTL; T9 (older RTL) routed at -0.2 ps in the flow's timing | T12, T9 |
+| Clock at SS, top, clk | 800 ps | +9.9 ps routed and extracted before the ECO stage, final RTL (flow timing, not sign-off) | T12 |
 | Clock at SS, top, hclk | 2 ns | +8.4 ps on the AHB table registers (routed, flow timing) | T9 |
-| Hold, top | met | +15.0 ps at FF at global route, final RTL; T9 routed at -1.5 ps at FF (flow timing) | T12, T9 |
+| Hold, top | met | -1.1 ps at FF on one endpoint, routed and extracted before the ECO stage, final RTL (flow timing) | T12 |
 | Shard utilization | 54% | 54.0% at synthesis | S11 |
 | Outline, shard | at most 17,800 um2 | 17,647 um2 | S11, sign-off |
 | Outline, top | at most 168,000 um2, about 3:2 | 496.9 x 334.8 um = 166,365 um2, 1.48:1 | T6, T7b |
@@ -51,7 +51,7 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the feed points (`make sources`), the eight-position IR study (`make ir-study`, top and hot-shard drop added against 3%), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
-- the top on the final RTL: T12 is built from synthesis on it and was in detailed routing at this commit, to be followed by the ECO stage, sign-off, the own checks and hand-off. T10's miss was the placer, not the logic: its second global placement went on from 14% to 10% overflow and doubled the wire length; both placements now stop at 12% (`runs/top_route.rst`);
+- the top on the final RTL: T12 is built from synthesis on it and routed with no marker; its ECO stage was in its detailed route at this commit, to be followed by final, sign-off, the own checks and hand-off. The ECO's route restarts over the whole level when the router stops with DRT-1231, which it did once on T12 after 17 minutes (`runs/top_route.rst`);
 - hence the top's sign-off, flat timing, IR study, scan and hand-off on the final levels, and release 1.0;
 - the ECO stage has not yet routed a change. Its route is judged by the router's own check of its input and of its result, each read again, a path that has not run. Its incremental detailed route goes over the whole level, so on the top it costs about as much as detailed routing;
 - what the sign-off trial of T9 found and T12 is built to mend, none yet confirmed by a sign-off run: the scan tails' double drivers on `scan_out[0]` to `[7]` (`flow/scan_stitch.py`), the scan tail flops 40.4 ps after the mean clk arrival against 40 ps (now measured at global route by `flow/jhelum_flc_balance.tcl`: 8.8 ps in T12, so its chain was left as it was), T9's one slew pin (now repaired at global route), and a flat clk skew of 111.7 ps against 100 ps from the west arm of the trunk on M4 to M2 (the trunk nets now carry a rule of twice the spacing; twice the width as well, in T11, left Rect Only markers);
