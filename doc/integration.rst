@@ -11,8 +11,9 @@ and reset behaviour. These notes give what the chip owner must provide and what
 is handed over.
 
 Every figure below names the run that made it. The last routed runs are S11
-for the shard and the trial T9 for the top, on S11, which was built before the
-last RTL fix and went through no full sign-off. The top's tables below therefore
+for the shard and T12 for the top, on S11 and from the final RTL, which has
+routed but not yet passed its ECO stage or any sign-off; before it, the trial
+T9 was built before the last RTL fix and went through no full sign-off. The top's tables below therefore
 still give T6 on the older shard S10, the last top that went through sign-off,
 of a block that is not signed off (see Open items). The figures of a later run
 will replace them in these tables.
@@ -316,8 +317,9 @@ Open items
 
 The shard is signed off at S11. The top is not. Trial T9 on S11 routed clean
 with -0.2 ps of setup and -1.5 ps of FF hold in the flow's own timing, but it
-was built from the RTL before the last fix of the key input register, so the
-top is to be built again. The last top that went through sign-off is T6 on the
+was built from the RTL before the last fix of the key input register. T12, from
+the final RTL, routed clean with +9.9 ps of setup and -1.1 ps of FF hold on one
+endpoint before its ECO stage (flow timing), and has not been signed off. The last top that went through sign-off is T6 on the
 older shard S10. The items that the chip owner sees at the boundary are:
 
 * ``hclk`` setup: -206.9 ps at SS on the AHB read path from ``haddr`` into the
