@@ -636,6 +636,6 @@ buffer for the fanout and four hold buffers (margin 6 ps). Its detailed route st
 after 17 minutes of its first iteration with DRT-1231 (no access point on
 ``u_result.exact_action[18]_reg/SE``). The stage takes that net's wires off and starts
 the router again, which begins its first iteration over the whole level anew: the
-second start had 907 markers after it and 871 after the next. The stage was still
+second start had 907 markers after it and 871 after the next, and then stopped with DRT-1231 again (``u_result.g_entry[10].wildcard_action_stored[7]_reg/SE``), so the stage started a third time. Each start costs about 45 minutes on the top; taking the wires off every net at a reported pin before the first route would save the restarts. The stage was still
 routing when this record was written, so T12 has no final database, sign-off, flat
 timing, scan shift or IR study yet.
