@@ -639,3 +639,13 @@ the router again, which begins its first iteration over the whole level anew: th
 second start had 907 markers after it and 871 after the next, and then stopped with DRT-1231 again (``u_result.g_entry[10].wildcard_action_stored[7]_reg/SE``), so the stage started a third time. Each start costs about 45 minutes on the top; taking the wires off every net at a reported pin before the first route would save the restarts. The stage was still
 routing when this record was written, so T12 has no final database, sign-off, flat
 timing, scan shift or IR study yet.
+
+A later attempt mended the hold miss without new wires: the ECO stage gave the cells
+on each hold path their higher-threshold twin (same outline and pins), so that the
+router need not run. A query of ``5_2_route.odb`` showed one L-to-R swap of
+``input11899`` taking the miss from -1.1 ps to +1.9 ps. In the stage, the swaps took
+``u_result.wildcard_hold_action[12]`` to +5.4 ps (margin 6 ps), and OpenROAD then
+crashed with signal 11 before the next endpoint, in two runs. The cause was not found,
+and the change was reverted, so the stage is as described above. The same attempt left
+out the fanout limit in the ECO: the one fanout miss was a net of 29 loads that met
+its slew and capacitance limits, which are the limits that sign-off applies.
