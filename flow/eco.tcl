@@ -14,7 +14,11 @@ read_parasitics $build/$input.spef
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(DONT_USE)
-set_max_fanout $::env(MAX_FANOUT) [current_design]
+# The fanout limit of placement is not set here. It makes repair build trees on scan_en
+# and the reset; sign-off judges fanout by Liberty's and the SDC's limits, which set
+# none, and global route repairs without it too. On T12's routed top it found one net of
+# 29 loads, which met its slew and capacitance limits, and its one buffer made the
+# router run over the whole level.
 set block [ord::get_db_block]
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -254,6 +258,93 @@ proc router_markers {odb report} {
   return $count
 }
 
+# HOLD BY THRESHOLD SWAP
+# A hold miss is first mended by giving cells on its data path their higher-threshold
+# twin (SL to L, L to R). The twin has the same outline and pin shapes, so no wire
+# changes and the router need not run, where one hold buffer costs a detailed route over
+# the whole level. On T12's routed top, the miss of -1.1 ps at FF into
+# u_result.wildcard_hold_action[12] went to +1.9 ps with one buffer on its input path
+# swapped from L to R (a query of the routed database). A swap stands only if the
+# endpoint gains, setup at SS stays at its margin or above (or no worse than before),
+# and no slew or capacitance miss is added. The launching register and hardened blocks
+# are left alone. What this leaves goes to hold buffers as before.
+proc slower_twin {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name match base flavor]} {
+    return ""
+  }
+  set twin $base[dict get {SL L L R} $flavor]
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {![llength [get_lib_cells -quiet */$twin]]} {
+    return ""
+  }
+  return $twin
+}
+
+proc endpoint_hold {pin} {
+  set ends [find_timing_paths -path_delay min -scenes fast -to $pin]
+  if {![llength $ends]} {
+    utl::error FLW 44 "no hold path to [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc hold_by_threshold {hold_margin setup_margin} {
+  set slow [sta::find_scene slow]
+  set swapped 0
+  # Path objects do not outlive a change of the netlist, so each path is kept as the
+  # names of the endpoint and of the cells that drive along it, before any swap.
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pins [[$end path] pins]
+    set launch [lindex $pins end]
+    set launch_inst ""
+    if {![$launch is_top_level_port]} {
+      set launch_inst [get_full_name [get_cells -of_objects $launch]]
+    }
+    set drivers {}
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {$inst ne $launch_inst} {
+        lappend drivers $inst
+      }
+    }
+    lappend paths [get_full_name [$end pin]] $drivers
+  }
+  foreach {endpoint_name drivers} $paths {
+    set endpoint [get_pins $endpoint_name]
+    foreach inst_name $drivers {
+      if {[endpoint_hold $endpoint] >= $hold_margin} break
+      set inst [get_cells $inst_name]
+      while {[endpoint_hold $endpoint] < $hold_margin} {
+        set master [get_property $inst ref_name]
+        set twin [slower_twin $master]
+        if {$twin eq ""} break
+        set hold [endpoint_hold $endpoint]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+        set slews [sta::max_slew_violation_count]
+        set caps [sta::max_capacitance_violation_count]
+        replace_cell $inst $twin
+        set setup_after [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+        if {[endpoint_hold $endpoint] <= $hold || $setup_after < min($setup, $setup_margin) || \
+          [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $caps} {
+          replace_cell $inst $master
+          break
+        }
+        incr swapped
+      }
+    }
+    utl::info FLW 45 "hold at [get_full_name $endpoint]: [format %.1f [endpoint_hold $endpoint]] ps\
+      after threshold swaps"
+  }
+  utl::info FLW 46 "$swapped threshold swaps for hold"
+}
+
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -267,6 +358,10 @@ foreach inst [$block getInsts] {
     dict set fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] 1
   }
 }
+# The swaps run before the incremental global route, while every net is timed on its
+# extracted parasitics, which a swap leaves valid. Run after repair, inside the
+# incremental global route, they crashed OpenROAD (signal 11) twice on T12's top.
+hold_by_threshold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -275,7 +370,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every other cell is locked, so that legalization moves only the cells that repair
-# changed.
+# changed. A cell resized to its own footprint is locked too, since it needs no move.
 set locked {}
 set reshaped {}
 set added 0
@@ -293,8 +388,8 @@ foreach inst [$block getInsts] {
     incr resized
     if {[footprint [[ord::get_db] findMaster $old_master]] ne [footprint $master]} {
       dict set reshaped $name 1
+      continue
     }
-    continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -165,6 +165,7 @@ export SHARD_CLOCK_LATENCY CLOCK_TRUNK_BUFFER CLOCK_SHARD_BUFFER CLOCK_DELAY_BUF
 # ROUTING
 # The shard's router left 3 markers after its fifth pass and cleared none of them in the
 # next 59 (run S9). The top stops after 12 passes, and the markers left are counted.
-# Detailed routing takes ten threads.
+# Detailed routing takes fourteen threads: it runs after the shard is finished, with the
+# machine to itself, and T12 was routed on fourteen (150 minutes).
 ROUTE_ITERATIONS = 12
-ROUTE_THREADS = 10
+ROUTE_THREADS = 14
