@@ -147,6 +147,14 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # path and 14 ps of hold at the wildcard inputs (run T4), so both margins cover that.
 SETUP_MARGIN = 25
 HOLD_MARGIN = 15
+# The ECO's hold margin is 2 ps here, where the shard keeps 6 ps. The shard's 6 ps covers
+# the amount by which flat timing of the top reads hold inside a shard worse, and the
+# top's ECO touches no path inside a shard. Sign-off reads the extracted layout as the
+# flow does: the flow's final report gave the same setup and hold figures as sign-off to
+# the picosecond (runs S9 and T9). On T12's route the four endpoints under 6 ps were all
+# wildcard_hold_action registers fed from the wc_action ports, and one hold buffer there
+# costs a detailed route over the whole top.
+ECO_HOLD_MARGIN = 2
 CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_SHARD_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
