@@ -77,8 +77,13 @@ proc net_pins {block} {
   return $nets
 }
 
-# A Vt swap keeps the outline and every pin shape, so the wires at such a cell stay.
+# A Vt swap keeps the outline, every pin shape and every obstruction on the routing
+# layers, so the wires at such a cell stay. The flavours differ only on the Vt layers.
 proc footprint {master} {
+  set name [$master getName]
+  if {[info exists ::footprints($name)]} {
+    return $::footprints($name)
+  }
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach term [$master getMTerms] {
     foreach pin [$term getMPins] {
@@ -88,7 +93,13 @@ proc footprint {master} {
       }
     }
   }
-  return [lsort $shapes]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ::footprints($name) [lsort $shapes]
+  return $::footprints($name)
 }
 
 # MARKERS
@@ -355,7 +366,7 @@ set fill {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
-    dict set fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] 1
+    dict set fill [list {*}[$inst getLocation] [$inst getOrient]] [footprint $master]
   }
 }
 # The swaps run before the incremental global route, while every net is timed on its
@@ -440,14 +451,16 @@ foreach net $rerouted {
 global_route -end_incremental
 
 # FILL
-# Fill is placed again as in the routing stage. Unchanged gaps take the same cells, so
-# only the gaps at new and moved cells differ from what the router saw.
+# Fill is placed again as in the routing stage. A gap beside a swapped cell may take the
+# other flavour, which the router sees as the same cell, so only fill of another
+# footprint counts as changed.
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 set fill_changed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE_SPACER"} continue
-  if {![dict exists $fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]]} {
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $fill $place] || [dict get $fill $place] ne [footprint $master]} {
     incr fill_changed
   }
 }

@@ -649,3 +649,38 @@ crashed with signal 11 before the next endpoint, in two runs. The cause was not 
 and the change was reverted, so the stage is as described above. The same attempt left
 out the fanout limit in the ECO: the one fanout miss was a net of 29 loads that met
 its slew and capacitance limits, which are the limits that sign-off applies.
+
+ECO swaps before repair
+-----------------------
+
+The swaps now run first in the ECO stage, before the incremental global route and
+before any repair, while every net is still timed on its extracted parasitics. A swap
+leaves every wire in place, so those parasitics stay valid. Three queries ran the swap
+loop on shard databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Order
+     - Result
+   * - global route, placement estimates
+     - swaps alone, margin 15 ps
+     - 279 endpoints worked, no crash (stopped by hand)
+   * - global route, placement estimates
+     - incremental global route started, then swaps
+     - 68 endpoints worked, no crash (stopped by hand)
+   * - detailed route and its SPEF
+     - swaps, then the stage's incremental global route and repair
+     - 3 swaps took FF hold from +2.6 to +6.6 ps, setup unchanged, no crash
+
+None of them ran the order that crashed on T12 (repair first, then swaps inside the
+incremental global route), so the cause of that crash is still unknown, and the stage
+no longer uses that order. The ECO also sets no fanout limit now.
+
+The top's ECO hold margin is 2 ps, where the shard keeps 6 ps. The shard's margin covers
+the amount by which flat timing of the top reads hold inside a shard worse, and the
+top's ECO changes no path inside a shard. Sign-off reads hold on the extracted layout
+as the flow does (S9 and T9 agreed to the picosecond). On T12 the four endpoints under
+6 ps were all ``wildcard_hold_action`` registers fed from the ``wc_action`` ports, and a
+hold buffer there costs a detailed route over the whole top.
