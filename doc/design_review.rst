@@ -321,3 +321,31 @@ the due rule through a flop of its own ahead of the issue stage's ready flop,
 so a key that had waited behind the head was taken at its fourth edge (latency
 14). The ``commands`` run found it once it made keys wait two slots, and the
 rule now feeds the ready flop directly.
+
+Sign-off's gate simulation from all ones
+========================================
+
+Sign-off simulates every bench run on the netlists from three random starts and
+from all ones. On the release build of T12 every run from all ones failed at the
+same check, and so did the RTL bench from all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-22
+     - moderate
+     - The slave powers up with ``parked`` set and a held transfer marked bad.
+       The reset bridge acts from edge 3, so at edge 2 the held transfer is
+       replayed and its ERROR response runs on after edge 3. The bench sees
+       ``hreadyout`` 1 and ``hresp`` 1 three edges after ``hresetn`` fell,
+       where the interface allows only OKAY. DR-17 brought the replay in.
+     - ``hresp`` is 0 after every edge that samples ``hresetn`` low, as
+       ``hreadyout`` is 1. The interface no longer lets an ERROR begun at
+       edge 2 take its second cycle after edge 3.
+     - sign-off's gate simulation from all ones, every run

@@ -303,9 +303,8 @@ at each edge, so that it never ends a transfer while the logic behind it is in
 reset or about to enter it. Such a transfer is held with ``hreadyout`` low and
 served once the reset is over.
 
-* ``hreadyout`` is 1 after every edge that samples ``hresetn`` low. After
-  edges 3 to n, ``hresp`` is 0 as well, except that an ERROR response whose
-  first cycle began at edge 2 still gets its second cycle after edge 3.
+* ``hreadyout`` is 1 and ``hresp`` is 0 after every edge that samples
+  ``hresetn`` low.
 * A transfer whose data phase is under way at edge 1, or whose address phase
   is at edge 1, meets the slave before its reset. It ends by edge 2 at the
   latest and is served with the values from before the reset. The reset then

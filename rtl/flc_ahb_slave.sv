@@ -81,8 +81,10 @@ module flc_ahb_slave
   // phase comes while hresetn or its sampled copy is low, or while the slave is in reset, is
   // parked. Its data phase is held with hreadyout low and the transfer is replayed from the held
   // address phase once the reset is over. A parked transfer is dropped when the next edge shows
-  // that hresetn was low at its address phase, and hreadyout stays high after every edge that
-  // samples hresetn low, so a master that ignores the reset sees OKAY and has no effect.
+  // that hresetn was low at its address phase. After every edge that samples hresetn low,
+  // hreadyout is high and hresp low, so a master that ignores the reset sees OKAY and has no
+  // effect. This also covers an ERROR started before the reset bridge acts, for instance
+  // by a replay from the state at power-up.
   // hresetn rises just after an hclk edge, so these samples see the rise at the same edge as the
   // bridge. Its fall is asynchronous and may leave hresetn_high metastable, so hresetn_high feeds
   // only parked, hreadyout and hresp, and the rest of the slave reads parked one edge later.
@@ -217,7 +219,7 @@ module flc_ahb_slave
   always_ff @(posedge hclk) begin
     phase <= phase_next;
     hreadyout <= ~hresetn | (~parked_next & ((phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR2)));
-    hresp <= ~parked_next & ((phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2));
+    hresp <= hresetn & ~parked_next & ((phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2));
     data_write <= write_next;
     if (start) begin
       data_index <= index;

@@ -684,3 +684,42 @@ top's ECO changes no path inside a shard. Sign-off reads hold on the extracted l
 as the flow does (S9 and T9 agreed to the picosecond). On T12 the four endpoints under
 6 ps were all ``wildcard_hold_action`` registers fed from the ``wc_action`` ports, and a
 hold buffer there costs a detailed route over the whole top.
+
+T12 rebuilt by the release run
+------------------------------
+
+The release run (``make signoff`` on a clean checkout of b91ec70) rebuilt the top on
+the rebuilt shard. Global route gave the figures of T12 (+24.9 ps setup, +15.0 ps FF
+hold, overflow 0), and detailed routing on fourteen threads ran T12's marker sequence
+to 0 in 56 minutes, ending at +9.9 ps setup and -1.1 ps FF hold, so this is T12 again.
+
+The first ECO run swapped two cells and then started the router, because the fill
+beside each swapped cell took the R flavour and the stage counted that as changed fill.
+Its route stopped with DRT-1231 after a few minutes and was stopped by hand. Fill is now
+compared by footprint (b91ec70), and the second run reports::
+
+    [INFO FLW-0045] hold at u_result.wildcard_hold_action[12]_reg/D: 2.3 ps after threshold swaps
+    [INFO FLW-0045] hold at u_result.wildcard_hold_action[2]_reg/D: 4.8 ps after threshold swaps
+    [INFO FLW-0046] 2 threshold swaps for hold
+    [INFO FLW-0039] ECO round 1 changed no wire and no fill cell; detailed route skipped
+
+.. list-table::
+   :header-rows: 1
+
+   * - T12
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Markers
+   * - detailed route, extracted
+     - +9.9
+     - +18.9
+     - -1.1
+     - 0
+   * - after the ECO stage (2 swaps)
+     - +9.9
+     - +19.4
+     - +2.3
+     - 0
+
+The ECO stage took 2 minutes, against 45 minutes for each start of its router before.
