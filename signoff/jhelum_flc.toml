@@ -75,9 +75,9 @@ reason = "hresetn is sampled by its own two-flop synchroniser on hclk"
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb.hresetn_high_reg", "hreadyout_reg"]
+to = ["u_ahb.hresetn_high_reg", "hreadyout_reg", "hresp_reg"]
 modes = ["func"]
-reason = "the AHB port samples hresetn to hold transfers that meet the reset; AHB-Lite releases hresetn after an hclk edge, and the flop that can go metastable at the asynchronous assertion feeds only flops that the slave reads one edge later, while hreadyout, which also takes the pin, concerns no master while hresetn is low"
+reason = "the AHB port samples hresetn to hold transfers that meet the reset; AHB-Lite releases hresetn after an hclk edge, and the flop that can go metastable at the asynchronous assertion feeds only flops that the slave reads one edge later, while hreadyout and hresp, which also take the pin, concern no master while hresetn is low"
 
 [[crossing]]
 scheme = "qualified"

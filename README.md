@@ -59,7 +59,7 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit b0db75f. The last changes before it came from the clock tree and routing runs: clock gates split to at most 64 flops with an early re-probe enable (S6 to S8), and the issue select and the two late-accept counts at the top (T3, T4). From here on an RTL change needs a reason from a report, a review or a failing test, and both benches, coverage and mutants are run again. Two changes have come since. The AHB slave holds a transfer whose address phase meets the fabric reset and serves it after the reset (DR-17, commit ff1f937). The top has a two-entry key input register at edge 0 and registers the wildcard accept, because the late `key_valid` and `wc_valid` missed by up to 90.9 ps after the tree (DR-18); a fresh review of the changed plan gave DR-19 to DR-21, and the latency is 11 cycles (commits cddb600 and 4d45b74). After each, both benches, coverage and mutants ran again and pass their bars in CI.
+The RTL is frozen at commit b0db75f. The last changes before it came from the clock tree and routing runs: clock gates split to at most 64 flops with an early re-probe enable (S6 to S8), and the issue select and the two late-accept counts at the top (T3, T4). From here on an RTL change needs a reason from a report, a review or a failing test, and both benches, coverage and mutants are run again. Three changes have come since. The AHB slave holds a transfer whose address phase meets the fabric reset and serves it after the reset (DR-17, commit ff1f937). The top has a two-entry key input register at edge 0 and registers the wildcard accept, because the late `key_valid` and `wc_valid` missed by up to 90.9 ps after the tree (DR-18); a fresh review of the changed plan gave DR-19 to DR-21, and the latency is 11 cycles (commits cddb600 and 4d45b74). The slave answers OKAY after every edge that samples `hresetn` low, because from an all-ones start a parked transfer was replayed before the reset bridge acted and its ERROR ran on into the reset (DR-22, commit 19215c9, found by sign-off's gate simulation). After each, both benches, coverage and mutants ran again and pass their bars in CI.
 
 ## Layout
 
