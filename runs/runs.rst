@@ -251,11 +251,21 @@ Area is standard cells without SRAMs.
      - `top routing <top_route.rst>`_
    * - T12
      - jhelum_flc
-     - routed and extracted before the ECO stage; as T11 from its tree, with the trunk nets at twice the spacing only and electrical repair after timing repair at global route (global route: +24.9 ps, +15.0 ps FF hold, overflow 0)
+     - ECO stage, two threshold swaps and no route, rebuilt by the release run; as T11 from its tree, with the trunk nets at twice the spacing only and electrical repair after timing repair at global route (global route: +24.9 ps, +15.0 ps FF hold, overflow 0; routed -1.1 ps FF hold); sign-off failed only the gate simulation from all ones (DR-22)
      - +9.9
      - 0.0
-     - -1.1 (FF)
+     - +2.3 (FF)
      - 0
      - 0
      - not measured
+     - `top routing <top_route.rst>`_
+   * - T13
+     - jhelum_flc
+     - final, release build on the RTL with DR-22 and the S11 views (global route: +15.9 ps, +3.1 ps FF hold, overflow 0); ECO not run
+     - +20.5
+     - 0.0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - CELLAREA
      - `top routing <top_route.rst>`_

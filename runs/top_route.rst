@@ -723,3 +723,49 @@ compared by footprint (b91ec70), and the second run reports::
      - 0
 
 The ECO stage took 2 minutes, against 45 minutes for each start of its router before.
+
+T13: the release build
+----------------------
+
+The release sign-off of T12 failed only the gate simulation from all ones, which the
+RTL fix DR-22 (commit 19215c9) mends. T13 is the top built again from synthesis on
+that RTL by the same ``make signoff`` run, with the shard as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T13
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Markers
+   * - after the tree (placement parasitics)
+     - +18.8
+     - +16.6
+     - +12.6
+     - n/a
+   * - global route
+     - +15.9
+     - +26.3
+     - +3.1
+     - overflow 0
+   * - detailed route, extracted
+     - +20.5
+     - +17.1
+     - +4.2
+     - 0
+
+The tree stage gave 515.5 ps of flat clk insertion with 65.1 ps of skew, and 3,423
+hold buffers. The balance stage took two delay buffers out of the south scan tail tap
+(35.6 ps after the mean of 707 port registers at global route). Detailed routing on
+fourteen threads ran 7,284, 1,065, 817, 15, 1, 1 and 0 markers in 48 minutes. The worst
+setup endpoint is ``u_result.exact_done[0]``, and the worst FF hold endpoints are the
+key input register's bit 80. Timing was met at both corners with no slew or
+capacitance miss, so the ECO stage left the routed database as it was::
+
+    [INFO FLW-0041] ECO not run: timing met and no slew or capacitance miss at its input
+
+On this build global route read setup 4.6 ps pessimistic and FF hold 1.1 ps
+pessimistic against the extracted layout, where T12 read them 15.0 and 16.1 ps
+optimistic. The difference between the two builds lies in placement, and it was not
+studied further.

@@ -407,6 +407,9 @@ chain_clock = {int(port): clock for entry in settings["SCAN_CHAINS"].split()
 shard_chains = {port: [(f"u_shard{4 * (port // 4) + column}", port % 4) for column in range(4)]
                 for port in range(8)}
 not_last = settings.get("SCAN_NOT_LAST", "").split()
+# With a tail cell, each shard chain ends in one such flop by its port, on the tail clock.
+tail_cell = settings.get("SCAN_TAIL_CELL", "")
+tail_clock = settings.get("SCAN_TAIL_CLOCK", "")
 
 
 def walk(port, seen):
@@ -448,8 +451,14 @@ def chain_problems():
             yield f"chain {port} {problem}"
             continue
         if port in shard_chains:
-            if links != shard_chains[port]:
-                yield f"chain {port} runs through {links[:6]}, not {shard_chains[port]}"
+            tails = links[len(shard_chains[port]):]
+            tails_wanted = 1 if tail_cell else 0
+            tails_right = all(isinstance(link, odb.dbInst) and link.getMaster().getName() == tail_cell
+                              and clock_of.get(link.getName()) == tail_clock for link in tails)
+            if links[:len(shard_chains[port])] != shard_chains[port] or len(tails) != tails_wanted \
+                    or not tails_right:
+                names = [link if isinstance(link, tuple) else link.getName() for link in links[:6]]
+                yield f"chain {port} runs through {names}, not {shard_chains[port]} and {tails_wanted} {tail_cell or 'tail'} flop"
             continue
         flops_on_chain = [link for link in links if isinstance(link, odb.dbInst)]
         if len(flops_on_chain) != len(links) or not links:
