@@ -10,13 +10,10 @@ fabric clock ``hclk``. The interface document specifies the ports, registers
 and reset behaviour. These notes give what the chip owner must provide and what
 is handed over.
 
-Every figure below names the run that made it. The last routed runs are S11
-for the shard and T12 for the top, on S11 and from the final RTL, which has
-routed but not yet passed its ECO stage or any sign-off; before it, the trial
-T9 was built before the last RTL fix and went through no full sign-off. The top's tables below therefore
-still give T6 on the older shard S10, the last top that went through sign-off,
-of a block that is not signed off (see Open items). The figures of a later run
-will replace them in these tables.
+Every figure below names the run that made it. The views come from the
+release run: the shard S11 and the top T13 on it, both built by ``make signoff``
+from the committed files and both with SIGNOFF PASS. The grid figures that no
+later run measured again are those of T6, whose grid is the same.
 
 Hand-off views
 ==============
@@ -63,7 +60,8 @@ How the views are made:
   input and output delays against the clock pin of the register whose arrival
   is nearest the mean of its clock (``-reference_pin``), so these files serve
   timing with the netlists and parasitics. Read that way, the ``func`` files
-  give the sign-off setup figures again (-206.9 ps for T6, -12.3 ps for S10).
+  give the sign-off setup figures again (checked on T6 and S10, not repeated
+  on T13).
   The Liberty model's arcs already hold the block's own clock latency, and the
   chip's constraints apply to them.
 * The hand-off checks that each shard cell in ``jhelum_flc.gds`` holds exactly
@@ -76,8 +74,8 @@ Clocks
 =========  ==========  ===================  ===================  ======
 Pin        Period      Insertion, skew, SS  Insertion, skew, FF  Run
 =========  ==========  ===================  ===================  ======
-``clk``    800 ps      498.9 ps, 66.6 ps    370.3 ps, 79.7 ps    T6/S10
-``hclk``   2.0 ns      462.9 ps, 81.9 ps    312.1 ps, 87.4 ps    T6/S10
+``clk``    800 ps      481.3 ps, 80.4 ps    341.5 ps, 84.7 ps    T13/S11
+``hclk``   2.0 ns      339.5 ps, 45.5 ps    222.1 ps, 32.2 ps    T13/S11
 =========  ==========  ===================  ===================  ======
 
 The figures are the late rising edge from the pin to every flop and SRAM clock
@@ -89,9 +87,9 @@ hold.
 
 The port budgets are taken against the clock at the neighbours' flops, so the
 chip's tree must deliver ``clk`` to the parser, classifier and action engine
-with the block's insertion (about 500 ps at SS). Note that the clock tree
+with the block's insertion (about 480 ps at SS). Note that the clock tree
 path in the Liberty model ends at the shard clock pins (205 to 218 ps for
-``clk`` at SS), since the model sees a shard as one cell. Use the flat figures
+``clk`` at SS in T6, not measured again on T13), since the model sees a shard as one cell. Use the flat figures
 above to balance the chip's tree.
 
 Fabric clock and crossings
@@ -171,6 +169,8 @@ this case. A transfer whose address phase falls in the two ``hclk`` cycles
 after ``hresetn`` rises, while the synchronizer still holds the slave in reset,
 is held with ``hreadyout`` low and then served as if its address phase came at
 the third edge after ``hresetn`` rises, with the values after the reset. After
+every edge that samples ``hresetn`` low the port shows ``hreadyout`` 1 and
+``hresp`` 0, whatever state the slave powered up in (DR-22). After
 the reset, ``CMD_GO`` and reads of ``CMD_INFO`` may wait for the reset
 handshake with the core, at most 9 ``hclk`` plus 5 ``clk`` periods after the
 last edge that samples ``hresetn`` low, or 12 ``hclk`` plus 10 ``clk`` periods
@@ -188,27 +188,28 @@ four shards of one row.
 =====  =====  ======================================================  ======
 Chain  Clock  Content                                                 Flops
 =====  =====  ======================================================  ======
-0-3    clk    chain c of ``u_shard0`` to ``u_shard3`` in series       4,292
-4-7    clk    chain c-4 of ``u_shard4`` to ``u_shard7`` in series     4,292
-8      clk    top ``clk`` flops                                       886
-9      clk    top ``clk`` flops                                       886
-10     clk    top ``clk`` flops                                       884
-11     hclk   top ``hclk`` flops                                      962
+0-3    clk    chain c of ``u_shard0`` to ``u_shard3`` in series,      4,293
+              then ``scan_tail_c``
+4-7    clk    chain c-4 of ``u_shard4`` to ``u_shard7`` in series,    4,293
+              then ``scan_tail_c``
+8      clk    top ``clk`` flops                                       972
+9      clk    top ``clk`` flops                                       972
+10     clk    top ``clk`` flops                                       972
+11     hclk   top ``hclk`` flops                                      970
 =====  =====  ======================================================  ======
 
-The lengths are those of T6 on S10 (``make LEVEL=jhelum_flc scan``). The
-chains are not inverted. From T7 on, each of chains 0 to 7 ends at one more
-flop (``scan_tail_N``, on ``clk``) next to its ``scan_out`` port, so that the
-last stage before the port no longer lies inside a shard across the die; those
-chains are then 4,293 flops long. The T7 trials were not routed, so this length
-has not been shifted through by ``make scan``.
+The lengths are those of T13 on S11, shifted through by ``make LEVEL=jhelum_flc
+scan``, which found chains 0 to 7 inverted from ``scan_in`` to ``scan_out``
+and chains 8 to 11 not inverted. Each of chains 0 to 7 ends at a flop next to its
+``scan_out`` port, so that the last stage before the port does not lie inside a
+shard across the die.
 
 The shift is run as follows:
 
 * hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` and ``hclk`` at
   10 ns (100 MHz);
-* shift 4,292 ``clk`` cycles, the length of the longest chain, and at least
-  962 ``hclk`` cycles for chain 11;
+* shift 4,293 ``clk`` cycles, the length of the longest chain, and at least
+  970 ``hclk`` cycles for chain 11;
 * take ``scan_en`` to 0 for the capture, with ``test_mode`` still at 1.
 
 Every clock gate is transparent while ``scan_en`` is 1, and the SRAM chip
@@ -315,26 +316,6 @@ The following rest on estimates and will move once real views exist:
 Open items
 ==========
 
-The shard is signed off at S11. The top is not. Trial T9 on S11 routed clean
-with -0.2 ps of setup and -1.5 ps of FF hold in the flow's own timing, but it
-was built from the RTL before the last fix of the key input register. T12, from
-the final RTL, routed clean with +9.9 ps of setup and -1.1 ps of FF hold on one
-endpoint before its ECO stage (flow timing), and has not been signed off. The last top that went through sign-off is T6 on the
-older shard S10. The items that the chip owner sees at the boundary are:
-
-* ``hclk`` setup: -206.9 ps at SS on the AHB read path from ``haddr`` into the
-  ``hrdata`` registers in T6, inside the block's 1.0 ns share. With the hclk
-  logic held by the AHB pins, T9 has +8.4 ps in the hclk group after detailed
-  routing (flow timing).
-* Hold on the ``hrdata`` outputs: -5.5 ps at FF on 19 ports against the 0 ps
-  minimum output delay (T6). Until it is fixed, the AHB master must add at
-  least that much hold margin outside.
-* ``clk`` setup: -23.2 ps into the issue credits, the result buffer and the
-  wildcard count, and -18.8 ps on ``scan_out[5]`` in the ``func`` mode (T6).
-  The key and wildcard handshakes now end in input registers, and T9 misses by
-  0.2 ps on one return register after detailed routing (flow timing). The
-  chain tails end each chain that leaves the shards next to its ``scan_out``
-  port. They have not been shifted at the top.
-* The eight-position IR study has not been run on the final levels; on T6 with
-  S10 its worst figure was 2.828% on VDD with the hot shard at south 4, against
-  3% (estimated loads).
+Both levels are signed off (SIGNOFF PASS) on the release run's S11 and T13.
+``signoff run --release`` has been run on the shard and not on the top, and
+every power and drop figure rests on estimated SRAM loads (see Estimates).

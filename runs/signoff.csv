@@ -14,20 +14,20 @@ flc_shard,setup_slack_ns,0.00577
 flc_shard,synth_cells,15271
 flc_shard,timed_endpoints,18810
 flc_shard,wire_length_um,236072
-jhelum_flc,bench_latency_cycles,10
+jhelum_flc,bench_latency_cycles,11
 jhelum_flc,bench_lookups_per_kcycle,957.6
 jhelum_flc,bench_window_end_ns,5763.4
 jhelum_flc,bench_window_start_ns,3177.2
-jhelum_flc,cell_area_um2,2992.17
+jhelum_flc,cell_area_um2,3150.69
 jhelum_flc,core_area_um2,165828
 jhelum_flc,die_area_um2,166365
-jhelum_flc,excepted_endpoints,1080
+jhelum_flc,excepted_endpoints,1092
 jhelum_flc,exceptions,10
-jhelum_flc,hold_slack_ns,-0.00546
+jhelum_flc,hold_slack_ns,0.003658
 jhelum_flc,max_delays_ns,12.8
 jhelum_flc,period_ns,0.8
-jhelum_flc,power_mw,190.325
-jhelum_flc,setup_slack_ns,-0.206938
-jhelum_flc,synth_cells,10982
-jhelum_flc,timed_endpoints,17683
-jhelum_flc,wire_length_um,280990
+jhelum_flc,power_mw,192.565
+jhelum_flc,setup_slack_ns,0.017541
+jhelum_flc,synth_cells,11869
+jhelum_flc,timed_endpoints,18786
+jhelum_flc,wire_length_um,302903

@@ -1,6 +1,69 @@
 Sign-off runs
 =============
 
+Release run: S11 and T13
+------------------------
+
+``make signoff`` ran on a clean checkout beside the lock. It rebuilt both levels
+from the committed files, and was started again each time a fix landed: the ECO
+stage's swap order (957643d), its fill comparison (b91ec70), DR-22 (19215c9) and
+the sign-off configuration (0598fb5). At each restart the stages whose inputs had not
+changed were kept by their digests, so the shard is the build of the first start and
+the top was built from synthesis on 19215c9.
+
+The first top built this way was T12 again. Its sign-off failed the gate
+simulation from all ones in every run, on both netlists, and the RTL bench from all
+ones failed the same way::
+
+    FAIL  gatesim      0 of 24 items passed
+          fail synth/test=workload: fails from ones: ... CHECK FAILED: hreadyout 1 hresp 1
+          while hresetn is low, 3 edges after it fell
+
+That is DR-22, and T13 is the top built again on its fix. The sign-off of T13
+inside ``make signoff`` failed one unlisted crossing (``hresetn`` to ``hresp_reg``,
+which DR-22 added) and five pending rows under which nothing failed, and was
+stopped during DRC. With the crossing listed beside ``hreadyout_reg`` and the rows
+removed, it was run again on the same databases::
+
+    signoff run signoff/flc_shard.toml -j 8
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/jhelum_flc.toml -j 8 --record
+    figures: synth_cells=11869 die_area_um2=1.6636e+05 cell_area_um2=3150.7
+             wire_length_um=3.029e+05 power_mw=192.57 setup_slack_ns=0.017541
+             hold_slack_ns=0.003658 timed_endpoints=18786
+    SIGNOFF PASS jhelum_flc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The stop also cut off the rest of ``make signoff``. Its own checks were then run in
+the order of the Makefile, and the top's floorplan check failed every shard chain for
+the scan tail flop that ends it, which the check did not know. With that fixed
+(e544ed8) it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make LEVEL=flc_shard check``, ``make LEVEL=jhelum_flc check``
+     - pass
+   * - ``make LEVEL=flc_shard scan``
+     - 4 chains of 1,073 flops pass
+   * - ``make LEVEL=jhelum_flc scan``
+     - 12 chains pass, 8 of 4,293 flops through the four shards of a row (485 s)
+   * - ``make LEVEL=jhelum_flc flat``
+     - pass: func SS setup +8.2 ps, hold +12.0 ps, clk 481.3 ps and 80.4 ps of skew;
+       func FF hold +2.6 ps, clk 341.5 ps and 84.7 ps
+   * - ``make LEVEL=flc_shard clock-share``
+     - pass: 298.6 ps against 300 ps, 69.5 ps of skew
+   * - ``make LEVEL=jhelum_flc sources``
+     - pass: 70 bumps, 280 VDD and 280 VSS points
+   * - ``make LEVEL=jhelum_flc ir-study``
+     - IRSTUDYROW
+   * - ``make xcheck``
+     - pass
+   * - ``make slvt``
+     - pass: 6.05% over all levels (shard 6.46%, top 2.39%)
+
 Run S11
 -------
 
