@@ -266,16 +266,16 @@ and the supply current.
 ===============================================  ========================  ==========
 Figure                                           Value                     Run
 ===============================================  ========================  ==========
-Drop at the workload's 190.3 mW (sign-off)       1.07% VDD, 1.05% VSS      T6
-Load assumed by the IR study, every position     134.9 mW, 193 mA per      T6
+Drop at the workload's 192.6 mW (sign-off)       1.07% VDD, 1.05% VSS      T13
+Load assumed by the IR study, every position     146.5 mW, 209 mA per      T13
                                                  rail at 0.70 V
-Hot shard in that load                           40.0 mW                   T6
-Drop with the hot shard at each position         VDD 2.16% to 2.36%,       T6
-                                                 VSS 2.69% to 2.86%
+Hot shard in that load                           44.3 mW                   T13
+Top and hot-shard drop with the hot shard at     VDD 1.56% to 2.46%,       T13
+each position                                    VSS 1.59% to 2.18%
 ===============================================  ========================  ==========
 
-All of these rest on estimated loads. The study's VSS figures exceed the top's
-share, which is open.
+All of these rest on estimated loads. The table of every position and rail is
+``runs/ir_study.rst``.
 
 Keep-outs and routing layers
 ============================

@@ -58,7 +58,8 @@ the scan tail flop that ends it, which the check did not know. With that fixed
    * - ``make LEVEL=jhelum_flc sources``
      - pass: 70 bumps, 280 VDD and 280 VSS points
    * - ``make LEVEL=jhelum_flc ir-study``
-     - IRSTUDYROW
+     - pass: 16 rows, worst 2.463% on VDD with the hot shard at south 4 (top
+       1.957%, shard 0.506%), estimated loads; the table is ``runs/ir_study.rst``
    * - ``make xcheck``
      - pass
    * - ``make slvt``

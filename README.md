@@ -32,7 +32,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 | Shard clock share | 300 ps of the 600 ps | 298.6 ps and 69.5 ps of skew, routed | S11, `make clock-share` |
 | Static IR drop, shard | 0.4% of the 3% | 0.260% on VDD, 0.195% on VSS at the workload's 22.8 mW (estimate) | S11, sign-off |
 | Static IR drop, top | 2% to the shard pins and top cells | 1.07% on VDD, 1.05% on VSS at the workload's 192.6 mW (estimate) | T13, sign-off |
-| Static IR drop, study | 3% at 1.25 x peak load, each of eight positions, top and shard drop added | IRSTUDY | T13 with S11, `make ir-study` |
+| Static IR drop, study | 3% at 1.25 x peak load, each of eight positions, top and shard drop added | worst 2.463% on VDD with the hot shard at south 4 (top 1.957%, shard 0.506%), every position and rail in `runs/ir_study.rst` (estimate) | T13 with S11, `make ir-study` |
 | Scan | every chain shifts | the shard's 4 chains; 12 top chains of up to 4,293 flops, 8 of them through the four shards of a row | S11, T13, `make scan` |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | S11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | T13 |
