@@ -316,6 +316,7 @@ The following rest on estimates and will move once real views exist:
 Open items
 ==========
 
-Both levels are signed off (SIGNOFF PASS) on the release run's S11 and T13.
-``signoff run --release`` has been run on the shard and not on the top, and
-every power and drop figure rests on estimated SRAM loads (see Estimates).
+Both levels are signed off (SIGNOFF PASS, also with ``signoff run --release``)
+on the release run's S11 and T13, release 1.0. Every power and drop figure
+rests on estimated SRAM loads, and every SRAM path on the typical-only view
+(see Estimates).

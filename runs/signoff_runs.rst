@@ -65,6 +65,17 @@ the scan tail flop that ends it, which the check did not know. With that fixed
    * - ``make slvt``
      - pass: 6.05% over all levels (shard 6.46%, top 2.39%)
 
+The release bars were then run on the same databases at 1e0ec8a, each in a folder
+of its own::
+
+    signoff run signoff/flc_shard.toml --release -j 6
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/jhelum_flc.toml --release -j 6
+    SIGNOFF PASS jhelum_flc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is declared on these runs, at commit 1e0ec8a.
+
 Run S11
 -------
 

@@ -2,7 +2,7 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: both levels give SIGNOFF PASS in the release run, and the project's own checks pass.** The release run is `make signoff` on a clean checkout, which rebuilt the shard (S11 again) and the top (T13) from the committed files. The top's run of sign-off and two of its own checks were finished by hand after fixes that the run itself brought up (see below and `runs/signoff_runs.rst`). `signoff run --release` has been run at the shard and not yet at the top, so release 1.0 is not declared.
+**Status: release 1.0, at commit 1e0ec8a.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. The release run is `make signoff` on a clean checkout, which rebuilt the shard (S11 again) and the top (T13) from the committed files. It was restarted as fixes that it brought up landed, and its sign-off of the top, two own checks and the hand-off were finished by hand on the same databases (`runs/signoff_runs.rst`).
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -49,10 +49,9 @@ Closed:
 - the project's own checks on the final levels, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the floorplans (`make check`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
-- `signoff run --release` at the top, and with it release 1.0;
-- the release run did not go through in one piece: the top's sign-off found a crossing that DR-22 added (`hresp_reg` from `hresetn`, now listed with `hreadyout_reg`) and the stale pending rows, and the top's floorplan check did not know the scan tail flops. Both were fixed, and sign-off, the floorplan check, the IR study and the hand-off were run again by hand on the same databases. A single uninterrupted `make signoff` on the final commit has not been run;
+- the release run did not go through in one piece: the top's sign-off found a crossing that DR-22 added (`hresp_reg` from `hresetn`, now listed with `hreadyout_reg`) and the stale pending rows, and the top's floorplan check did not know the scan tail flops. Both were fixed, and sign-off, the floorplan check, the IR study and the hand-off were run again by hand on the same databases. A `make signoff` over the same build on 1e0ec8a, whose stages were all up to date, is recorded in `runs/signoff_runs.rst`; one from an empty build on that commit has not been run;
 - every figure of IR drop and power rests on estimated SRAM loads and typical-only views;
-- every row in `signoff/pending`, with its figure.
+- `signoff/pending` is empty.
 
 ## RTL freeze
 
