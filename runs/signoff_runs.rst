@@ -65,8 +65,10 @@ the scan tail flop that ends it, which the check did not know. With that fixed
    * - ``make slvt``
      - pass: 6.05% over all levels (shard 6.46%, top 2.39%)
 
-The release bars were then run on the same databases at 1e0ec8a, each in a folder
-of its own::
+The release bars were then run on the same databases, each in a folder of its own,
+from the checkout at e544ed8 (shard) and 16647ab (top). Up to 1e0ec8a the commits
+after them changed only records, the README and two pending rows of the project's
+own checks::
 
     signoff run signoff/flc_shard.toml --release -j 6
     SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
