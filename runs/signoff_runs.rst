@@ -76,6 +76,16 @@ own checks::
     signoff run signoff/jhelum_flc.toml --release -j 6
     SIGNOFF PASS jhelum_flc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Last, ``make signoff`` ran once more without a break on the same checkout at 1e0ec8a.
+Every build stage was up to date by its digests. It ran both sign-offs, all of the
+project's own checks and the hand-off, and ended with exit status 0::
+
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jhelum_flc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing: PASS
+    ir_study: PASS, every position within 3.0%
+    check_gds: flc_shard placed 8 times, 8573546 shapes as in build/flc_shard/6_final.gds
+
 Release 1.0 is declared on these runs, at commit 1e0ec8a.
 
 Run S11
