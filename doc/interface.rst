@@ -148,8 +148,8 @@ queue and is read from ``STATUS``.
 Register map
 ------------
 
-Every register is 32 bits wide and is reset by ``hresetn``. Bits not listed
-read 0 and are ignored on write.
+Every register is 32 bits wide and, except the statistics shadows, is reset by
+``hresetn``. Bits not listed read 0 and are ignored on write.
 
 =======  ==============  =================  ===============  ===============
 Address  Register        Access             Reset            Content
@@ -162,8 +162,19 @@ Address  Register        Access             Reset            Content
 0x014    ``CMD_GO``      WO, reads 0        none             [1:0] opcode
 0x018    ``CMD_INFO``    RO                 see below        queue state
 0x01C    ``STATUS``      RO, a read pops    0                oldest status
-0x020    ``ID``          RO                 0x464C_4301      block identity
+0x020    ``ID``          RO                 0x464C_4302      block identity
+0x024    ``STATS_SNAP``  RW                 see below        snapshot request
+0x028    ``STATS_EXL``   RO                 none             exact hits [31:0]
+0x02C    ``STATS_EXH``   RO                 none             exact hits [47:32]
+0x030    ``STATS_WCL``   RO                 none             wildcard hits [31:0]
+0x034    ``STATS_WCH``   RO                 none             wildcard hits [47:32]
+0x038    ``STATS_MSL``   RO                 none             no hits [31:0]
+0x03C    ``STATS_MSH``   RO                 none             no hits [47:32]
 =======  ==============  =================  ===============  ===============
+
+The revision byte ``ID[7:0]`` is 0x02 since release 1.1, which added the
+statistics registers. Release 1.0 reads 0x464C_4301 and answers ERROR at
+0x024 to 0x03C.
 
 ``CMD_INFO`` fields:
 
@@ -234,18 +245,70 @@ no status and takes no sequence number.
 =====================================================  ==========
 Transfer                                               Response
 =====================================================  ==========
-address from 0x024 to 0xFFC                            ERROR
+address from 0x040 to 0xFFC                            ERROR
 ``haddr[1:0]`` not 0                                   ERROR
 ``hsize`` not word                                     ERROR
-write to ``CMD_INFO``, ``STATUS`` or ``ID``            ERROR
+write to ``CMD_INFO``, ``STATUS``, ``ID`` or a shadow  ERROR
 ``CMD_GO`` with opcode 0 or 3                          ERROR
 ``CMD_GO`` while ``CMD_INFO[10:8]`` is 0                ERROR
 ``CMD_GO`` while ``CMD_INFO[16]`` is 0                 ERROR
+``STATS_SNAP`` write while ``STATS_SNAP[0]`` is 1      ERROR
+``STATS_SNAP`` write while ``STATS_SNAP[16]`` is 0     ERROR
+shadow read while ``STATS_SNAP[0]`` is 1               ERROR
 read of ``CMD_GO``                                     OKAY, 0
 =====================================================  ==========
 
 The last two ``CMD_GO`` cases are decided by the same values that a read of
-``CMD_INFO`` in that cycle would return.
+``CMD_INFO`` in that cycle would return, and the ``STATS_SNAP`` and shadow
+cases by the values that a read of ``STATS_SNAP`` in that cycle would return.
+
+Hit statistics
+==============
+
+The block counts merged results as they leave, by class. A result counts at
+the ``clk`` edge at which it transfers on the result port.
+
+==========  ===================  ==============================
+Counter     ``res_src``          Shadow words
+==========  ===================  ==============================
+exact       01 or 11             ``STATS_EXL``, ``STATS_EXH``
+wildcard    10                   ``STATS_WCL``, ``STATS_WCH``
+no hit      00                   ``STATS_MSL``, ``STATS_MSH``
+==========  ===================  ==============================
+
+The counters are 48 bits wide, so at the line rate of 1.19 G lookups/s they
+wrap after about 65 hours. They start from 0 at every core reset and wrap from
+2^48 - 1 to 0. Software cannot read them directly. It reads a snapshot:
+
+1. Write any value to ``STATS_SNAP``. The write requests a snapshot and sets
+   ``STATS_SNAP[0]``.
+2. Read ``STATS_SNAP`` until bit 0 is 0.
+3. Read the six shadow words in any order. A high word holds bits 47:32 of its
+   counter in bits 15:0.
+
+The core copies all three counters into the shadows at one ``clk`` edge, so
+the shadows hold the counts of one instant. That instant is a ``clk`` edge
+after the end of the ``STATS_SNAP`` write and before the read that returns bit
+0 as 0. The shadows then keep their values until the next snapshot. Neither
+reset changes them, and from power-up until the first snapshot their content
+is undefined. A shadow is never read while it can change, because a shadow
+read gets ERROR while a snapshot is pending.
+
+``STATS_SNAP`` fields:
+
+=====  =====  ==============================================================
+Bits   Reset  Meaning
+=====  =====  ==============================================================
+0      0      snapshot pending, from the requesting write until the shadows
+              are loaded and the handshake with the core is over
+16     core   core ready, the same value as ``CMD_INFO[16]``
+=====  =====  ==============================================================
+
+While the core is out of reset, bit 0 falls at most 8 ``hclk`` plus 8 ``clk``
+periods after the write ends (about 22 ns at the nominal clocks), which
+includes one extra edge at each synchronizer for metastability. A
+``STATS_SNAP`` write that finds bit 16 at 0 gets ERROR, because the counters
+are in reset or about to be.
 
 Resets
 ======
@@ -276,6 +339,14 @@ Core reset alone
   key, and it cannot tell a result left over from before the reset from a new
   one. The upstream rule below keeps the old results out.
 * AHB reads and writes of ``CMD_KEY0`` to ``CMD_ACTION`` work as usual.
+* The statistics counters restart from 0 at edge 4. A ``STATS_SNAP`` write
+  gets ERROR while ``STATS_SNAP[16]`` is 0, which is the same window as for
+  ``CMD_GO``. Reads of ``STATS_SNAP`` and of the shadows work as usual, and the
+  shadows keep the last snapshot.
+* A snapshot that is pending when ``rst_n`` falls completes. The shadows then
+  hold either counts from before the reset or, if the core had not copied the
+  counters before its logic entered reset, all zeros, copied when the core
+  leaves reset. ``STATS_SNAP[0]`` stays 1 until then.
 * ``CMD_GO`` gets ERROR while the fabric side sees the core in reset, which is
   the window in which ``CMD_INFO[16]`` reads 0. This window starts a few
   ``hclk`` cycles after ``rst_n`` falls and ends a few ``hclk`` cycles after
@@ -322,15 +393,20 @@ served once the reset is over.
   edge 2, the first cycle after ``hresetn`` rises.
 * Every register returns to its reset value. Sequence numbers restart at 0,
   and ``STATUS`` reads 0 until a new command ends.
+* A pending snapshot is dropped, and ``STATS_SNAP[0]`` reads 0 after the
+  reset. The core may still copy the counters for a request made before edge 3.
+  Any such copy is over when the wait below ends, so the shadows hold either
+  the snapshot before the reset or that copy. The shadows are not reset.
 * The lookup path runs on without a break.
 * A command that was queued or in flight may still take effect. No status is
   returned for it, and its late status is never matched to a new sequence
   number.
-* From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``
-  and reads of ``CMD_INFO`` wait (``hreadyout`` low) until the reset handshake
-  with the core has ended. They are served at once if the fabric side sees the
-  core in reset. After the wait, ``CMD_GO`` follows the usual rules and an
-  accepted command runs normally.
+* From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``,
+  reads of ``CMD_INFO`` and every access to ``STATS_SNAP`` and the shadows wait
+  (``hreadyout`` low) until the reset handshake with the core has ended. They
+  are served at once if the fabric side sees the core in reset. After the
+  wait, ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules, an
+  accepted command runs normally and an accepted snapshot is taken.
 
 A transfer held by that wait ends no later than 9 ``hclk`` periods plus 5
 ``clk`` periods after edge n, which is the 11th ``hclk`` edge after edge n at
@@ -343,8 +419,10 @@ synchronizer for metastability.
 Both resets
 -----------
 
-At power-up both resets are applied. The block then starts with an empty table
-and sequence number 0, and ``CMD_GO`` gets ERROR until ``CMD_INFO[16]`` is 1.
+At power-up both resets are applied. The block then starts with an empty table,
+sequence number 0 and the statistics counters at 0, and ``CMD_GO`` and
+``STATS_SNAP`` writes get ERROR until ``CMD_INFO[16]`` is 1. The shadows are
+undefined until the first snapshot.
 
 Ordering and collisions
 =======================
@@ -402,6 +480,14 @@ a wildcard result and keys                     A wildcard result is accepted onl
                                                accepted, and it is paired with
                                                the oldest such packet without
                                                one.
+a ``STATS_SNAP`` write while a snapshot is     ERROR. The pending snapshot is
+pending                                        not changed.
+a shadow read while a snapshot is pending      ERROR.
+a snapshot and result transfers                The shadows hold the counts of
+                                               one ``clk`` edge, as in Hit
+                                               statistics.
+a snapshot and ``rst_n``                       Completes, as in Resets.
+a snapshot and ``hresetn``                     Dropped, as in Resets.
 a command and ``rst_n``                        ABORTED, as in Resets.
 a command and ``hresetn``                      May take effect, no status, as in
                                                Resets.

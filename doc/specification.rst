@@ -346,6 +346,52 @@ re-probe, and up to 20 for the wildcard result, which the classifier delivers
 within 20 cycles of the key's acceptance. 32 entries cover this with about ten
 to spare, so the buffer fills only under back-pressure on the result port.
 
+Hit statistics
+==============
+
+Release 1.1 adds hit statistics for software, as an ECO on the released top
+(see Engineering change below). Their behaviour at the ports and registers is
+given in the interface document.
+
+``flc_stats`` (``u_stats``) sits on ``clk`` by the result buffer. It registers
+the result transfer (``res_valid`` and ``res_ready``) and ``res_src`` at the
+port edge and counts it one edge later, so that ``res_ready``, which arrives
+360 ps into the cycle, meets one gate and one flop rather than the enables of
+144 counter flops. There are three 48-bit counters (exact, wildcard and no
+hit), reset by the core reset.
+
+A snapshot is a four-phase handshake between the AHB slave and
+``flc_stats``:
+
+* a ``STATS_SNAP`` write sets ``snapshot_request`` on ``hclk``;
+* the core takes it through ``flc_sync``. At the first edge at which the
+  synchronized request is 1, ``acknowledge`` is 0, the core is out of reset and
+  the fabric's reset indication is not seen, it copies the three counters into
+  the three shadow registers and raises ``acknowledge``;
+* the slave takes ``acknowledge`` through ``flc_sync`` and lowers the request;
+* the core lowers ``acknowledge`` when the synchronized request falls, and the
+  snapshot is over when the slave sees it low.
+
+``STATS_SNAP[0]`` is the request or the synchronized acknowledge. The shadows
+change only at a copy, a copy happens only while ``STATS_SNAP[0]`` is 1, and
+a shadow read then gets ERROR. The slave therefore reads the shadows through
+its read mux as held data, like a queue entry behind its pointer. The four-phase
+form makes each reset alone safe. A core reset clears ``acknowledge`` and the
+counters but not the request, so a pending snapshot is taken when the core
+leaves reset, and a finished one is never taken again. A fabric reset clears
+the request, and the core lowers ``acknowledge`` and stops copying as soon as
+it sees the fabric's reset indication, which is before the handshake of the
+two resets ends. The statistics accesses wait for that handshake after a fabric
+reset, like ``CMD_GO``, so no access sees a copy in progress.
+
+The shadows have no reset and load through enable muxes, not behind a clock
+gate. A clock gate would need a tree of its own, while flops on enable muxes
+join existing leaf nets of the released clock tree. The copy happens about once
+per software poll, and the 144 shadow flops hold their value in every other
+cycle. The counters lie by the result buffer, which gives them the transfer,
+and the shadows by the AHB slave, which reads them, so the 144 wires of the
+copy cross the spine once and the 32-bit read mux stays inside the slave.
+
 Clocking
 ========
 
@@ -374,10 +420,12 @@ delayed to match the shard flops. The SRAM clock branch, with its clock gate, is
 budgeted inside the shard's share. ``hclk`` has a small separate tree at the
 spine centre.
 
-Only three things cross between the clocks: the four-entry command queue
-(``hclk`` to ``clk``), the four-entry status queue (``clk`` to ``hclk``) and
-the reset indications. The queues pass Gray pointers, and each crossing bit
-goes through ``flc_sync``.
+Four things cross between the clocks: the four-entry command queue (``hclk``
+to ``clk``), the four-entry status queue (``clk`` to ``hclk``), the reset
+indications and the statistics snapshot. The queues pass Gray pointers, and
+each crossing bit goes through ``flc_sync``. The snapshot passes its request
+and acknowledge each through ``flc_sync``, and its shadows are read only while
+the handshake is idle.
 
 Reset and clear after reset
 ===========================
@@ -410,7 +458,8 @@ both queues. The effect of each reset alone at the ports, including the aborted
 commands, is given in the interface document.
 
 After a fabric reset, ``CMD_GO`` and ``CMD_INFO`` wait for the handshake, so
-that they see settled queues. The wait is bounded as follows, counting from
+that they see settled queues. ``STATS_SNAP`` and the shadows wait as well, so
+that they see the snapshot handshake idle. The wait is bounded as follows, counting from
 edge n, the last ``hclk`` edge that samples ``hresetn`` low:
 
 * the fabric raises its indication when its synchronized reset acts, two edges
@@ -619,6 +668,23 @@ Vt rule
 At most 28% of the cells may be SLVT, for the leakage budget of the NIC. LVT
 and RVT are not limited. A project script counts the share over all levels,
 with all eight shard copies.
+
+Engineering change
+==================
+
+Release 1.1 is built as an ECO on the routed top of release 1.0, and the shard
+is not touched. The RTL and scripts of release 1.0 stay as they are, so make
+still builds its databases. The RTL, testbench and test changes of 1.1 are the
+patch ``eco/stats.patch``, which make applies to a copy of the sources under
+``build/eco/source``. The patched RTL is synthesized with the unchanged
+synthesis script and settings. The ECO script compares that netlist with the
+released synthesis register by register, removes the cells of the released
+routed top that only the changed registers used, adds the new logic from the
+new netlist, stitches the new flops into the scan chains of their clock and
+places them without moving a released cell. It then routes the changed nets
+incrementally, and the existing ECO stage repairs timing on the extracted
+layout. The sign-off configuration of the ECO has the same limits as the top
+and compares the result with the released routed top.
 
 Verification
 ============
