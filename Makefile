@@ -269,11 +269,14 @@ abstract: final
 IR_STUDY_CURRENT = $(BUILD)/ir_study/supply_current.csv
 GRID_DESCRIPTION = $(BUILD)/$(TOP)_grid.toml
 .PHONY: grid-description
-grid-description: final
+define grid_description_stage
 	@$(STAGE) $(GRID_DESCRIPTION) "$(OPENROAD_VERSION)" flow/jhelum_flc_grid.py $(BUILD)/6_final.odb \
 	  $(BUILD)/bumps.csv $(IR_STUDY_CURRENT) -- \
 	  openroad -python -exit -no_init flow/jhelum_flc_grid.py $(BUILD)/6_final.odb $(BUILD)/bumps.csv \
 	  $(IR_STUDY_CURRENT) $(GRID_DESCRIPTION)
+endef
+grid-description: final
+	$(grid_description_stage)
 
 # HAND-OFF
 # Named after the level, for chip integration. A level with hardened blocks also hands
@@ -287,7 +290,7 @@ HANDOFF_BLOCKS = $(patsubst %/,%,$(dir $(BLOCK_GDS)))
 HANDOFF_NOTE = Estimate: the SRAM timing is the typical-only fakeram view at every corner.
 handoff_level = cp $(1)/6_final.gds $(HANDOFF)/$(2).gds && cp $(1)/6_final.v $(HANDOFF)/$(2).v && \
   cp $(1)/6_final.spef $(HANDOFF)/$(2).spef && cp $(1)/$(2)_func.sdc $(1)/$(2)_shift.sdc $(HANDOFF)/
-handoff: abstract $(if $(top_level),grid-description)
+define handoff_steps
 	$(if $(HANDOFF_BLOCKS),@python3 scripts/check_gds.py $(BUILD)/6_final.gds $(TOP) $(BUILD)/6_final.def \
 	  $(foreach block,$(HANDOFF_BLOCKS),$(block)/6_final.gds))
 	@rm -rf $(HANDOFF)
@@ -302,6 +305,19 @@ handoff: abstract $(if $(top_level),grid-description)
 	done
 	@$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/)
 	@ls -l $(HANDOFF)
+endef
+handoff: abstract $(if $(top_level),grid-description)
+	$(handoff_steps)
+
+# The ECO's top keeps the released grid and bumps, and its views come from eco-abstract.
+# It needs LEVEL=jhelum_flc, whose settings name the shard's layout for the check.
+eco-handoff: BUILD = build/eco/jhelum_flc
+eco-handoff:
+	@cp build/jhelum_flc/bumps.csv $(BUILD)/bumps.csv
+	$(grid_description_stage)
+	$(handoff_steps)
+
+.PHONY: eco-handoff
 
 # CHECKS
 check: place
@@ -381,26 +397,49 @@ ir-study:
 
 .PHONY: scan flat clock-share sources ir-study
 
+# OWN CHECKS OF THE ECO
+# The same scripts on the ECO's top: the floorplan check on the final database, which
+# holds the placement of the released top and the added cells, and the IR study on the
+# ECO's sign-off loads.
+ECO_BUILD = build/eco/jhelum_flc
+eco-check:
+	openroad -python -exit -no_init scripts/check_floorplan_top.py $(ECO_BUILD)/6_final.odb flow/jhelum_flc.mk
+
+eco-scan:
+	SCAN_OUT=build/eco/scan_shift scripts/scan_shift.sh $(ECO_BUILD)/6_final.v build/flc_shard/6_final.v
+
+eco-flat:
+	SS_LIB_FILES="$(LIB_FILES) $(FLAT_SRAM_LIBS)" FF_LIB_FILES="$(FAST_LIB_FILES) $(FLAT_SRAM_LIBS)" \
+	  scripts/flat_timing.sh --netlists $(ECO_BUILD)/6_final.v build/flc_shard/6_final.v \
+	  --spef $(ECO_BUILD)/6_final.spef build/flc_shard/6_final.spef --out build/eco/flat
+
+eco-ir-study:
+	DATABASE=$(ECO_BUILD)/6_final.odb OUT=$(ECO_BUILD)/ir_study TOP_SIGNOFF=build/signoff/jhelum_flc_eco \
+	  openroad -exit -no_init -threads 4 scripts/ir_study.tcl
+
+eco-xcheck:
+	DESIGN=build/eco/design.json scripts/reset_xcheck.sh rtl build/eco/xcheck
+
+eco-slvt:
+	openroad -python -exit -no_init scripts/slvt_share.py $(ECO_BUILD)/6_final.odb build/flc_shard/6_final.odb
+
+.PHONY: eco-check eco-scan eco-flat eco-ir-study eco-xcheck eco-slvt
+
+# The patched design's description names the files of the patched copy from the root.
+eco-design: eco-source
+	python3 eco/design_json.py build/eco/source build/eco/design.json
+
+.PHONY: eco-design
+
 # SIGN-OFF
-# Both levels from the committed files to GDS and views, sign-off of the shard and then
-# of the top, the project's own checks and last the top's hand-off, whose grid
-# description takes the IR study's currents. Every step runs even when an earlier one
-# fails, and the target fails at the end if any did.
+# Both levels of release 1.0 from the committed files to GDS and views, their sign-off and
+# the project's own checks, and the ECO of release 1.1 on the routed top with its own
+# sign-off, checks and hand-off. Independent steps run side by side, each step runs even
+# when an earlier one fails, and the target fails at the end if any did. Each step's log
+# is in build/logs.
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS = "LEVEL=flc_shard check" "LEVEL=jhelum_flc check" "LEVEL=flc_shard scan" \
-  "LEVEL=jhelum_flc scan" "LEVEL=jhelum_flc flat" "LEVEL=flc_shard clock-share" \
-  "LEVEL=jhelum_flc sources" "LEVEL=jhelum_flc ir-study" xcheck slvt
 signoff:
-	@status=0; \
-	$(CLEAN_MAKE) LEVEL=flc_shard handoff || status=1; \
-	$(CLEAN_MAKE) LEVEL=jhelum_flc abstract || status=1; \
-	signoff run signoff/flc_shard.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/jhelum_flc.toml -j $(SIGNOFF_THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== make $$check"; $(CLEAN_MAKE) $$check || { echo "== make $$check failed"; status=1; }; \
-	done; \
-	$(CLEAN_MAKE) LEVEL=jhelum_flc handoff || status=1; \
-	exit $$status
+	SIGNOFF_THREADS=$(SIGNOFF_THREADS) scripts/release.sh
 
 .PHONY: signoff
 
@@ -412,10 +451,18 @@ signoff:
 # The top is synthesized against views of the placed shard, whose parasitics are
 # estimated from placement, so their timing is an estimate. They and the top's netlist
 # stay under CI_FLOW, apart from the routed build.
+# The function checks of the ECO's patched design run beside them.
 CI_OUT = build/ci
 CI_FLOW = $(CI_OUT)/flow
 CI_SHARD = $(CI_FLOW)/flc_shard
 ci:
+	$(MAKE) --no-print-directory -j 2 -O ci-release ci-eco
+
+ci-eco: eco-design
+	signoff run signoff/jhelum_flc_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jhelum_flc_eco \
+	  -j $(THREADS)
+
+ci-release:
 	python3 model/test_flc_model.py
 	signoff run signoff/flc_shard.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/flc_shard -j $(THREADS)
 	signoff run signoff/jhelum_flc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jhelum_flc -j $(THREADS)
@@ -436,4 +483,5 @@ ci:
 ci-shard-views:
 	$(call view_stages,$(CI_SHARD),flc_shard,$(CI_SHARD)/3_3_place.odb,,$(SHARD_SDC),shard_view_libs)
 
-.PHONY: ci ci-shard-views
+.PHONY: ci ci-release ci-eco ci-shard-views
+include eco/eco.mk

@@ -13,8 +13,9 @@ fail() {
 # TOOLS AND SOURCES
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
-files=$(python3 -c "import json, sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open('design.json'))['files']))" "$rtl") \
-  || fail "cannot read the file list of design.json"
+design=${DESIGN:-design.json}
+files=$(python3 -c "import json, sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open(sys.argv[2]))['files']))" "$rtl" "$design") \
+  || fail "cannot read the file list of $design"
 for file in $files tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/icg_model.sv tests/reset_xcheck_tb.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
