@@ -349,3 +349,75 @@ same check, and so did the RTL bench from all ones.
        ``hreadyout`` is 1. The interface no longer lets an ERROR begun at
        edge 2 take its second cycle after edge 3.
      - sign-off's gate simulation from all ones, every run
+
+Review of the hit statistics
+============================
+
+The hit statistics of release 1.1 change the architecture, so the changed
+specification was reviewed in the same way before their RTL was written, by a
+reviewer who had only the requirements and the specification. The review
+worked each reset alone and both together through the snapshot handshake edge
+by edge, with an extra edge at each synchronizer. Run names refer to the
+patched top testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-23
+     - serious
+     - A one-cycle ``rst_n`` just after a copy. The core reset clears
+       ``acknowledge`` while the synchronized request is still 1, so the core
+       copies again (zeros) when its logic leaves reset, ``STATS_SNAP[0]``
+       rises again without a write, and a shadow read already granted OKAY
+       can meet the second copy.
+     - ``acknowledge`` is not reset by the core reset. It falls only with the
+       synchronized request or on the fabric's reset indication, and the core
+       reset only blocks the copy. A copy made before the reset stays final.
+     - ``core_reset``: ``rst_n`` just after a copy and before one, one cycle
+       and long
+   * - DR-24
+     - moderate
+     - ``hresetn`` during the clear after a core reset, with a copy just made.
+       The slave served statistics accesses at once because it saw the core
+       in reset, while the synchronized acknowledge was still 1 and a late
+       copy could still land, so ``STATS_SNAP[0]`` read 1 after the reset and
+       a shadow read could meet the copy.
+     - While the fabric waits for the reset handshake and sees the core in
+       reset, every ``STATS_SNAP`` and shadow access gets ERROR. Out of that
+       case they wait for the handshake as before.
+     - ``fabric_reset``: ``hresetn`` during the clear after ``rst_n`` with a
+       snapshot pending
+   * - DR-25
+     - moderate
+     - A long ``rst_n`` with a pending snapshot and a one-cycle ``hresetn``
+       inside it. The core-reset rule said the snapshot completes, the
+       fabric-reset rule that it is dropped.
+     - A fabric reset drops a pending snapshot whatever the core's state, and
+       the core-reset rule holds only while ``hresetn`` stays high. The
+       interface gives both orders and both resets together.
+     - ``core_reset``: ``hresetn`` inside a long ``rst_n`` with a snapshot
+       pending
+   * - DR-26
+     - minor
+     - A ``STATS_SNAP`` write held at edge n + 1 of a one-cycle ``hresetn``. One
+       rule ended it at edge n + 4, the other made it wait for the handshake.
+     - The held-transfer rule names the statistics accesses beside ``CMD_GO``
+       and ``CMD_INFO``.
+     - ``fabric_reset_transfer``
+   * - DR-27
+     - moderate
+     - No run checked the statistics, and a counter's high word changes only
+       after 2^32 transfers, 3.4 s of traffic, which no simulation reaches.
+     - Every run that moves results takes a snapshot at its end and checks it
+       against the testbench's counts of one edge in the snapshot's window,
+       the longer runs also in mid-traffic. The interface states that reads
+       after a finished snapshot are stable. No test-only preset was added,
+       since it would add logic to the ECO, so the high counter bits are
+       reached by no run and their mutants can survive.
+     - every run that moves results; ``ahb`` for the register map and errors

@@ -292,7 +292,12 @@ after the end of the ``STATS_SNAP`` write and before the read that returns bit
 0 as 0. The shadows then keep their values until the next snapshot. Neither
 reset changes them, and from power-up until the first snapshot their content
 is undefined. A shadow is never read while it can change, because a shadow
-read gets ERROR while a snapshot is pending.
+read gets ERROR while a snapshot is pending. Once a read of ``STATS_SNAP``
+returns bit 0 as 0, every shadow read gets OKAY and returns the same value
+until the next ``STATS_SNAP`` write or fabric reset.
+
+A snapshot is taken at most once for each accepted ``STATS_SNAP`` write, and
+never without one.
 
 ``STATS_SNAP`` fields:
 
@@ -343,10 +348,13 @@ Core reset alone
   gets ERROR while ``STATS_SNAP[16]`` is 0, which is the same window as for
   ``CMD_GO``. Reads of ``STATS_SNAP`` and of the shadows work as usual, and the
   shadows keep the last snapshot.
-* A snapshot that is pending when ``rst_n`` falls completes. The shadows then
-  hold either counts from before the reset or, if the core had not copied the
-  counters before its logic entered reset, all zeros, copied when the core
-  leaves reset. ``STATS_SNAP[0]`` stays 1 until then.
+* A snapshot that is pending when ``rst_n`` falls, or that is requested
+  after the fall and before ``STATS_SNAP[16]`` falls, completes exactly once
+  while ``hresetn`` stays high. If the core copied the counters before its
+  logic entered reset at edge 4, the shadows hold those counts and the
+  snapshot may complete during the reset. Otherwise the core copies the
+  counters, which are then all zero, when its logic leaves reset, and
+  ``STATS_SNAP[0]`` stays 1 until then.
 * ``CMD_GO`` gets ERROR while the fabric side sees the core in reset, which is
   the window in which ``CMD_INFO[16]`` reads 0. This window starts a few
   ``hclk`` cycles after ``rst_n`` falls and ends a few ``hclk`` cycles after
@@ -388,25 +396,28 @@ served once the reset is over.
 * A transfer whose address phase is at edge n + 1 or n + 2 is held with
   ``hreadyout`` low and ``hresp`` 0. At edge n + 3 it is served as if its
   address phase came then, so a read or register write ends at edge n + 4
-  with the values after the reset. ``CMD_GO`` and reads of ``CMD_INFO`` then
-  wait as described below. Note that edge n + 1 of a one-cycle pulse is
+  with the values after the reset. ``CMD_GO``, reads of ``CMD_INFO`` and
+  accesses to ``STATS_SNAP`` and the shadows then wait as described below. Note that edge n + 1 of a one-cycle pulse is
   edge 2, the first cycle after ``hresetn`` rises.
 * Every register returns to its reset value. Sequence numbers restart at 0,
   and ``STATUS`` reads 0 until a new command ends.
-* A pending snapshot is dropped, and ``STATS_SNAP[0]`` reads 0 after the
-  reset. The core may still copy the counters for a request made before edge 3.
-  Any such copy is over when the wait below ends, so the shadows hold either
-  the snapshot before the reset or that copy. The shadows are not reset.
+* A pending snapshot is dropped, whatever the state of the core, and
+  ``STATS_SNAP[0]`` reads 0 once the wait below is over. The core may still
+  copy the counters for a request made before edge 3, but any such copy is
+  over before the wait ends, so the shadows then hold either the snapshot
+  before the reset or that copy. The shadows are not reset.
 * The lookup path runs on without a break.
 * A command that was queued or in flight may still take effect. No status is
   returned for it, and its late status is never matched to a new sequence
   number.
 * From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``,
   reads of ``CMD_INFO`` and every access to ``STATS_SNAP`` and the shadows wait
-  (``hreadyout`` low) until the reset handshake with the core has ended. They
-  are served at once if the fabric side sees the core in reset. After the
-  wait, ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules, an
-  accepted command runs normally and an accepted snapshot is taken.
+  (``hreadyout`` low) until the reset handshake with the core has ended. If
+  the fabric side sees the core in reset, ``CMD_GO`` and ``CMD_INFO`` are
+  served at once, and an access to ``STATS_SNAP`` or a shadow gets ERROR,
+  because the snapshot handshake may still be settling. After the wait,
+  ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules, an accepted
+  command runs normally and an accepted snapshot is taken.
 
 A transfer held by that wait ends no later than 9 ``hclk`` periods plus 5
 ``clk`` periods after edge n, which is the 11th ``hclk`` edge after edge n at
@@ -423,6 +434,15 @@ At power-up both resets are applied. The block then starts with an empty table,
 sequence number 0 and the statistics counters at 0, and ``CMD_GO`` and
 ``STATS_SNAP`` writes get ERROR until ``CMD_INFO[16]`` is 1. The shadows are
 undefined until the first snapshot.
+
+A fabric reset drops a pending snapshot whatever the state of the core, and
+the rule of a core reset alone holds only while ``hresetn`` stays high. So a
+snapshot pending when both resets are applied, in either order or together,
+is dropped, no copy is made after both resets end, and the shadows hold the
+older snapshot or a copy made before the core's logic entered reset. While
+the fabric waits for the handshake after its reset and sees the core in
+reset, every ``STATS_SNAP`` and shadow access gets ERROR, also during a long
+``rst_n``.
 
 Ordering and collisions
 =======================
@@ -488,6 +508,7 @@ a snapshot and result transfers                The shadows hold the counts of
                                                statistics.
 a snapshot and ``rst_n``                       Completes, as in Resets.
 a snapshot and ``hresetn``                     Dropped, as in Resets.
+a snapshot and both resets                     Dropped, as in Both resets.
 a command and ``rst_n``                        ABORTED, as in Resets.
 a command and ``hresetn``                      May take effect, no status, as in
                                                Resets.

@@ -372,17 +372,26 @@ A snapshot is a four-phase handshake between the AHB slave and
 * the core lowers ``acknowledge`` when the synchronized request falls, and the
   snapshot is over when the slave sees it low.
 
+``acknowledge`` is not reset by the core reset. It falls only when the
+synchronized request is 0 or the fabric's reset indication is seen, and the
+core reset only blocks the copy.
+
 ``STATS_SNAP[0]`` is the request or the synchronized acknowledge. The shadows
 change only at a copy, a copy happens only while ``STATS_SNAP[0]`` is 1, and
 a shadow read then gets ERROR. The slave therefore reads the shadows through
 its read mux as held data, like a queue entry behind its pointer. The four-phase
-form makes each reset alone safe. A core reset clears ``acknowledge`` and the
-counters but not the request, so a pending snapshot is taken when the core
-leaves reset, and a finished one is never taken again. A fabric reset clears
-the request, and the core lowers ``acknowledge`` and stops copying as soon as
-it sees the fabric's reset indication, which is before the handshake of the
-two resets ends. The statistics accesses wait for that handshake after a fabric
-reset, like ``CMD_GO``, so no access sees a copy in progress.
+form makes each reset alone safe. A core reset clears the counters but neither
+the request nor ``acknowledge``. A copy made before the reset therefore stays
+final and its handshake can end during the reset, and a snapshot not yet
+copied is taken when the core's logic leaves reset. Had the core reset cleared
+``acknowledge``, the request still visible to the core would have been copied
+a second time (DR-23). A fabric reset clears the request, and the core lowers
+``acknowledge`` and stops copying as soon as it sees the fabric's reset
+indication, before the handshake of the two resets can end. After a fabric
+reset the statistics accesses wait for that handshake, like ``CMD_GO``, so no
+access sees a copy in progress. While the fabric sees the core in reset the
+handshake cannot end, because the core answers the indication only out of
+reset, and the statistics accesses then get ERROR instead of waiting (DR-24).
 
 The shadows have no reset and load through enable muxes, not behind a clock
 gate. A clock gate would need a tree of its own, while flops on enable muxes
