@@ -200,6 +200,9 @@ module flc_tb;
   logic [127:0] pool[$];
   logic [127:0] hot_pool[$];
   logic [127:0] script[$];             // keys sent in this order ahead of the pools
+  int stall_gap = 0;                   // keys from a stall to a pool key with two stale keys ahead (0 is off)
+  int keys_since_stall = 0;
+  logic [127:0] stale_pool[$];
 
   // RESET TRACKING
   int core_low = 0;                    // consecutive clk edges that sampled rst_n low
@@ -383,6 +386,13 @@ module flc_tb;
 
   function automatic logic [127:0] next_key();
     if (script.size() != 0) return script.pop_front();
+    if (stall_gap > 0 && hot_pool.size() != 0 && stale_pool.size() != 0 && pool.size() != 0) begin
+      keys_since_stall++;
+      if (keys_since_stall == stall_gap) return pool[random_range(STREAM_KEY, 0, pool.size() - 1)];
+      if (keys_since_stall >= stall_gap - 2 && keys_since_stall < stall_gap)
+        return stale_pool[random_range(STREAM_KEY, 0, stale_pool.size() - 1)];
+      return hot_pool[random_range(STREAM_KEY, 0, hot_pool.size() - 1)];
+    end
     if (burst_length > 0 && hot_pool.size() != 0 && pool.size() != 0) begin
       if (burst_count == 0) burst_limit = random_range(STREAM_KEY, burst_length - 3, burst_length + 3);
       burst_count++;
@@ -558,6 +568,7 @@ module flc_tb;
     if (traffic_on && key_valid && !key_ready && !core_lag && !core_quiet) begin
       key_stalls++;
       last_stall = cycle;
+      keys_since_stall = 1;
     end
     if (key_valid && key_ready) begin
       if (core_quiet) closed_port("key accepted");
@@ -1769,6 +1780,51 @@ module flc_tb;
       fail("update bunches: no key that waited two slots had its result held to the latency bound");
   endtask
 
+  // STASH UPDATES MEETING A GRANT
+  // With a lookup of its shard in every slot, a stash update waits for a free cycle and after four cycles
+  // asks for a grant. A key of another shard, sent a set number of keys after the stall of the command's
+  // slot, frees a cycle. Where that cycle comes just before the grant, the write sends the two misses ahead
+  // of it to the re-probe queue, and the grant pops the first in the cycle that the second is pushed. One
+  // key earlier, both misses wait in the queue. The gap is swept around eleven keys, the value that meets
+  // the grant in this design, because the cycles from a stall at the port to the shard's S0 register are
+  // not seen. The other keys hit, so that a result written under a wrong tag shows.
+  localparam int GRANT_GAPS[8] = '{10, 11, 12, 11, 9, 11, 13, 11};
+
+  task automatic grant_updates();
+    logic [127:0] keys[$];
+    int updates[$];
+    run_spread("grantset", 1'b0);
+    for (int s = 0; s < 8; s++) begin
+      pool.delete();
+      hot_pool.delete();
+      stale_pool.delete();
+      updates.delete();
+      foreach (case_key[i]) begin
+        if (case_section[i] == "grantset") begin
+          if (shard_of(case_key[i]) != s) pool.push_back(case_key[i]);
+          else if (case_code[i] == ST_INSERTED) hot_pool.push_back(case_key[i]);
+        end
+        if (case_section[i] == "grantmiss" && shard_of(case_key[i]) == s) stale_pool.push_back(case_key[i]);
+        if (case_section[i] == "grant" && shard_of(case_key[i]) == s) updates.push_back(i);
+      end
+      if (updates.size() == 0 || stale_pool.size() == 0) fail($sformatf("grant case: shard %0d has no updates or misses", s));
+      set_traffic(100, 1, 3, 0, 100);
+      wait_cycles(100);
+      foreach (updates[u]) begin
+        stall_gap = GRANT_GAPS[u % $size(GRANT_GAPS)];
+        issue_quiet(OP_INSERT, case_key[updates[u]], case_action[updates[u]], case_code[updates[u]]);
+        wait_cycles(100);
+        poll_statuses(1);
+      end
+      stall_gap = 0;
+      drain($sformatf("shard %0d grant updates", s));
+    end
+    collect(4000, "grant updates");
+    case_keys("grantset", "", keys);
+    case_keys("grantmiss", "", keys);
+    sweep(keys, "grant updates");
+  endtask
+
   task automatic run_commands();
     logic [127:0] keys[8];
     logic [127:0] key;
@@ -1851,6 +1907,7 @@ module flc_tb;
     foreach (keys[s]) local_keys.push_back(keys[s]);
     sweep(local_keys, "commands");
     update_bunches();
+    grant_updates();
   endtask
 
   task automatic run_backpressure();
@@ -2147,6 +2204,65 @@ module flc_tb;
     sweep(keys, $sformatf("stash cases, %s", section));
   endtask
 
+  // Each shard in turn, with its full closed pair and stash, looks up absent keys of the pair in about
+  // two cycles of three. The DELETEs and INSERTs of the pair then write its buckets and the stash in the
+  // free cycles, and each write makes the lookups in flight stale. The re-probe queue of four entries
+  // keeps them only because the engine holds its writes while the queue is not empty.
+  task automatic closed_pair_writes();
+    logic [127:0] keys[$];
+    logic [3:0] code;
+    for (int s = 0; s < 8; s++) begin
+      pool.delete();
+      hot_pool.delete();
+      keys.delete();
+      foreach (case_key[i])
+        if (case_section[i] == "closed" && shard_of(case_key[i]) == s) begin
+          keys.push_back(case_key[i]);
+          if (case_op[i] == "lookup") hot_pool.push_back(case_key[i]);
+        end
+      if (hot_pool.size() == 0) fail($sformatf("closed pair case: no lookups in shard %0d", s));
+      hot_pct = 100;
+      set_traffic(70, 1, 3, 0, 100);
+      wait_cycles(50);
+      // the key rate moves between commands, so that the free cycles meet the engine's steps differently
+      foreach (case_key[i])
+        if (case_section[i] == "closed" && case_op[i] != "lookup" && shard_of(case_key[i]) == s) begin
+          run_command(case_op[i] == "insert" ? OP_INSERT : OP_DELETE, case_key[i], case_action[i], case_code[i], code);
+          key_pct = key_pct == 80 ? 60 : key_pct + 10;
+        end
+      wait_cycles(50);
+      drain($sformatf("shard %0d closed pair writes", s));
+      sweep(keys, $sformatf("shard %0d closed pair", s));
+    end
+    hot_pct = 0;
+    pool.delete();
+    hot_pool.delete();
+  endtask
+
+  // Each shard deletes a key outside its closed pair and inserts it again, round after round, the
+  // eight shards taking turns. Every DELETE unblocks the full stash of the pair, whose twelve drains then
+  // fail one after another with one idle cycle between two. The gap from a round of DELETEs to its round
+  // of INSERTs grows by two cycles from one pair of rounds to the next, over one drain, so that some
+  // INSERT meets an idle cycle. The key port is quiet, which keeps the drains at a steady pace.
+  task automatic drain_windows();
+    logic [127:0] keys[$];
+    int order[8][$];
+    int rounds;
+    traffic_on = 1'b0;
+    run_spread("windowset", 1'b0);
+    foreach (case_key[i]) if (case_section[i] == "window") order[shard_of(case_key[i])].push_back(i);
+    rounds = 0;
+    foreach (order[s]) if (order[s].size() > rounds) rounds = order[s].size();
+    for (int round = 0; round < rounds; round++) begin
+      foreach (order[s]) if (round < order[s].size()) issue_case(order[s][round]);
+      wait_cycles(2 * (round / 2));
+    end
+    collect(4000, "drain windows");
+    case_keys("windowset", "", keys);
+    case_keys("fill", "", keys);
+    sweep(keys, "drain windows");
+  endtask
+
   task automatic run_stash();
     logic [127:0] keys[$];
 
@@ -2178,6 +2294,12 @@ module flc_tb;
 
     // one kickout into a slot freed by a DELETE, with the stash full
     stash_stage("kickout", 1'b0, 0, "kickout");
+
+    // quick writes of a closed pair among lookups that go stale
+    closed_pair_writes();
+
+    // commands among failing drains
+    drain_windows();
     sweep(keys, "stash cases");
   endtask
 

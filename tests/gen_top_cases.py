@@ -25,6 +25,7 @@ class Case:
         self.lines = []
         self.shards = {}
         self.free = {}
+        self.closed = {}
 
     def shard(self, number):
         if number not in self.shards:
@@ -111,10 +112,11 @@ def chain(case, section, shard, length, spare, check=True):
 def stash_one(case, shard, section):
     """Fills one bucket pair of the shard, pushes one more key into its stash and returns that key."""
     a, b = case.bucket(shard, 0), case.bucket(shard, 1)
+    before = {key for key, _, place in case.shard(shard).entries() if place[0] == "stash"}
     for _ in range(4):
         case.insert(section, case.key(shard, a, b), code=ST_INSERTED)
     case.insert(section, case.key(shard, a, b), code=ST_STASHED)
-    stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash"]
+    stashed = [key for key, _, place in case.shard(shard).entries() if place[0] == "stash" and key not in before]
     if len(stashed) != 1:
         raise AssertionError(f"{section} leaves no single key in the stash of shard {shard}")
     return stashed[0]
@@ -301,6 +303,7 @@ def stash_fill(case, shard):
     """A closed bucket pair: four keys in slots, a full stash, FULL, then updates, deletes and a drain."""
     model = case.shard(shard)
     a, b = case.bucket(shard, 0), case.bucket(shard, 1)
+    case.closed[shard] = (a, b)
     keys = [case.insert("fill", case.key(shard, a, b), code=ST_INSERTED) for _ in range(4)]
     keys += [case.insert("fill", case.key(shard, a, b), code=ST_STASHED) for _ in range(STASH_DEPTH)]
     refused = case.key(shard, a, b)
@@ -429,6 +432,44 @@ def loop(case, shard):
         raise AssertionError("loop case leaves its stash entry in the stash")
 
 
+def closed_writes(case, shard):
+    """DELETE and INSERT of a slot key of the closed pair, eight times, among absent keys of the pair.
+
+    The DELETE lets a stash entry drain into the freed slot, and the INSERT walks the full pair and
+    stashes its last victim, so the engine writes both buckets and the stash in quick steps and every
+    write makes the lookups of the pair in flight stale.
+    """
+    model = case.shard(shard)
+    a, b = case.closed[shard]
+    for _ in range(6):
+        case.lookup("closed", case.key(shard, a, b))
+    for _ in range(8):
+        key = [key for key, _, place in model.entries() if place[:3] in (("slot", 0, a), ("slot", 1, b))][0]
+        case.delete("closed", key, code=ST_DELETED)
+        if len(model.drain_all()) != 1:
+            raise AssertionError("closed pair: the DELETE does not let exactly one stash entry drain")
+        case.insert("closed", key, code=ST_STASHED)
+
+
+WINDOW_ROUNDS = 14
+
+
+def drain_windows(case, shard, rounds):
+    """A stored key outside the closed pair, deleted and inserted again, round after round.
+
+    Every DELETE of a slot unblocks the twelve stash entries of the full pair, whose drains then fail one
+    after another, and the next commands arrive among them.
+    """
+    model = case.shard(shard)
+    stored = case.key(shard, case.bucket(shard, 0), case.bucket(shard, 1))
+    case.insert("windowset", stored, code=ST_INSERTED)
+    for _ in range(rounds):
+        case.delete("window", stored, code=ST_DELETED)
+        if model.drain_all() or model.stash_count() != STASH_DEPTH:
+            raise AssertionError("window case: a stash entry of the closed pair drains")
+        case.insert("window", stored, code=ST_INSERTED)
+
+
 def stash_cases(seed):
     case = Case(seed)
     for shard in range(SHARDS):
@@ -445,7 +486,12 @@ def stash_cases(seed):
     for shard in range(SHARDS):
         for _ in range(4):
             case.lookup("miss", case.key(shard))
-    case.write("top_stash.txt", "Walk, walk limit, stash, drain and stashed-key cases in every shard.")
+    for shard in range(SHARDS):
+        closed_writes(case, shard)
+    for shard in range(SHARDS):
+        drain_windows(case, shard, WINDOW_ROUNDS)
+    case.write("top_stash.txt", "Walk, walk limit, stash, drain and stashed-key cases in every shard, "
+               "then writes and failing drains around each full pair.")
 
 
 # HASH CASES
@@ -488,17 +534,26 @@ def hash_cases(seed):
 # COMMAND CASES
 
 BUNCH_SHARDS = (2, 3, 5, 6)
+GRANT_UPDATES = 8
 
 
 def command_cases(seed):
     """A full bucket pair and a stashed key in each of four shards, then an update of each stashed key.
 
-    A stash write makes every miss of its shard in flight stale, whatever buckets the miss has.
+    A stash write makes every miss of its shard in flight stale, whatever buckets the miss has. Every
+    shard then gets one more full pair and stashed key, with updates of that key one at a time and
+    absent keys of the shard.
     """
     case = Case(seed)
     for shard in BUNCH_SHARDS:
         case.insert("bunch", stash_one(case, shard, "bunchset"), code=ST_UPDATED)
-    case.write("top_commands.txt", "Stashed keys in four shards, updated in bunches among their misses.")
+    for shard in range(SHARDS):
+        stashed = stash_one(case, shard, "grantset")
+        for _ in range(GRANT_UPDATES):
+            case.insert("grant", stashed, code=ST_UPDATED)
+        for _ in range(4):
+            case.lookup("grantmiss", case.key(shard))
+    case.write("top_commands.txt", "Stashed keys in every shard, updated in bunches and one by one among misses.")
 
 
 def reset_cases(name, seed, shard, length, description):
