@@ -417,7 +417,9 @@ served once the reset is over.
   served at once, and an access to ``STATS_SNAP`` or a shadow gets ERROR,
   because the snapshot handshake may still be settling. After the wait,
   ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules, an accepted
-  command runs normally and an accepted snapshot is taken.
+  command runs normally and an accepted snapshot is taken. A transfer that
+  gets ERROR for its address, its size or a write to a read-only register
+  (a shadow write, for example) gets it at once and does not wait.
 
 A transfer held by that wait ends no later than 9 ``hclk`` periods plus 5
 ``clk`` periods after edge n, which is the 11th ``hclk`` edge after edge n at

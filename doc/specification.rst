@@ -358,7 +358,11 @@ the result transfer (``res_valid`` and ``res_ready``) and ``res_src`` at the
 port edge and counts it one edge later, so that ``res_ready``, which arrives
 360 ps into the cycle, meets one gate and one flop rather than the enables of
 144 counter flops. There are three 48-bit counters (exact, wildcard and no
-hit), reset by the core reset.
+hit), reset by the core reset. Each counter (``flc_stats_counter``) is four
+12-bit chunks. A chunk counts when every chunk below it is all ones, and each
+lower chunk keeps that fact in a flop of its own, so a carry never ripples
+through more than 12 bits in a cycle. A plain 48-bit increment missed the
+800 ps period at SS by about 240 ps in synthesis.
 
 A snapshot is a four-phase handshake between the AHB slave and
 ``flc_stats``:
@@ -736,14 +740,19 @@ Top run                      Checks
 ``commands``                 eight back-to-back commands to eight shards with late status
                              reads, back-to-back commands on one key, and stash updates
                              in four shards released together among their misses, so
-                             that keys wait two slots behind re-probes and commands
+                             that keys wait two slots behind re-probes and commands,
+                             and stash updates in every shard whose write lands one
+                             slot before the grant it asked for, so that the re-probe
+                             queue is pushed and popped in the same cycle
 ``shards``                   lookups alternating between shards with different actions
                              and tags, and a designed collision for every bucket bit of
                              both hashes
 ``reprobe``                  misses on buckets that the engine is writing, with each
                              shard hot in turn
 ``stash``                    stash fill, drain, deletes, walks that meet their path,
-                             in all eight shards at once
+                             in all eight shards at once, then quick writes of each
+                             full pair among lookups that go stale, and commands that
+                             arrive between two failing drains
 ``random``                   random traffic and commands against the reference model
 ===========================  ==========================================================
 
@@ -751,17 +760,80 @@ The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Both benches pass every run. Sign-off's mutant draw catches 27 of 30 and 16 of
-20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. Some
-survivors can show at no port: the bucket version bits, which no output reads,
-path entries that are rewritten before they are read (the shard's survivor 90
-marks one more path entry when a walk ends on a full bucket, and every walk
-clears the path before it reads it), a clock gate's inverted
-clock on an entry that is written once per lookup, and an address reloaded with
-the value it holds. Others are open and want sharper runs: a re-probe queue push
-and pop in the same cycle whose phantom entry re-probes an absent key, a command
-that reaches an engine in the one idle cycle between two stash drains, and the
-engine's write requests in shards that the top bench drives lightly.
+Both benches pass every run. Sign-off's mutant draw catches 29 of 30 and 16 of
+20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. No
+survivor changes a result, a status or the table contents:
+
+* The bucket version bits (the shard's survivors 10 and 20) are read only to
+  form their own next value, so a version that is not incremented, or a bit
+  stuck high, shows at no port.
+* The shard's survivor 90 marks one more path entry when a walk ends on a full
+  bucket, and every walk clears the path before it reads it.
+* The top's survivor 99 records path entry 0 also when the first bucket of a
+  walk has a free slot. A walk starts only when the probe has found both
+  buckets full, and the engine, their only writer, has not changed them since,
+  so that read never finds a free slot.
+* The top's survivor 104 steps the address of the clear after reset without
+  waiting for its SRAM cycle. Nothing else uses a shard's memories during the
+  clear, because the top sends no key, command or grant until every shard has
+  finished it, so the cycle is always granted.
+* The top's survivor 14 inverts the clock of the gate that stores the exact
+  result of buffer entry 14, which then stores it half a cycle early. The
+  entry is read only from the edge that sets its done flag, and every tag
+  receives exactly one exact result, so the early store is never seen.
+* The top's survivors 98 and 109 make the engine's reads wait for the same
+  permission as its writes, and 109 also lets the stash write of an UPDATE or
+  DELETE of a stashed key go while a re-probe is pending. Reads change
+  nothing, so a command only ends a few cycles later. A re-probe that this
+  stash write makes stale is queued again and answered under its tag, and in
+  every run the queue still held at most two entries. This specification
+  fixes no command duration, so the bench cannot tell these mutants from the
+  design without a cycle-exact model of the engine.
+
+A stash select that moves to the next drain entry when a pending command starts
+(the top's mutant 101) is proved equivalent when the proof ends within its
+time, and stays a survivor otherwise. Every command sets the select before it
+uses it. The sharper runs of ``commands`` and ``stash`` catch the re-probe
+queue's phantom entry (11), the command in the idle cycle between two stash
+drains (24) and a stuck engine write request that overflows the re-probe queue
+(110). They are tuned to this design's timing: the grant case sweeps the key
+gap by two keys either way around the 11 keys from a stall to the shard, and
+the drain case moves in whole ``hclk`` steps over part of the 27-cycle drain.
+
+Release 1.1 runs the same twelve runs on the patched bench
+(``tb/flc_tb_stats.svh`` holds its statistics model and cases). The bench
+keeps the counts of every result class at each ``clk`` edge, and every run
+ends with a snapshot whose shadows must equal the counts of one edge between
+the end of the ``STATS_SNAP`` write and the read that returns bit 0 as 0. The
+shadows are then read again and must not change. The statistics cases lie in
+the runs that the review of the hit statistics names:
+
+* ``ahb``: the register map and reset values of ``STATS_SNAP`` and the shadows,
+  every new ERROR case with a check that it changes nothing, accesses right
+  behind a ``STATS_SNAP`` write, shadow reads while a snapshot is pending,
+  back-to-back snapshots, and no snapshot without a write while results
+  stream;
+* ``core_reset``: ``rst_n`` of 1, 3 and 30 cycles at 22 points through a
+  snapshot, which must copy the same counts for every width (DR-23), both
+  resets with a snapshot pending in three orders (DR-25), and statistics
+  accesses in the first cycle after ``rst_n``;
+* ``fabric_reset``: ``hresetn`` at 17 points through a snapshot, and in the
+  clear after ``rst_n`` with a snapshot pending at 8 delays (DR-24);
+* ``fabric_reset_transfer``: a ``STATS_SNAP`` read, a ``STATS_SNAP`` write and
+  a shadow read in the first cycle after ``hresetn``, with and without a
+  snapshot pending (DR-26);
+* ``shards`` counts each result class alone, ``reprobe`` takes snapshots on
+  counts that carry into the second chunk (4,096 to 12,288), and
+  ``backpressure``, ``random`` and ``stash`` take snapshots while results
+  stream.
+
+No run reaches bit 32 of a counter, which takes 2^32 results (3.4 s of
+line-rate traffic), and no test-only preset is added to the design. The
+counter is instead proved equal to a plain 48-bit counter for every
+reachable state, by k-induction with SymbiYosys (``tests/stats_counter.sby``,
+make target ``eco-counter-proof``). The proof fails when a chunk's carry flag
+is set one count late. Mutants in the high counter bits therefore survive the
+bench and are covered by the proof.
 
 Project scripts cover the rest, each through a make target and each seen to
 fail on a bad input:
