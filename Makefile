@@ -459,6 +459,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 -O ci-release ci-eco
 
 ci-eco: eco-design
+	$(CLEAN_MAKE) eco-counter-proof
 	signoff run signoff/jhelum_flc_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jhelum_flc_eco \
 	  -j $(THREADS)
 

@@ -832,8 +832,13 @@ line-rate traffic), and no test-only preset is added to the design. The
 counter is instead proved equal to a plain 48-bit counter for every
 reachable state, by k-induction with SymbiYosys (``tests/stats_counter.sby``,
 make target ``eco-counter-proof``). The proof fails when a chunk's carry flag
-is set one count late. Mutants in the high counter bits therefore survive the
-bench and are covered by the proof.
+is set one count late, and when the top chunk's carry flag is read as 0.
+
+On the patched design sign-off's draw catches 28 of 30 and 16 of 20 in control
+logic. Two survivors lie in the high counter bits (the top chunk's carry flag
+stuck at 0, and bit 42 of the wildcard counter stuck at 0), which the proof
+covers. The other four are the early gate clock, the read permission, the walk
+start and the clear address given above.
 
 Project scripts cover the rest, each through a make target and each seen to
 fail on a bad input:

@@ -1,4 +1,5 @@
-include = ["signoff/jhelum_flc.limits.toml", "signoff/jhelum_flc.sources.toml", "signoff/jhelum_flc.common.toml"]
+include = ["signoff/jhelum_flc.limits.toml", "signoff/jhelum_flc.sources.toml", "signoff/jhelum_flc.common.toml",
+  "signoff/jhelum_flc_eco.frozen.toml"]
 name = "jhelum_flc_eco"
 design = "$eco/design.json"
 patience = 4
@@ -17,8 +18,13 @@ gds = "$eco/jhelum_flc/6_final.gds"
 [frozen]
 start = "build/jhelum_flc/6_final.odb"
 keep = ["ports", "pin_order", "pins", "outline", "placement"]
-except = []
 reason = "the cells listed were used only by the registers whose next state the statistics change, and the ECO removes them"
+
+# The removed cells and the bounds on cells added and removed are generated from the
+# ECO's own patch (signoff/jhelum_flc_eco.frozen.toml, make eco-frozen).
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # STATISTICS CROSSINGS
 [[crossing]]
@@ -28,5 +34,5 @@ reason = "the snapshot request and acknowledge are levels of a four-phase handsh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stats.*_shadow_reg*"]
-reason = "the shadows change only at a copy, which happens only while the synchronised handshake shows a snapshot pending, and a shadow read is refused while it does"
+from = ["u_stats.*_shadow[*]_reg"]
+reason = "the shadows change only at a copy, which happens only while the synchronized handshake shows a snapshot pending, and a shadow read is refused while it does"

@@ -1,0 +1,142 @@
+import json
+import os
+import shutil
+import sys
+import time
+
+import openroad as ord
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import incremental  # noqa: E402
+import patch_netlist as eco  # noqa: E402
+
+build = os.environ["BUILD"]
+start = time.time()
+# The design keeps no reference to its technology, so both are held here.
+tech = Tech()
+design = Design(tech)
+record = {"log": []}
+
+
+def log(line):
+    print(f"eco_repair: {line}", flush=True)
+    record["log"].append(line)
+
+
+def finish():
+    record["seconds"] = round(time.time() - start)
+    with open(f"{build}/eco_repair.json", "w") as file:
+        json.dump(record, file, indent=1)
+        file.write("\n")
+
+
+# PATCHED TOP
+for stale in ("5_2_route_drc.rpt",):
+    if os.path.exists(f"{build}/{stale}"):
+        os.remove(f"{build}/{stale}")
+session = incremental.Session(design, None, log)
+tcl = session.tcl
+tcl("source flow/common.tcl")
+tcl("source flow/route_common.tcl")
+tcl(f"load_corners {build}/5_1_patch.odb")
+tcl(f"read_parasitics {build}/5_1_patch.spef")
+tcl("set ::clock_tree_built 1")
+tcl("read_constraints")
+tcl(f"set_dont_use {{{os.environ['DONT_USE']}}}")
+block = ord.get_db_block()
+session.block = block
+top_layer = os.environ["TOP_ROUTING_LAYER"]
+tcl(f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}")
+record["before"] = session.slacks()
+record["electrical_before"] = session.electrical_misses()
+log(f"before repair: {record['before']}, {record['electrical_before']} slew and capacitance misses")
+
+# NOTHING TO MEND
+# The patched database stands as it is, and the ECO stage after it finds nothing to do.
+met = all(slacks[0] >= 0 and slacks[2] >= 0 for slacks in record["before"].values())
+if met and record["electrical_before"] == 0:
+    for extension in ("odb", "spef"):
+        shutil.copyfile(f"{build}/5_1_patch.{extension}", f"{build}/5_2_route.{extension}")
+    if os.path.exists(f"{build}/5_1_patch_drc.rpt"):
+        shutil.copyfile(f"{build}/5_1_patch_drc.rpt", f"{build}/5_2_route_drc.rpt")
+    with open(f"{build}/5_1_patch.rpt") as file:
+        text = file.read()
+    with open(f"{build}/5_2_route.rpt", "w") as file:
+        file.write(text + "repair not run: timing met and no slew or capacitance miss\n")
+    record["added"] = []
+    record["after"] = record["before"]
+    log("timing met and no slew or capacitance miss, no repair")
+    finish()
+    sys.exit(0)
+
+# REPAIR
+# Every cell of the patched top is held, so that repair only adds buffers and no released
+# cell changes size or place. The buffers' own nets have no parasitics until extraction
+# (EST-0027), and the ECO margins cover them.
+places = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in block.getInsts()
+          if not eco.is_fill(inst)}
+pins = session.pins()
+for inst in block.getInsts():
+    inst.setDoNotTouch(True)
+tcl("global_route -start_incremental")
+if record["electrical_before"]:
+    tcl("repair_design")
+tcl(f"repair_timing -setup -setup_margin {os.environ['ECO_SETUP_MARGIN']}")
+tcl(f"repair_timing -hold -hold_margin {os.environ['ECO_HOLD_MARGIN']}")
+for inst in block.getInsts():
+    inst.setDoNotTouch(False)
+added = [inst for inst in block.getInsts() if inst.getName() not in places and not eco.is_fill(inst)]
+changed = [name for name, place in places.items()
+           if block.findInst(name) is None or (block.findInst(name).getLocation(), block.findInst(name).getOrient()) != place]
+if changed:
+    raise SystemExit(f"eco_repair: repair changed {len(changed)} cells that it should have held, {changed[0]} first")
+log(f"repair added {len(added)} cells")
+
+# PLACEMENT
+# Each buffer goes into the fill nearest to where repair put it.
+rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * block.getDbUnitsPerMicron()))
+reach = round(float(os.environ["ECO_REACH"]) * block.getDbUnitsPerMicron())
+wanted = {inst.getName(): eco.center(inst) for inst in added}
+for inst in added:
+    inst.setPlacementStatus("NONE")
+for inst in added:
+    if not rows.place(inst, wanted[inst.getName()], reach):
+        raise SystemExit(f"eco_repair: no room for {inst.getName()} within the reach")
+locked = []
+added_names = set(wanted)
+for inst in block.getInsts():
+    if inst.getName() not in added_names and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+fill = os.environ["DECAP_CELLS"].split() + os.environ["FILL_CELLS"].split()
+tcl(f"filler_placement -prefix ECO_FILL_ {{{' '.join(fill)}}}")
+tcl("global_connect")
+tcl("check_placement -verbose")
+moved = [name for name, place in places.items()
+         if (block.findInst(name).getLocation(), block.findInst(name).getOrient()) != place]
+if moved:
+    raise SystemExit(f"eco_repair: {len(moved)} cells moved, {moved[0]} first")
+
+# ROUTE
+rerouted = session.reroute(pins)
+arguments = f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -output_drc {build}/5_2_route_drc.rpt -verbose 1"
+violations, antennas = session.route(arguments, f"{build}/5_2_route_antennas.rpt")
+
+# The database is written before extraction, which drops the router's patches.
+tcl(f"write_db {build}/5_2_route.odb")
+tcl(f"extract {build}/5_2_route.spef")
+tcl("set ::clock_tree_built 1")
+tcl("read_constraints")
+record["after"] = session.slacks()
+record["added"] = [[inst.getName(), inst.getMaster().getName()] for inst in added]
+record["fill_removed"] = rows.removed
+record["nets_rerouted"] = len(rerouted)
+record["access_nets"] = session.access_nets
+tcl(f"write_route_report 5_2_route [dict create \"repair cells added\" {len(added)} "
+    f"\"detailed route violations\" {violations} \"antenna violations\" {antennas}]")
+log(f"after repair: {record['after']}")
+finish()
