@@ -269,3 +269,13 @@ Area is standard cells without SRAMs.
      - 0
      - CELLAREA
      - `top routing <top_route.rst>`_
+   * - E1
+     - jhelum_flc
+     - ECO of the hit statistics on the released top, rebuilt from empty with the figures of T13; patch stage placed 306 new flops on 45 leaves with no released cell moved; route, repair and sign-off not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `hit statistics ECO <eco_stats.rst>`_

@@ -2,13 +2,20 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: release 1.0, at commit 1e0ec8a.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. The release run is `make signoff` on a clean checkout, which rebuilt the shard (S11 again) and the top (T13) from the committed files. It was restarted as fixes that it brought up landed, and its sign-off of the top, two own checks and the hand-off were finished by hand on the same databases (`runs/signoff_runs.rst`).
+**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, and its sign-off on the ECO'd top has not been run (see Release 1.1 below).
+
+## Releases
+
+| Release | Commit | Content | Sign-off | How to build |
+|---|---|---|---|---|
+| 1.0 | 1e0ec8a | the flow cache: eight shards S11 and the top T13, RTL to GDS and hand-off views | SIGNOFF PASS at both levels, also with `--release` (`runs/signoff_runs.rst`) | `git checkout 1e0ec8a && make signoff`; on later commits `make signoff` still builds the same databases, because release 1.0's RTL and scripts are frozen |
+| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run on an ECO'd top | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
 The routed top of run T13 with the routed S11 shard in each of the eight places: two rows of four shards, the south row mirrored, and the top's logic in the spine between them (key input register and hash at the west end, issue brown, AHB slave and command logic purple over the centre channel that carries the AHB pins, result buffer dark blue at the east end). Inside each shard the six SRAMs (grey), the stash (green), both ways, the re-probe queue and the insert engine. Drawn by `make picture-routed`.
 
-## Targets and results
+## Release 1.0: targets and results
 
 Each figure names the run that made it; `runs/runs.rst` lists the runs, and their records name the commits they were built from. S11 and T13 are the release run's levels, from commit 0598fb5 for the flow and e544ed8 for the top's floorplan check (`runs/signoff_runs.rst`). Figures that rest on the fakerams' typical-only timing and power views are estimates, which sign-off notes for every path that touches an SRAM.
 
@@ -37,13 +44,35 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | S11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | T13 |
 
+## Release 1.1: hit statistics as an ECO
+
+Software reads three 48-bit counters of merged results by class (exact, wildcard, no hit) through a coherent snapshot: a `STATS_SNAP` write, a poll until bit 0 is 0, then six shadow words at 0x028 to 0x03C. The specification (Hit statistics, Engineering change) and the interface give the whole behaviour, including each reset in the middle of a snapshot. The design review's section on the hit statistics (DR-23 to DR-27) came before the RTL, and each row names the bench run that covers it.
+
+The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. The top's own ECO and final stages then run on the result.
+
+| Item | Result | Run |
+|---|---|---|
+| Patched bench, 12 runs | pass; 957.6 lookups per 1000 cycles, latency 11 cycles | `signoff run signoff/jhelum_flc_eco.toml --only lock,design,bench,coverage,mutants` on the patch of 31953b1 |
+| Coverage, patched | 99.4% of lines, 98.4% of branches | same |
+| Mutants, patched | 28 of 30, 16 of 20 in control logic; the two in the high counter bits are caught by the counter proof | same, and `make eco-counter-proof` |
+| Netlist difference | 5,579 endpoints compared, 38 changed (`hrdata[31:0]`, `hreadyout`, `hresp`, `u_ahb.data_write`, `u_ahb.held_bad`, `u_ahb.phase[1:0]`), 306 flops added, none removed | `make LEVEL=jhelum_flc eco-diff` |
+| Released top rebuilt from empty | same figures as T13: +20.5 ps setup at SS, +4.2 ps hold at FF after the final stage | `make signoff` from an empty build on 96421df |
+| ECO on the routed top | open: not finished in this session | `make LEVEL=jhelum_flc eco-final` |
+| ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
+
+What is open for release 1.1: the patch and route of the real routed top, its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The ECO's scripts ran through placement on a top built against placed shard views, where no released cell moved and 263 released cells were replaced by 1,679 new ones, but not yet on the released top.
+
+## Build time
+
+A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
+
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, integration notes and review table;
 - the Python reference model and both Murphi models (`make model`, outside CI);
 - the whole RTL of both levels, frozen as described below, with three changes after the freeze (DR-17, DR-18 to DR-21, and DR-22);
-- both benches, with sign-off's coverage and mutant bars met at both levels, and coverage and mutants in CI;
+- both benches, with sign-off's coverage and mutant bars met at both levels, and coverage and mutants in CI. Sharper `commands` and `stash` runs of the top bench (after release 1.0) raise the top's draw from 27 to 29 of 30; every remaining survivor at both levels has a written reason in the specification (Verification) why no port shows it;
 - both levels from RTL to GDS and their hand-off views, each with SIGNOFF PASS, rebuilt by `make signoff` from the committed files;
 - the ECO stage (`flow/eco.tcl`): it mends a hold miss first by higher-threshold twins, which change no wire, so on T12 it closed FF hold without a detailed route; on S11 and T13 it had nothing to mend;
 - the project's own checks on the final levels, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the floorplans (`make check`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
@@ -70,16 +99,18 @@ The RTL is frozen at commit b0db75f. The last changes before it came from the cl
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | release 1.1: the patch `stats.patch`, the ECO's make stages (`eco.mk`) and its scripts |
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), KLayout, Verilator 5, Icarus Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI).
+The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), KLayout, Verilator 5, Icarus Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The protocol models need rumur (`make model`, outside CI). The counter proof of release 1.1 needs SymbiYosys (`sby`) with Yices.
 
 ## Commands
 
-- Test (what CI runs): `make ci`. It runs the reference model's tests, the function checks of both levels with coverage and mutants, the shard through placement with its floorplan check and early sign-off, and the scan shift through the placed shard's chains. The top is then synthesized against views of that placed shard and gets its own early sign-off on the netlist. The views take their parasitics from placement, so they are estimates, and they are kept under `build/ci/flow` apart from the routed build.
+- Test (what CI runs): `make ci`. Beside the checks of release 1.0 it applies the ECO's patch to a copy, proves the statistics counter and runs the patched design's function checks with coverage and mutants. It runs the reference model's tests, the function checks of both levels with coverage and mutants, the shard through placement with its floorplan check and early sign-off, and the scan shift through the placed shard's chains. The top is then synthesized against views of that placed shard and gets its own early sign-off on the netlist. The views take their parasitics from placement, so they are estimates, and they are kept under `build/ci/flow` apart from the routed build.
 - Everything, from the committed files to GDS, hand-off views, sign-off and the project's own checks: `make signoff`
 - A level to GDS and its hand-off views: `make LEVEL=flc_shard handoff`, `make LEVEL=jhelum_flc handoff` (stages: `synth`, `floorplan`, `place`, `cts`, `route`, `final`)
 - Floorplan and scan check of a placed level: `make LEVEL=flc_shard check`, `make LEVEL=jhelum_flc check`
 - Own checks of the final levels: `make LEVEL=flc_shard scan`, `make LEVEL=jhelum_flc scan`, `make LEVEL=jhelum_flc flat`, `make clock-share`, `make LEVEL=jhelum_flc sources`, `make LEVEL=jhelum_flc ir-study`, `make xcheck`, `make slvt`
+- Release 1.1 ECO: `make LEVEL=jhelum_flc eco-source eco-synth eco-diff eco-route eco-repair eco-final eco-abstract`, the sign-off list `make LEVEL=jhelum_flc eco-frozen`, the counter proof `make eco-counter-proof`, own checks `make eco-check eco-scan eco-flat eco-ir-study eco-xcheck eco-slvt` and views `make LEVEL=jhelum_flc eco-handoff`
 - Protocol models: `make model`
