@@ -1,8 +1,8 @@
 # Release 1.1 adds the hit statistics to the routed top of release 1.0 as an ECO. The
 # frozen RTL and flow stay as they are. The patch is applied to a copy of the sources, the
 # copy is synthesized as the top is, and the difference is patched into the released
-# routed database, which is then routed incrementally and goes through the top's own ECO
-# and final stages.
+# routed database, which is then routed incrementally, repaired with the released cells
+# held, and goes through the top's own ECO and final stages.
 ECO_PATCH ?= eco/stats.patch
 ECO = build/eco
 ECO_SOURCE = $(ECO)/source
@@ -55,7 +55,9 @@ eco-counter-proof: eco-source
 # Every register's next state, output port and shard input of the released synthesis is
 # compared with the new synthesis by a proof on its cone (Yosys equiv_simple, kit cells
 # from Liberty), because ABC maps unchanged logic anew. Registers keep their names.
-ECO_THREADS = 6
+# The detailed router's first pass reroutes every net of the top, patched or not (43 min
+# on six threads in the first trial of the patch), so the ECO's OpenROAD stages get twelve.
+ECO_THREADS = 12
 ECO_LIBERTY = $(patsubst %.gz,%,$(addprefix $(ECO_BUILD)/lib/,$(notdir $(filter %.gz,$(SYNTH_LIBS)))))
 eco-diff: eco-synth
 	@$(STAGE) $(ECO_BUILD)/eco_diff.json "$(YOSYS_VERSION) $(OPENROAD_VERSION)" \
@@ -82,7 +84,7 @@ eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
 	  eco/route.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \
 	  $(ECO_BUILD)/1_2_synth.odb $(ECO_BUILD)/eco_diff.json -- \
-	  eco/timed.sh $(ECO_BUILD)/5_1_patch.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) $(ECO_PLACE_ENV) \
+	  eco/timed.sh $(ECO_BUILD)/5_1_patch.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) $(ECO_PLACE_ENV) \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) eco/route.py \
 	  $(RELEASE_BUILD)/6_final.odb $(ECO_BUILD)/1_2_synth.odb $(ECO_BUILD)/eco_diff.json
 	@cat $(ECO_BUILD)/5_1_patch.rpt | grep -v '^ \|^-\|^$$' | head -n 6
@@ -95,7 +97,7 @@ eco-repair: eco-route
 	@$(STAGE) $(ECO_BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS) DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN)" \
 	  eco/repair.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(ECO_BUILD)/5_1_patch.odb \
 	  $(ECO_BUILD)/5_1_patch.spef -- \
-	  eco/timed.sh $(ECO_BUILD)/5_2_route.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) $(ECO_PLACE_ENV) \
+	  eco/timed.sh $(ECO_BUILD)/5_2_route.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) $(ECO_PLACE_ENV) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) eco/repair.py
 	@cat $(ECO_BUILD)/5_2_route.rpt | grep -v '^ \|^-\|^$$' | head -n 6

@@ -68,6 +68,7 @@ class Patch:
         self.net_map = {}
         self.shared = 0
         self.ties = 0
+        self.dead_nets = set()
 
     # LEAVES
     # A leaf of a new cone is found in the released block by its driver: a register by
@@ -139,7 +140,16 @@ class Patch:
                         dead.append(upstream.getName())
                 self.removed.append((inst.getName(), inst.getMaster().getName()))
                 odb.dbInst_destroy(inst)
-            odb.dbNet_destroy(net)
+            self.dead_nets.add(net.getName())
+
+    # The emptied nets are destroyed only once the incremental global route has ended.
+    # Destroyed while it watched them, the router crashed in global_route -end_incremental
+    # (signal 11 in updateDirtyRoutes).
+    def destroy_dead_nets(self):
+        for name in sorted(self.dead_nets):
+            net = self.block.findNet(name)
+            if net is not None and not net.getITerms() and not net.getBTerms():
+                odb.dbNet_destroy(net)
 
     # COPY OF THE NEW CONES
     # A net is the released net that computes it (leaf or proved match), or the output of

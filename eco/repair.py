@@ -32,11 +32,13 @@ def finish():
 
 
 # PATCHED TOP
-for stale in ("5_2_route_drc.rpt",):
-    if os.path.exists(f"{build}/{stale}"):
-        os.remove(f"{build}/{stale}")
+# A marker list left by an earlier run would be read by the ECO stage as this one's.
+if os.path.exists(f"{build}/5_2_route_drc.rpt"):
+    os.remove(f"{build}/5_2_route_drc.rpt")
 session = incremental.Session(design, None, log)
 tcl = session.tcl
+# openroad -python leaves the -threads option unused, and the router then runs on one thread.
+tcl(f"set_thread_count {os.environ['ECO_THREADS']}")
 tcl("source flow/common.tcl")
 tcl("source flow/route_common.tcl")
 tcl(f"load_corners {build}/5_1_patch.odb")

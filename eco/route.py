@@ -34,6 +34,8 @@ if os.path.exists(f"{build}/5_1_patch_drc.rpt"):
     os.remove(f"{build}/5_1_patch_drc.rpt")
 session = incremental.Session(design, None, log)
 tcl = session.tcl
+# openroad -python leaves the -threads option unused, and the router then runs on one thread.
+tcl(f"set_thread_count {os.environ['ECO_THREADS']}")
 tcl("source flow/common.tcl")
 tcl("source flow/route_common.tcl")
 tcl(f"load_corners {released_odb}")
@@ -137,6 +139,7 @@ elapsed("placement")
 
 # ROUTE
 rerouted = session.reroute(pins)
+patch.destroy_dead_nets()
 elapsed("global route")
 arguments = f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -output_drc {build}/5_1_patch_drc.rpt -verbose 1"
 violations, antennas = session.route(arguments, f"{build}/5_1_patch_antennas.rpt")
