@@ -77,9 +77,12 @@ ECO_DENSITY = 0.6
 ECO_BIN = 5.4
 ECO_REACH = 60
 ECO_LEAF_ADDED = 8
-ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS \
+# The new cones are repaired on placement estimates before the route, with this setup
+# margin for the difference to extracted wires, and the top's hold margin.
+ECO_PLACE_SETUP_MARGIN = 30
+ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
   SCAN_CHAINS SCAN_ENABLE TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC SDC_MODE
-ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED,$(name)="$($(name))")
+ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE,$(name)="$($(name))")
 eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
 	  eco/route.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \

@@ -1,5 +1,6 @@
 import fnmatch
 import json
+import os
 import sys
 
 import odb
@@ -616,6 +617,102 @@ def enable_nets(block, port, flops):
     if not nets:
         fail(f"no net of {port} drives a flop")
     return nets
+
+
+# TIMING OF THE NEW CONES
+# Repair runs on placement estimates with every released cell, and every net without a pin
+# on a new cell, held: only the patch's own cells change size and only its own nets get
+# buffers. A cell that repair added or resized then goes back into the fill nearest to
+# where repair left it, as the patch's cells did, and detailed placement legalises it with
+# every other cell locked.
+def repair_new_cones(session, block, patch, rows, reach, log):
+    tcl = session.tcl
+    tcl("estimate_parasitics -placement")
+    tcl("set ::clock_tree_built 1")
+    tcl("read_constraints")
+    tcl(f"set_dont_use {{{os.environ['DONT_USE']}}}")
+    # The endpoints judged are the new flops and every flop whose data a new cell drives.
+    endpoints = set()
+    for inst in block.getInsts():
+        if is_flop(inst):
+            data = inst.findITerm("D")
+            net = data.getNet() if data is not None else None
+            source = driver(net) if net is not None else None
+            if inst.getName() in patch.added_names or (source is not None and source.getInst().getName() in patch.added_names):
+                endpoints.add(inst.getName() + "/D")
+    tcl("set ::eco_cone_pins [get_pins {" + " ".join(sorted(endpoints)) + "}]")
+    if int(tcl("llength $::eco_cone_pins")) != len(endpoints):
+        fail(f"{len(endpoints)} endpoints of the new cones, of which timing found {tcl('llength $::eco_cone_pins')}")
+
+    def slacks():
+        figures = {}
+        for corner, kind in (("slow", "max"), ("fast", "min")):
+            ends = tcl(f"find_timing_paths -to $::eco_cone_pins -path_delay {kind} -corner {corner} -group_path_count 1")
+            values = [float(tcl(f"get_property {end} slack")) for end in ends.split()]
+            figures[f"{corner} {'setup' if kind == 'max' else 'hold'}"] = round(min(values), 1) if values else None
+        return figures
+
+    held = []
+    for inst in block.getInsts():
+        if inst.getName() not in patch.added_names and not inst.isDoNotTouch():
+            inst.setDoNotTouch(True)
+            held.append(inst)
+    for net in block.getNets():
+        if net.isSpecial() or net.isDoNotTouch():
+            continue
+        if not any(iterm.getInst().getName() in patch.added_names for iterm in net.getITerms()):
+            net.setDoNotTouch(True)
+            held.append(net)
+    masters = {inst.getName(): inst.getMaster().getName() for inst in patch.added}
+    released = {inst.getName() for inst in block.getInsts() if inst.getName() not in patch.added_names}
+    record = {"endpoints": len(endpoints), "before": slacks()}
+    log(f"new cones on placement estimates before repair: {record['before']} ps at {len(endpoints)} endpoints")
+    # Released paths read worse on placement estimates than on their routed wires (some
+    # hundreds of endpoints missed setup by up to 165 ps in a trial), and repair would spend
+    # itself on them: for the repair alone, every endpoint outside the new cones is a
+    # false path. The exception is taken away again before routing.
+    tcl("set ::eco_cone {}; foreach pin $::eco_cone_pins { dict set ::eco_cone [get_full_name $pin] 1 }")
+    tcl("set ::eco_other {}; foreach pin [sta::endpoints] { if {![dict exists $::eco_cone [get_full_name $pin]]} { lappend ::eco_other $pin } }")
+    log(f"repair judges {len(endpoints)} endpoints and holds {tcl('llength $::eco_other')} others as false paths")
+    tcl("set_false_path -to $::eco_other")
+    tcl("repair_design")
+    tcl(f"repair_timing -setup -setup_margin {os.environ['ECO_PLACE_SETUP_MARGIN']}")
+    tcl(f"repair_timing -hold -hold_margin {os.environ['HOLD_MARGIN']}")
+    tcl("unset_path_exceptions -to $::eco_other")
+    for item in held:
+        item.setDoNotTouch(False)
+
+    # The patch's cells as repair left them.
+    patch.added = [inst for inst in block.getInsts()
+                   if inst.getName() not in released and not is_fill(inst)]
+    patch.added_names = {inst.getName() for inst in patch.added}
+    resized = [inst for inst in patch.added if inst.getName() in masters and inst.getMaster().getName() != masters[inst.getName()]]
+    buffers = [inst for inst in patch.added if inst.getName() not in masters]
+    gone = [name for name in masters if name not in patch.added_names]
+    wanted = {inst.getName(): center(inst) for inst in resized + buffers}
+    for inst in resized + buffers:
+        inst.setPlacementStatus("NONE")
+    for inst in resized + buffers:
+        if not rows.place(inst, wanted[inst.getName()], reach):
+            fail(f"no room for {inst.getName()} within the reach after repair")
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() not in wanted and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    tcl("estimate_parasitics -placement")
+    record.update({
+        "after": slacks(),
+        "resized": len(resized),
+        "buffers_added": [[inst.getName(), inst.getMaster().getName()] for inst in buffers],
+        "removed": gone,
+    })
+    log(f"repair resized {len(resized)} new cells, added {len(buffers)} buffers and removed {len(gone)} new cells")
+    log(f"new cones on placement estimates after repair: {record['after']} ps")
+    return record
 
 
 def read_json(path):

@@ -121,6 +121,16 @@ for entry in os.environ["SCAN_CHAINS"].split():
     domain, ports = entry.split(":")
     chain_ports[domain] = [int(port) for port in ports.split(",")]
 summary["chains"] = eco.stitch(block, patch, chain_ports, log)
+elapsed("scan")
+
+# TIMING OF THE NEW CONES BEFORE ROUTING
+# The detailed router reroutes the whole top, so timing is mended here, on placement
+# estimates, and the top is routed once. Every released cell and every net without a pin
+# on a new cell is held: only the new cones are sized and buffered. In a trial of the
+# patch, the 48-bit counters' carry chains missed setup at the slow corner by up to
+# 152 ps before this repair.
+summary["repair"] = eco.repair_new_cones(session, block, patch, rows, reach, log)
+elapsed("repair")
 
 # FILL AND SUPPLIES
 fill = os.environ["DECAP_CELLS"].split() + os.environ["FILL_CELLS"].split()
