@@ -45,11 +45,17 @@ top_build=$!
   step xcheck clean_make xcheck
 ) &
 shard_checks=$!
-wait $top_build $shard_checks
+wait $top_build
 
-# SIGN-OFF OF RELEASE 1.0, BESIDE THE ECO OF RELEASE 1.1
-# The IR study takes its loads from the top's sign-off, and the hand-off its currents
-# from the IR study.
+# ECO OF RELEASE 1.1
+# It needs only the released top, so it starts as soon as the top is built.
+step eco-abstract clean_make eco-design eco-abstract &
+eco_build=$!
+
+# SIGN-OFF OF RELEASE 1.0, BESIDE THE ECO
+# The top's sign-off reads the shard's for its levels check. The IR study takes its loads
+# from the top's sign-off, and the hand-off its currents from the IR study.
+wait $shard_checks
 (
   step top-signoff signoff run signoff/jhelum_flc.toml -j "$threads"
   step top-check clean_make LEVEL=jhelum_flc check
@@ -61,8 +67,10 @@ wait $top_build $shard_checks
   step top-handoff clean_make LEVEL=jhelum_flc handoff
 ) &
 release_checks=$!
+
+# SIGN-OFF OF RELEASE 1.1
+wait $eco_build
 (
-  step eco-abstract clean_make eco-design eco-abstract
   step eco-signoff signoff run signoff/jhelum_flc_eco.toml -j "$threads"
   step eco-check clean_make LEVEL=jhelum_flc eco-check
   step eco-scan clean_make eco-scan
