@@ -8,7 +8,7 @@ ECO = build/eco
 ECO_SOURCE = $(ECO)/source
 ECO_BUILD = $(ECO)/jhelum_flc
 RELEASE_BUILD = build/jhelum_flc
-ECO_TARGETS = eco-source eco-synth eco-diff eco-route eco-repair eco-final eco-abstract eco-frozen eco-counter-proof
+ECO_TARGETS = eco-source eco-synth eco-diff eco-route eco-repair eco-final eco-abstract eco-frozen eco-counter-proof eco-picture
 
 .PHONY: $(ECO_TARGETS)
 
@@ -140,6 +140,15 @@ eco-final: eco-repair
 # this build's patch and are committed.
 eco-frozen: eco-final
 	cp $(ECO_BUILD)/frozen.toml signoff/jhelum_flc_eco.frozen.toml
+
+# PICTURE
+# The ECO'd top with the routed shards, as make picture-routed draws the released one; the
+# statistics logic has a colour of its own.
+eco-picture:
+	openroad -python -exit -no_init scripts/layout_boxes.py build/flc_shard/6_final.odb $(ECO_BUILD)/6_final_flc_shard.boxes
+	openroad -python -exit -no_init scripts/layout_boxes.py $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.boxes
+	python3 scripts/layout_picture.py $(ECO_BUILD)/6_final.boxes $(ECO_BUILD)/6_final.png 900 \
+	  --block flc_shard=$(ECO_BUILD)/6_final_flc_shard.boxes --title "$(PICTURE_RUNS)"
 
 # HAND-OFF VIEWS
 # The bumps and grid are the released top's.

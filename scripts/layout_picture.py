@@ -29,9 +29,11 @@ groups = [
     ("AHB and commands", r"^(u_ahb|u_command|u_command_queue|u_status_queue|u_core_reset|u_fabric_reset)\.|"
      r"^(fabric_|core_|clear_done|hrdata|hreadyout|hresp)", 0x9467bd),
     ("result buffer", r"^(u_result\.|res_|return_|release_|key_ready|wc_ready)", 0x1a2a6c),
+    ("hit statistics (1.1)", r"^u_stats\.", 0xd4a017),
     ("other", r".", 0x7f7f7f),
 ]
-# The first six groups are the shard's own, the next four the top's.
+# The first six groups are the shard's own, the next five the top's (the last of them
+# only in the ECO of release 1.1).
 shard_groups = 6
 other = len(groups) - 1
 sram_colour = 0xb8c4d6
