@@ -74,15 +74,18 @@ eco-diff: eco-synth
 # the release build), so that the new flops spread over the leaves near their group.
 ECO_PLACE ?= *count*:u_result. *transfer*:u_result. *:u_ahb.
 ECO_DENSITY = 0.6
+# Signal pins per square micron of a bin, at most: the released top has 10.8 in nine bins of
+# ten (315 pins in a 5.4 um bin), and the patch may fill a bin to 12.
+ECO_PIN_DENSITY = 12
 ECO_BIN = 5.4
 ECO_REACH = 60
 ECO_LEAF_ADDED = 8
 # The new cones are repaired on placement estimates before the route, with this setup
 # margin for the difference to extracted wires, and the top's hold margin.
 ECO_PLACE_SETUP_MARGIN = 30
-ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
+ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
   SCAN_CHAINS SCAN_ENABLE TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC SDC_MODE
-ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE,$(name)="$($(name))")
+ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE,$(name)="$($(name))")
 eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
 	  eco/route.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \

@@ -287,12 +287,20 @@ class Patch:
 # PLACEMENT
 # New cells go into the fill of the rows, nearest to a target, and never onto a released
 # cell. Only the fill under a new cell is removed. A bin's cell area is held to a
-# density limit, so that the patch does not pack a corner of the spine solid.
+# density limit, so that the patch does not pack a corner of the spine solid, and its
+# signal pins to a pin density limit (pins per square micron), because the small cells of
+# the read mux filled bins by the AHB slave to 571 pins under the area limit alone, more
+# than any bin of the released top (505), and the detailed route then kept thousands of
+# M2 shorts.
 class Rows:
-    def __init__(self, block, density, bin_size):
+    def __init__(self, block, density, bin_size, pin_density=None):
         self.block = block
         self.density = density
         self.bin = bin_size
+        micron = block.getDbUnitsPerMicron()
+        self.pin_limit = None if pin_density is None else pin_density * (bin_size / micron) ** 2
+        self.pins = {}
+        self.taken = {}
         self.used = {}
         self.rows = {}
         self.fill = {}
@@ -306,7 +314,7 @@ class Rows:
                 x, y = inst.getLocation()
                 self.fill.setdefault(y, []).append(inst)
             elif not inst.getMaster().isBlock() and inst.getPlacementStatus() != "NONE":
-                self.add_area(inst.getBBox())
+                self.add_cell(inst)
         self.gaps = {}
         for y, insts in self.fill.items():
             insts.sort(key=lambda inst: inst.getLocation()[0])
@@ -333,13 +341,36 @@ class Rows:
         for key, area in self.bins(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
             self.used[key] = self.used.get(key, 0) + area
 
-    def fits(self, x, y, width, height):
+    def add_cell(self, inst):
+        box = inst.getBBox()
+        self.add_area(box)
+        x, y = center(inst)
+        key = (int(x // self.bin), int(y // self.bin))
+        count = len(signal_pins(inst))
+        self.pins[key] = self.pins.get(key, 0) + count
+        self.taken[inst.getName()] = (box.xMin(), box.yMin(), box.xMax(), box.yMax(), key, count)
+
+    # A cell that is placed again or removed (after repair) gives back its area and pins.
+    def remove_cell(self, name):
+        if name not in self.taken:
+            return
+        x0, y0, x1, y1, key, count = self.taken.pop(name)
+        for bin_key, area in self.bins(x0, y0, x1, y1):
+            self.used[bin_key] -= area
+        self.pins[key] -= count
+
+    def fits(self, x, y, width, height, pins=0):
+        if self.pin_limit is not None:
+            key = (int((x + width / 2) // self.bin), int((y + height / 2) // self.bin))
+            if self.pins.get(key, 0) + pins > self.pin_limit:
+                return False
         return all(self.used.get(key, 0) + area <= self.density * self.bin * self.bin
                    for key, area in self.bins(x, y, x + width, y + height))
 
     def place(self, inst, target, reach):
         master = inst.getMaster()
         width, height = master.getWidth(), master.getHeight()
+        pins = len(signal_pins(inst))
         best = None
         # Rows nearest the target first. A row further away than the best cost so far
         # cannot do better.
@@ -362,7 +393,7 @@ class Rows:
                 if x < x0:
                     continue
                 cost = abs(x + width / 2 - target[0]) + rise
-                if (best is None or cost < best[0]) and self.fits(x, y, width, height):
+                if (best is None or cost < best[0]) and self.fits(x, y, width, height, pins):
                     best = (cost, x, y, orient)
         if best is None:
             return False
@@ -371,7 +402,7 @@ class Rows:
         inst.setLocation(int(x), int(y))
         inst.setPlacementStatus("PLACED")
         self.take(y, int(x), int(x + width), self.rows[y][1])
-        self.add_area(inst.getBBox())
+        self.add_cell(inst)
         return True
 
     def take(self, y, x0, x1, padding):
@@ -652,20 +683,9 @@ def repair_new_cones(session, block, patch, rows, reach, log):
             figures[f"{corner} {'setup' if kind == 'max' else 'hold'}"] = round(min(values), 1) if values else None
         return figures
 
-    held = []
-    for inst in block.getInsts():
-        if inst.getName() not in patch.added_names and not inst.isDoNotTouch():
-            inst.setDoNotTouch(True)
-            held.append(inst)
-    for net in block.getNets():
-        if net.isSpecial() or net.isDoNotTouch():
-            continue
-        if not any(iterm.getInst().getName() in patch.added_names for iterm in net.getITerms()):
-            net.setDoNotTouch(True)
-            held.append(net)
     masters = {inst.getName(): inst.getMaster().getName() for inst in patch.added}
     released = {inst.getName() for inst in block.getInsts() if inst.getName() not in patch.added_names}
-    record = {"endpoints": len(endpoints), "before": slacks()}
+    record = {"endpoints": len(endpoints), "before": slacks(), "rounds": []}
     log(f"new cones on placement estimates before repair: {record['before']} ps at {len(endpoints)} endpoints")
     # Released paths read worse on placement estimates than on their routed wires (some
     # hundreds of endpoints missed setup by up to 165 ps in a trial), and repair would spend
@@ -674,38 +694,69 @@ def repair_new_cones(session, block, patch, rows, reach, log):
     tcl("set ::eco_cone {}; foreach pin $::eco_cone_pins { dict set ::eco_cone [get_full_name $pin] 1 }")
     tcl("set ::eco_other {}; foreach pin [sta::endpoints] { if {![dict exists $::eco_cone [get_full_name $pin]]} { lappend ::eco_other $pin } }")
     log(f"repair judges {len(endpoints)} endpoints and holds {tcl('llength $::eco_other')} others as false paths")
-    tcl("set_false_path -to $::eco_other")
-    tcl("repair_design")
-    tcl(f"repair_timing -setup -setup_margin {os.environ['ECO_PLACE_SETUP_MARGIN']}")
-    tcl(f"repair_timing -hold -hold_margin {os.environ['HOLD_MARGIN']}")
-    tcl("unset_path_exceptions -to $::eco_other")
-    for item in held:
-        item.setDoNotTouch(False)
 
-    # The patch's cells as repair left them.
-    patch.added = [inst for inst in block.getInsts()
-                   if inst.getName() not in released and not is_fill(inst)]
-    patch.added_names = {inst.getName() for inst in patch.added}
+    # Placing the repaired cells again can undo some of the repair, so it runs in rounds
+    # until the new cones meet setup on the estimates, at most three.
+    rounds = int(os.environ.get("ECO_REPAIR_ROUNDS", "3"))
+    for round_number in range(1, rounds + 1):
+        held = []
+        for inst in block.getInsts():
+            if inst.getName() not in patch.added_names and not inst.isDoNotTouch():
+                inst.setDoNotTouch(True)
+                held.append(inst)
+        for net in block.getNets():
+            if net.isSpecial() or net.isDoNotTouch():
+                continue
+            if not any(iterm.getInst().getName() in patch.added_names for iterm in net.getITerms()):
+                net.setDoNotTouch(True)
+                held.append(net)
+        round_masters = {inst.getName(): inst.getMaster().getName() for inst in patch.added}
+        tcl("set_false_path -to $::eco_other")
+        tcl("repair_design")
+        tcl(f"repair_timing -setup -setup_margin {os.environ['ECO_PLACE_SETUP_MARGIN']}")
+        tcl(f"repair_timing -hold -hold_margin {os.environ['HOLD_MARGIN']}")
+        tcl("unset_path_exceptions -to $::eco_other")
+        for item in held:
+            item.setDoNotTouch(False)
+
+        # The patch's cells as repair left them.
+        patch.added = [inst for inst in block.getInsts()
+                       if inst.getName() not in released and not is_fill(inst)]
+        patch.added_names = {inst.getName() for inst in patch.added}
+        resized = [inst for inst in patch.added
+                   if inst.getName() in round_masters and inst.getMaster().getName() != round_masters[inst.getName()]]
+        buffers = [inst for inst in patch.added if inst.getName() not in round_masters]
+        for name in round_masters:
+            if name not in patch.added_names:
+                rows.remove_cell(name)
+        wanted = {inst.getName(): center(inst) for inst in resized + buffers}
+        for inst in resized:
+            rows.remove_cell(inst.getName())
+        for inst in resized + buffers:
+            inst.setPlacementStatus("NONE")
+        for inst in resized + buffers:
+            if not rows.place(inst, wanted[inst.getName()], reach):
+                fail(f"no room for {inst.getName()} within the reach after repair")
+        locked = []
+        for inst in block.getInsts():
+            if inst.getName() not in wanted and inst.getPlacementStatus() == "PLACED":
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+        tcl("estimate_parasitics -placement")
+        after = slacks()
+        record["rounds"].append({"resized": len(resized), "buffers": len(buffers), "after": after})
+        log(f"repair round {round_number}: {len(resized)} cells resized, {len(buffers)} added, then {after} ps")
+        if after["slow setup"] is None or after["slow setup"] >= 0:
+            break
+
     resized = [inst for inst in patch.added if inst.getName() in masters and inst.getMaster().getName() != masters[inst.getName()]]
     buffers = [inst for inst in patch.added if inst.getName() not in masters]
     gone = [name for name in masters if name not in patch.added_names]
-    wanted = {inst.getName(): center(inst) for inst in resized + buffers}
-    for inst in resized + buffers:
-        inst.setPlacementStatus("NONE")
-    for inst in resized + buffers:
-        if not rows.place(inst, wanted[inst.getName()], reach):
-            fail(f"no room for {inst.getName()} within the reach after repair")
-    locked = []
-    for inst in block.getInsts():
-        if inst.getName() not in wanted and inst.getPlacementStatus() == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    tcl("detailed_placement")
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
-    tcl("estimate_parasitics -placement")
     record.update({
-        "after": slacks(),
+        "after": after,
         "resized": len(resized),
         "buffers_added": [[inst.getName(), inst.getMaster().getName()] for inst in buffers],
         "removed": gone,

@@ -97,7 +97,8 @@ log(f"repair added {len(added)} cells")
 
 # PLACEMENT
 # Each buffer goes into the fill nearest to where repair put it.
-rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * block.getDbUnitsPerMicron()))
+rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * block.getDbUnitsPerMicron()),
+                float(os.environ["ECO_PIN_DENSITY"]))
 reach = round(float(os.environ["ECO_REACH"]) * block.getDbUnitsPerMicron())
 wanted = {inst.getName(): eco.center(inst) for inst in added}
 for inst in added:

@@ -74,7 +74,8 @@ leaves = eco.leaf_nets(block, patch.new_flops)
 added_limit = int(os.environ["ECO_LEAF_ADDED"])
 total_limits = {port: max(count for _, _, count, _ in candidates) for port, candidates in leaves.items()}
 log("largest leaf by clock: " + ", ".join(f"{port} {limit} sinks" for port, limit in sorted(total_limits.items())))
-rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * patch.micron))
+rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * patch.micron),
+                float(os.environ["ECO_PIN_DENSITY"]))
 reach = round(float(os.environ["ECO_REACH"]) * patch.micron)
 flop_places = {}
 summary["clock_nets"] = {}
