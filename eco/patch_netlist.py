@@ -650,6 +650,25 @@ def enable_nets(block, port, flops):
     return nets
 
 
+# Cells that repair added or resized go into the fill nearest to where repair left them,
+# and detailed placement legalises them with every other cell locked.
+def place_again(block, rows, insts, reach, tcl):
+    wanted = {inst.getName(): center(inst) for inst in insts}
+    for inst in insts:
+        inst.setPlacementStatus("NONE")
+    for inst in insts:
+        if not rows.place(inst, wanted[inst.getName()], reach):
+            fail(f"no room for {inst.getName()} within the reach after repair")
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() not in wanted and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+
+
 # TIMING OF THE NEW CONES
 # Repair runs on placement estimates with every released cell, and every net without a pin
 # on a new cell, held: only the patch's own cells change size and only its own nets get
@@ -729,22 +748,9 @@ def repair_new_cones(session, block, patch, rows, reach, log):
         for name in round_masters:
             if name not in patch.added_names:
                 rows.remove_cell(name)
-        wanted = {inst.getName(): center(inst) for inst in resized + buffers}
         for inst in resized:
             rows.remove_cell(inst.getName())
-        for inst in resized + buffers:
-            inst.setPlacementStatus("NONE")
-        for inst in resized + buffers:
-            if not rows.place(inst, wanted[inst.getName()], reach):
-                fail(f"no room for {inst.getName()} within the reach after repair")
-        locked = []
-        for inst in block.getInsts():
-            if inst.getName() not in wanted and inst.getPlacementStatus() == "PLACED":
-                inst.setPlacementStatus("LOCKED")
-                locked.append(inst)
-        tcl("detailed_placement")
-        for inst in locked:
-            inst.setPlacementStatus("PLACED")
+        place_again(block, rows, resized + buffers, reach, tcl)
         tcl("estimate_parasitics -placement")
         after = slacks()
         record["rounds"].append({"resized": len(resized), "buffers": len(buffers), "after": after})

@@ -100,21 +100,7 @@ log(f"repair added {len(added)} cells")
 rows = eco.Rows(block, float(os.environ["ECO_DENSITY"]), round(float(os.environ["ECO_BIN"]) * block.getDbUnitsPerMicron()),
                 float(os.environ["ECO_PIN_DENSITY"]))
 reach = round(float(os.environ["ECO_REACH"]) * block.getDbUnitsPerMicron())
-wanted = {inst.getName(): eco.center(inst) for inst in added}
-for inst in added:
-    inst.setPlacementStatus("NONE")
-for inst in added:
-    if not rows.place(inst, wanted[inst.getName()], reach):
-        raise SystemExit(f"eco_repair: no room for {inst.getName()} within the reach")
-locked = []
-added_names = set(wanted)
-for inst in block.getInsts():
-    if inst.getName() not in added_names and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+eco.place_again(block, rows, added, reach, tcl)
 fill = os.environ["DECAP_CELLS"].split() + os.environ["FILL_CELLS"].split()
 tcl(f"filler_placement -prefix ECO_FILL_ {{{' '.join(fill)}}}")
 tcl("global_connect")
