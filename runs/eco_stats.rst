@@ -2,7 +2,8 @@ ECO of the hit statistics (E1)
 ==============================
 
 Release 1.1 adds the hit statistics to the routed top of release 1.0 as an ECO.
-This record covers what ran of it. The ECO's sign-off was not reached.
+This record covers what ran of it. The ECO's sign-off was not reached: the
+detailed route of the patched top did not converge (below).
 
 Patched design
 --------------
@@ -66,12 +67,74 @@ largest leaf of ``clk`` had 16 before, of ``hclk`` 18). The counters and the
 transfer flops are placed around the result buffer (centre at 390.0 um), the
 rest around the AHB slave (261.4 um).
 
+Pre-route repair
+----------------
+
+The first trial of the patch stage timed the new cones on placement estimates
+before routing (a copy of ``eco/route.py`` stopped after the scan stitching).
+The 48-bit counters' chunk carries, mapped by ABC as chains of OR3x1 and
+buffers, missed setup at SS by up to 151.8 ps (``u_stats.u_wildcard_count.
+value[47]`` from ``u_stats.transfer_source[0]``, with the launching leaf 73 ps
+later than the capturing one), and the shadow copies by up to 93.1 ps; hold at
+FF had +16.7 ps. Since the detailed router reroutes the whole top (below), a
+repair after routing would cost a second full route. ``eco/route.py`` now
+repairs the new cones before the route: every released cell, and every net
+with no pin on a new cell, is held; for the repair alone every endpoint outside
+the new cones (13,949 of them, which read up to 165 ps worse on placement
+estimates than on their routed wires) is a false path, which is taken away
+again afterwards; repaired cells are placed again into the fill.
+
+In run E1 (commit 3e74a99, below) one round of this repair took the new cones
+from -151.8 ps to +25.6 ps at SS (repair resized 90 cells, 86 of them to a
+lower threshold, and inserted 13 buffers) and hold at FF to +18.0 ps, on placement estimates.
+
+Route of the patched top (E1)
+-----------------------------
+
+``make signoff`` on a clean checkout of fd2ebdb (the ECO scripts of 3e74a99),
+over the build of 96421df, where every stage of release 1.0 was up to date:
+
+* release 1.0's sign-off and own checks all passed again in 88 minutes (shard
+  sign-off 575 s, top sign-off 2,555 s, top scan 561 s, flat timing 1,042 s,
+  IR study 361 s, the others under two minutes each);
+* the ECO's patch stage gave the figures above: 261 released cells removed,
+  1,679 added (306 flops), no released cell moved, 2,496 nets to route again;
+* the incremental global route of those nets took about 25 minutes;
+* the detailed route on 12 threads rerouted the whole top in its first pass,
+  as the released top's own route does (347,724 um of wire against 303,635 um
+  for T13). It stopped twice with DRT-1231 (no access point) on the scan enable
+  pins of released flops that the patch did not touch
+  (``u_command_queue.entry[307]_reg/SE`` at once, ``res_action[2]_reg/SE`` in
+  the third pass), and each stop cost a restart from the first pass. The third
+  start left 17,976, 6,156, 5,441, 4,095, 3,741, 3,576, 3,369, 3,234 and 3,195
+  violations after passes 0 to 8, about 25 minutes a pass; T13's own route went
+  7,284, 1,065, 817, 15 and then 0. Most are M2 shorts and end-of-line
+  keep-outs (871 and 696 after pass 4), with 180 M1 spacing violations.
+
+The route does not converge. The cause read from the patch stage's database:
+the density limit counts cell area only, and the small cells of the read mux
+and the address decode by the AHB slave filled bins of 5.4 um to 571 signal
+pins (up to 81 new cells in one bin), where the released top's busiest bin has
+505 and nine bins in ten have at most 315. Since then, ``eco/route.py`` holds
+each bin also to 12 signal pins per square micron (``ECO_PIN_DENSITY``), a
+re-placed cell gives back the area and pins of its old place, and the
+pre-route repair runs in up to three rounds of repair and re-placement. On the
+patch stage of the released top (not routed) the busiest bin then has 349 pins
+and the new cones reach +29.4 ps at SS after three rounds (-40.5 ps and
+-1.0 ps after the first two; 112 cells resized, 24 buffers), with hold at FF
++18.1 ps.
+
+The frozen list in ``signoff/jhelum_flc_eco.frozen.toml`` (the 261 removed
+cells, cells_added at most 2,747 and cells_removed at most 261) was computed
+from that patch stage's database by the rule of ``eco/report.py``; the ECO's
+final stage compares it with what ``eco/report.py`` writes from a finished
+build and says so where they differ.
+
 Not run
 -------
 
-The incremental route, repair, final stage and GDS of the ECO'd top, the ECO's
-sign-off (also with ``--release``), the own checks on the ECO'd top, its
+A route of the patched top that ends without violations, and everything after
+it: the repair after routing, the final stage and GDS of the ECO'd top, the
+ECO's sign-off (also with ``--release``), the own checks on the ECO'd top, its
 hand-off views, and the count of hold buffers on it (the released top has 3,423
-from its tree stage). ``signoff/jhelum_flc_eco.frozen.toml`` still has an empty
-exception list and no bounds on the cells added and removed, because
-``make eco-frozen`` writes them from a finished ECO build.
+from its tree stage). The route with the pin density limit has not run.

@@ -2,14 +2,14 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, and its sign-off on the ECO'd top has not been run (see Release 1.1 below).
+**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, but the detailed route of the patched top did not converge in run E1, so the ECO'd top and its sign-off do not exist yet (see Release 1.1 below).
 
 ## Releases
 
 | Release | Commit | Content | Sign-off | How to build |
 |---|---|---|---|---|
 | 1.0 | 1e0ec8a | the flow cache: eight shards S11 and the top T13, RTL to GDS and hand-off views | SIGNOFF PASS at both levels, also with `--release` (`runs/signoff_runs.rst`) | `git checkout 1e0ec8a && make signoff`; on later commits `make signoff` still builds the same databases, because release 1.0's RTL and scripts are frozen |
-| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run on an ECO'd top | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
+| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the patched top's detailed route kept about 3,200 violations (run E1), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -48,7 +48,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 
 Software reads three 48-bit counters of merged results by class (exact, wildcard, no hit) through a coherent snapshot: a `STATS_SNAP` write, a poll until bit 0 is 0, then six shadow words at 0x028 to 0x03C. The specification (Hit statistics, Engineering change) and the interface give the whole behaviour, including each reset in the middle of a snapshot. The design review's section on the hit statistics (DR-23 to DR-27) came before the RTL, and each row names the bench run that covers it.
 
-The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. The top's own ECO and final stages then run on the result.
+The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. Before the route, the new cones are repaired on placement estimates with every released cell held, because the detailed router reroutes the whole top and a repair after it would cost a second route. The top's own ECO and final stages then run on the result.
 
 | Item | Result | Run |
 |---|---|---|
@@ -57,14 +57,17 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | Mutants, patched | 28 of 30, 16 of 20 in control logic; the two in the high counter bits are caught by the counter proof | same, and `make eco-counter-proof` |
 | Netlist difference | 5,579 endpoints compared, 38 changed (`hrdata[31:0]`, `hreadyout`, `hresp`, `u_ahb.data_write`, `u_ahb.held_bad`, `u_ahb.phase[1:0]`), 306 flops added, none removed | `make LEVEL=jhelum_flc eco-diff` |
 | Released top rebuilt from empty | same figures as T13: +20.5 ps setup at SS, +4.2 ps hold at FF after the final stage | `make signoff` from an empty build on 96421df |
-| ECO on the routed top | open: not finished in this session | `make LEVEL=jhelum_flc eco-final` |
+| Patch of the released routed top | 261 released cells removed, 1,679 added (306 flops on 45 leaf nets of the released tree, chains 8 to 11 longer by 84, 139, 80 and 3 flops), no released cell moved | E1, `make LEVEL=jhelum_flc eco-route` on 3e74a99 |
+| New cones before the route, placement estimates | setup at SS from -151.8 ps to +25.6 ps after repair (90 cells resized, 13 buffers), hold at FF +18.0 ps | E1 |
+| Detailed route of the patched top | open: does not converge; 3,195 violations after the ninth pass (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins | E1, `runs/eco_stats.rst` |
+| Patch with a pin density limit | busiest bin 349 pins, new cones +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); not yet routed | patch stage of e8c3109 |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
-What is open for release 1.1: the patch and route of the real routed top, its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The ECO's scripts ran through placement on a top built against placed shard views, where no released cell moved and 263 released cells were replaced by 1,679 new ones, but not yet on the released top.
+What is open for release 1.1: a route of the patched top without violations (the next run is the one with the pin density limit of e8c3109), its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two.
 
 ## Build time
 
-A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
+A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. With every stage of release 1.0 up to date, `make signoff` on fd2ebdb ran release 1.0's sign-off and own checks again in 88 minutes, all passing (run E1). The ECO does not fit the six hours that a session allows for the whole run: its detailed route reroutes the whole top in every pass (about 25 minutes a pass on 12 threads, as long as T13's own route), and in E1 the incremental global route took 25 minutes and the detailed route ran past three hours without converging. `make signoff` now starts the ECO as soon as the released top is built, beside the shard's sign-off and checks. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
 
 ## What is closed and what is open
 
