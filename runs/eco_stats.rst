@@ -106,16 +106,25 @@ over the build of 96421df, where every stage of release 1.0 was up to date:
   pins of released flops that the patch did not touch
   (``u_command_queue.entry[307]_reg/SE`` at once, ``res_action[2]_reg/SE`` in
   the third pass), and each stop cost a restart from the first pass. The third
-  start left 17,976, 6,156, 5,441, 4,095, 3,741, 3,576, 3,369, 3,234 and 3,195
-  violations after passes 0 to 8, about 25 minutes a pass; T13's own route went
-  7,284, 1,065, 817, 15 and then 0. Most are M2 shorts and end-of-line
+  start left 17,976, 6,156, 5,441, 4,095, 3,741, 3,576, 3,369, 3,234, 3,195,
+  3,100, 3,051 and 3,034 violations after passes 0 to 11, about 25 minutes a
+  pass, and ended at 20:49 with 3,034 and no antenna violation; T13's own route
+  went 7,284, 1,065, 817, 15 and then 0. Most are M2 shorts and end-of-line
   keep-outs (871 and 696 after pass 4), with 180 M1 spacing violations.
+* extracted, with those violations still in the wires (``5_1_patch.rpt``):
+  setup at SS -67.6 ps (shadow copies, ``u_stats.miss_shadow[9]``) and -48.3 ps
+  on ``hrdata[4]`` from the AHB inputs, hold at FF -4.2 ps
+  (``u_result.wildcard_hold_action[3]``), setup at FF +163.3 ps, hold at SS
+  +3.3 ps. The run was stopped there, before the repair after routing.
 
 The route does not converge. The cause read from the patch stage's database:
 the density limit counts cell area only, and the small cells of the read mux
 and the address decode by the AHB slave filled bins of 5.4 um to 571 signal
 pins (up to 81 new cells in one bin), where the released top's busiest bin has
-505 and nine bins in ten have at most 315. Since then, ``eco/route.py`` holds
+505 and nine bins in ten have at most 315. The router's markers agree: 1,398
+of the 3,034 lie in five tiles of 10.8 um between x 248 and 270 um and y 151
+and 184 um by the AHB slave, where those bins are, and 197 more in the tile at
+x 356 um among the counters. Since then, ``eco/route.py`` holds
 each bin also to 12 signal pins per square micron (``ECO_PIN_DENSITY``), a
 re-placed cell gives back the area and pins of its old place, and the
 pre-route repair runs in up to three rounds of repair and re-placement. On the

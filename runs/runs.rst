@@ -271,7 +271,7 @@ Area is standard cells without SRAMs.
      - `top routing <top_route.rst>`_
    * - E1
      - jhelum_flc
-     - ECO of the hit statistics on the released top (T13 rebuilt from empty, same figures): 306 new flops on 45 leaves, no released cell moved, new cones repaired before the route (-151.8 to +25.6 ps at SS on placement estimates); the detailed route did not converge (3,195 violations after nine passes, M2 shorts in bins packed to 571 pins); repair, final stage and sign-off not reached
+     - ECO of the hit statistics on the released top (T13 rebuilt from empty, same figures): 306 new flops on 45 leaves, no released cell moved, new cones repaired before the route (-151.8 to +25.6 ps at SS on placement estimates); the detailed route did not converge (3,034 violations after 12 passes, M2 shorts in bins packed to 571 pins; setup -67.6 ps at SS on those wires); repair, final stage and sign-off not reached
      - n/a
      - n/a
      - n/a

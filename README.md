@@ -9,7 +9,7 @@ Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cach
 | Release | Commit | Content | Sign-off | How to build |
 |---|---|---|---|---|
 | 1.0 | 1e0ec8a | the flow cache: eight shards S11 and the top T13, RTL to GDS and hand-off views | SIGNOFF PASS at both levels, also with `--release` (`runs/signoff_runs.rst`) | `git checkout 1e0ec8a && make signoff`; on later commits `make signoff` still builds the same databases, because release 1.0's RTL and scripts are frozen |
-| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the patched top's detailed route kept about 3,200 violations (run E1), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
+| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the patched top's detailed route ended with 3,034 violations (run E1), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -59,7 +59,7 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | Released top rebuilt from empty | same figures as T13: +20.5 ps setup at SS, +4.2 ps hold at FF after the final stage | `make signoff` from an empty build on 96421df |
 | Patch of the released routed top | 261 released cells removed, 1,679 added (306 flops on 45 leaf nets of the released tree, chains 8 to 11 longer by 84, 139, 80 and 3 flops), no released cell moved | E1, `make LEVEL=jhelum_flc eco-route` on 3e74a99 |
 | New cones before the route, placement estimates | setup at SS from -151.8 ps to +25.6 ps after repair (90 cells resized, 13 buffers), hold at FF +18.0 ps | E1 |
-| Detailed route of the patched top | open: does not converge; 3,195 violations after the ninth pass (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins | E1, `runs/eco_stats.rst` |
+| Detailed route of the patched top | open: does not converge; 3,034 violations after the last of 12 passes (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins; on those wires setup at SS -67.6 ps, hold at FF -4.2 ps | E1, `runs/eco_stats.rst` |
 | Patch with a pin density limit | busiest bin 349 pins, new cones +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); not yet routed | patch stage of e8c3109 |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
@@ -67,7 +67,7 @@ What is open for release 1.1: a route of the patched top without violations (the
 
 ## Build time
 
-A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. With every stage of release 1.0 up to date, `make signoff` on fd2ebdb ran release 1.0's sign-off and own checks again in 88 minutes, all passing (run E1). The ECO does not fit the six hours that a session allows for the whole run: its detailed route reroutes the whole top in every pass (about 25 minutes a pass on 12 threads, as long as T13's own route), and in E1 the incremental global route took 25 minutes and the detailed route ran past three hours without converging. `make signoff` now starts the ECO as soon as the released top is built, beside the shard's sign-off and checks. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
+A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. With every stage of release 1.0 up to date, `make signoff` on fd2ebdb ran release 1.0's sign-off and own checks again in 88 minutes, all passing (run E1). The ECO does not fit the six hours that a session allows for the whole run: its detailed route reroutes the whole top in every pass (about 25 minutes a pass on 12 threads, as long as T13's own route), and in E1 the incremental global route took 25 minutes and the detailed route 4 h 16 min, with two restarts, without converging. `make signoff` now starts the ECO as soon as the released top is built, beside the shard's sign-off and checks. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
 
 ## What is closed and what is open
 
@@ -115,5 +115,5 @@ The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), KLayout,
 - A level to GDS and its hand-off views: `make LEVEL=flc_shard handoff`, `make LEVEL=jhelum_flc handoff` (stages: `synth`, `floorplan`, `place`, `cts`, `route`, `final`)
 - Floorplan and scan check of a placed level: `make LEVEL=flc_shard check`, `make LEVEL=jhelum_flc check`
 - Own checks of the final levels: `make LEVEL=flc_shard scan`, `make LEVEL=jhelum_flc scan`, `make LEVEL=jhelum_flc flat`, `make clock-share`, `make LEVEL=jhelum_flc sources`, `make LEVEL=jhelum_flc ir-study`, `make xcheck`, `make slvt`
-- Release 1.1 ECO: `make LEVEL=jhelum_flc eco-source eco-synth eco-diff eco-route eco-repair eco-final eco-abstract`, the sign-off list `make LEVEL=jhelum_flc eco-frozen`, the counter proof `make eco-counter-proof`, own checks `make eco-check eco-scan eco-flat eco-ir-study eco-xcheck eco-slvt` and views `make LEVEL=jhelum_flc eco-handoff`
+- Release 1.1 ECO: `make LEVEL=jhelum_flc eco-source eco-synth eco-diff eco-route eco-repair eco-final eco-abstract`, the sign-off list `make LEVEL=jhelum_flc eco-frozen`, the counter proof `make eco-counter-proof`, own checks `make eco-check eco-scan eco-flat eco-ir-study eco-xcheck eco-slvt`, views `make LEVEL=jhelum_flc eco-handoff` and the picture `make LEVEL=jhelum_flc eco-picture`
 - Protocol models: `make model`
