@@ -55,8 +55,8 @@ eco-counter-proof: eco-source
 # Every register's next state, output port and shard input of the released synthesis is
 # compared with the new synthesis by a proof on its cone (Yosys equiv_simple, kit cells
 # from Liberty), because ABC maps unchanged logic anew. Registers keep their names.
-# The detailed router's first pass reroutes every net of the top, patched or not (43 min
-# on six threads in the first trial of the patch), so the ECO's OpenROAD stages get twelve.
+# The detailed router's first pass took 43 min on six threads over the whole top in the
+# first trial of the patch, so the ECO's OpenROAD stages get twelve.
 ECO_THREADS = 12
 ECO_LIBERTY = $(patsubst %.gz,%,$(addprefix $(ECO_BUILD)/lib/,$(notdir $(filter %.gz,$(SYNTH_LIBS)))))
 eco-diff: eco-synth
@@ -83,12 +83,22 @@ ECO_LEAF_ADDED = 8
 # The new cones are repaired on placement estimates before the route, with this setup
 # margin for the difference to extracted wires, and the top's hold margin.
 ECO_PLACE_SETUP_MARGIN = 30
+# The detailed route holds every net that the ECO leaves alone and that has no wire on M1 to
+# M3 within a micron of a new cell, so that the router works only on the patch (in E1 it
+# reroutes the whole top, and did not settle by the AHB slave). Markers that the held
+# route leaves are freed for a second round, and the router then mends what remains on the
+# whole database.
+ECO_HOLD_HALO = 1.0
+ECO_HOLD_LAYERS = M1 M2 M3
+ECO_HOLD_ROUNDS = 2
 ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
+  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_HOLD_ROUNDS \
   SCAN_CHAINS SCAN_ENABLE TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC SDC_MODE
-ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE,$(name)="$($(name))")
+ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE \
+  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_HOLD_ROUNDS,$(name)="$($(name))")
 eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
-	  eco/route.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \
+	  eco/route.py eco/patch_netlist.py eco/incremental.py eco/held_route.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \
 	  $(ECO_BUILD)/1_2_synth.odb $(ECO_BUILD)/eco_diff.json -- \
 	  eco/timed.sh $(ECO_BUILD)/5_1_patch.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) $(ECO_PLACE_ENV) \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) eco/route.py \
@@ -101,7 +111,7 @@ eco-route: eco-diff
 # after it would resize and move released cells.
 eco-repair: eco-route
 	@$(STAGE) $(ECO_BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS) DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN)" \
-	  eco/repair.py eco/patch_netlist.py eco/incremental.py $(ROUTE_INPUTS) $(ECO_BUILD)/5_1_patch.odb \
+	  eco/repair.py eco/patch_netlist.py eco/incremental.py eco/held_route.py $(ROUTE_INPUTS) $(ECO_BUILD)/5_1_patch.odb \
 	  $(ECO_BUILD)/5_1_patch.spef -- \
 	  eco/timed.sh $(ECO_BUILD)/5_2_route.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) $(ECO_PLACE_ENV) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

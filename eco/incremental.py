@@ -1,6 +1,15 @@
+import json
+import os
 import re
+import subprocess
 
 import odb
+
+
+class AccessFailure(Exception):
+    def __init__(self, nets):
+        super().__init__(", ".join(nets))
+        self.nets = nets
 
 
 class Session:
@@ -11,6 +20,7 @@ class Session:
         self.block = block
         self.log = log
         self.access_nets = []
+        self.held = {}
 
     def tcl(self, command):
         result = self.design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]; set ::eco_message")
@@ -40,8 +50,10 @@ class Session:
     # DETAILED ROUTE
     # DRT-1231 (a pin without an access point) can stop an incremental route on this top on
     # nets that the ECO never touched. Those nets lose their wires and the router runs again.
-    def detailed_route(self, arguments):
-        for _ in range(4):
+    # A route that holds nets runs once and names the nets instead, since the router keeps
+    # its design between runs in one session and would not see the held nets change.
+    def detailed_route(self, arguments, retries=4):
+        for _ in range(retries):
             self.design.evalTclString("utl::teeStringBegin")
             self.design.evalTclString(f"set ::eco_status [catch {{detailed_route {arguments}}} ::eco_message]")
             text = self.design.evalTclString("utl::teeStringEnd")
@@ -54,36 +66,222 @@ class Session:
             lines = message + "\n" + "\n".join(re.findall(r"^.*DRT-1231.*$", text, re.M))
             if "DRT-1231" not in lines:
                 raise SystemExit(f"eco: detailed_route failed: {message}")
-            found = 0
+            nets = []
             for inst_name, pin_name in re.findall(r"(\S+)/(\S+) \(", lines) + \
                     re.findall(r"Pin (\S+)/(\S+) does not have access point", lines):
                 inst = self.block.findInst(inst_name)
                 pin = inst.findITerm(pin_name) if inst is not None else None
                 net = pin.getNet() if pin is not None else None
-                if net is not None and net.getWire() is not None:
-                    odb.dbWire_destroy(net.getWire())
-                    self.access_nets.append(net.getName())
-                    found += 1
-            if not found:
-                raise SystemExit(f"eco: DRT-1231 on no net that still has wires: {message}")
-            self.log(f"DRT-1231: {found} nets lose their wires and are routed again")
-        raise SystemExit("eco: detailed_route stopped with DRT-1231 four times")
+                if net is not None and (net.getName() in self.held or net.getWire() is not None):
+                    nets.append(net)
+            if not nets:
+                raise SystemExit(f"eco: DRT-1231 on no net that still has wires or is held: {message}")
+            self.access_nets += [net.getName() for net in nets]
+            if retries == 1:
+                raise AccessFailure([net.getName() for net in nets])
+            for net in nets:
+                odb.dbWire_destroy(net.getWire())
+            self.log(f"DRT-1231: {len(nets)} nets lose their wires and are routed again")
+        raise SystemExit(f"eco: detailed_route stopped with DRT-1231 {retries} times")
 
-    # Antenna repair reruns the router, at most three times.
-    def route(self, arguments, antenna_report):
-        violations = self.detailed_route(arguments)
+    # HELD NETS
+    # The detailed router takes up every routed net of the database, and on this top it
+    # did not settle where the patch put new pins among released wires. So the route holds
+    # every net that keeps its pins and has no wire within the halo of a new cell: its
+    # wires become special wires, which the router keeps as fixed shapes, and its pins
+    # special pins, which get no access points. Each held net gets its own wires back
+    # afterwards from a copy of the database written before. The nets with a wire near a new
+    # cell lose their wires and are routed again along their global routes, so that the new
+    # pins have room. The access points that the released route left on the pins are
+    # cleared, since the router fails on writing its own over them. The database must be
+    # written at copy_path as it stands.
+    def hold(self, new_insts, halo, layers, copy_path, free_names):
+        micron = self.block.getDbUnitsPerMicron()
+        grid = 5 * micron
+        margin = round(halo * micron)
+        boxes = {}
+        for inst in new_insts:
+            box = inst.getBBox()
+            rect = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+            for i in range(rect[0] // grid, rect[2] // grid + 1):
+                for j in range(rect[1] // grid, rect[3] // grid + 1):
+                    boxes.setdefault((i, j), []).append(rect)
+        self.copy = odb.dbDatabase.create()
+        odb.read_db(self.copy, copy_path)
+        self.copy_block = self.copy.getChip().getBlock()
+        freed = 0
+        shapes = 0
+        for net in self.block.getNets():
+            wire = net.getWire()
+            if net.isSpecial() or wire is None:
+                continue
+            found = wire_shapes(wire)
+            if net.getName() in free_names or \
+                    any(layer.getName() in layers and near(boxes, grid, box) for layer, _, _, box in found):
+                if not list(net.getGuides()):
+                    raise SystemExit(f"eco: {net.getName()} is near a new cell and has no global route")
+                odb.dbWire_destroy(wire)
+                freed += 1
+                continue
+            guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                       guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
+            net.clearGuides()
+            swire = odb.dbSWire_create(net, "ROUTED")
+            for layer, via, origin, box in found:
+                if via is None:
+                    odb.dbSBox_create(swire, layer, *box, "NONE")
+                else:
+                    odb.dbSBox_create(swire, via, *origin, "NONE")
+            shapes += len(found)
+            self.held[net.getName()] = (wire.getLength(), guides)
+            odb.dbWire_destroy(wire)
+            net.setSpecial()
+            for iterm in net.getITerms():
+                iterm.setSpecial()
+        for inst in self.block.getInsts():
+            for iterm in inst.getITerms():
+                iterm.clearPrefAccessPoints()
+        self.log(f"{len(self.held)} nets held with {shapes} shapes, {freed} nets near new cells or markers freed")
+        return freed
+
+    def release(self, net):
+        length, guides = self.held.pop(net.getName())
+        net.destroySWires()
+        net.clearSpecial()
+        for iterm in net.getITerms():
+            iterm.clearSpecial()
+        for layer, via_layer, box, congested, jumper, term in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(term)
+        wire = odb.dbWire_create(net)
+        wire.append(self.copy_block.findNet(net.getName()).getWire())
+        if wire.getLength() != length:
+            raise SystemExit(f"eco: {net.getName()} got back {wire.getLength()} of its {length} wire length")
+
+    def release_all(self):
+        count = len(self.held)
+        for name in list(self.held):
+            self.release(self.block.findNet(name))
+        odb.dbDatabase.destroy(self.copy)
+        self.log(f"{count} held nets got their wires back")
+
+    # Antenna repair reruns the router, at most three times. Where the route holds nets, it
+    # holds them again in each round, with the cells that repair added as new cells.
+    def route(self, arguments, antenna_report, hold=None):
+        violations = self.held_route(arguments, hold)
         antennas = int(self.tcl("check_antennas"))
         for _ in range(3):
             if antennas == 0:
                 break
+            before = {inst.getName() for inst in self.block.getInsts()}
             self.tcl("repair_antennas -iterations 5 -ratio_margin 30")
-            violations = self.detailed_route(arguments)
+            if hold is not None:
+                hold = dict(hold, cells=list(hold["cells"]) +
+                            [inst for inst in self.block.getInsts() if inst.getName() not in before])
+            violations = self.held_route(arguments, hold)
             antennas = int(self.tcl("check_antennas"))
         self.tcl(f"check_antennas -report_file {antenna_report}")
         if self.tcl("design_is_routed") != "1":
             raise SystemExit("eco: some nets are not routed")
         self.log(f"{violations} routing violations, {antennas} antenna violations")
         return violations, antennas
+
+    # Each round runs in an OpenROAD session of its own (eco/held_route.py) on a copy of the
+    # database, because the router keeps its design from one run to the next in a session,
+    # and this session takes the wires of the rerouted nets from the copy. The router does
+    # not see every rule between its own wires and held ones (corner spacing, in a trial on a
+    # small block), so each round ends with the router's own check over the rerouted area,
+    # and the nets at each marker, held or not, are freed for the next round. In a trial
+    # each round halved the markers, as the router makes new ones at the new border.
+    def held_route(self, arguments, hold):
+        if hold is None:
+            return self.detailed_route(arguments)
+        free = set()
+        prefix = hold["prefix"]
+        result = {"access": []}
+        for round_ in range(1, hold["rounds"] + 1):
+            self.tcl(f"write_db {prefix}_in.odb")
+            params = {"input": f"{prefix}_in.odb", "output": f"{prefix}_out.odb", "result": f"{prefix}_round.json",
+                      "arguments": arguments, "threads": self.tcl("thread_count"), "setup": hold["setup"],
+                      "cells": [inst.getName() for inst in hold["cells"]] if round_ == 1 or result["access"] else [],
+                      "halo": hold["halo"],
+                      "layers": sorted(hold["layers"]), "free": sorted(free),
+                      "report": f"{prefix}_markers_{round_}.rpt"}
+            with open(f"{prefix}_round_in.json", "w") as file:
+                json.dump(params, file)
+            if os.path.exists(params["result"]):
+                os.remove(params["result"])
+            subprocess.run(["openroad", "-python", "-exit", "-no_init",
+                            os.path.join(os.path.dirname(os.path.abspath(__file__)), "held_route.py"),
+                            f"{prefix}_round_in.json"], check=True)
+            with open(params["result"]) as file:
+                result = json.load(file)
+            if result["access"]:
+                self.access_nets += result["access"]
+                free |= set(result["access"])
+                self.log(f"round {round_}: DRT-1231 on {', '.join(result['access'])}, freed for the next round")
+                continue
+            self.take_wires(params["output"], result["routed"])
+            markers = result["markers"]
+            self.log(f"round {round_}: {result['held']} nets held, {len(result['routed'])} routed; the router left "
+                     f"{result['violations']} violations, its check over the rerouted area finds {len(markers)}")
+            if not markers:
+                return result["violations"]
+            free |= {name for _, names in markers for name in names
+                     if self.block.findNet(name) is not None and not self.block.findNet(name).isSpecial()}
+        # The markers left are mended by the router on the whole database in this session,
+        # which sees every rule; on a routed database it takes up only the nets at markers.
+        self.log(f"the router runs on the whole database for the {len(markers) if not result['access'] else 'DRT-1231'} "
+                 f"markers left")
+        for name in result["access"]:
+            odb.dbWire_destroy(self.block.findNet(name).getWire())
+        return self.detailed_route(arguments)
+
+    def take_wires(self, path, names):
+        routed = odb.dbDatabase.create()
+        odb.read_db(routed, path)
+        routed_block = routed.getChip().getBlock()
+        for name in names:
+            net = self.block.findNet(name)
+            source = routed_block.findNet(name).getWire()
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            wire = odb.dbWire_create(net)
+            wire.append(source)
+            if wire.getLength() != source.getLength():
+                raise SystemExit(f"eco: {name} took {wire.getLength()} of its {source.getLength()} routed wire length")
+        odb.dbDatabase.destroy(routed)
+
+    def markers(self, nets, report, path):
+        box = None
+        for rect in (shape[3] for net in nets for shape in wire_shapes(net.getWire())):
+            box = rect if box is None else (min(box[0], rect[0]), min(box[1], rect[1]),
+                                            max(box[2], rect[2]), max(box[3], rect[3]))
+        if os.path.exists(report):
+            os.remove(report)
+        if box is None:
+            return []
+        # The router keeps its own copy of the design from the route, with the held nets
+        # special, so the check runs in a session of its own on the written database.
+        margin = self.block.getDbUnitsPerMicron()
+        with open(f"{report}.tcl", "w") as file:
+            file.write(f"read_db {path}\nset_thread_count {self.tcl('thread_count')}\n"
+                       f"drt::check_drc -box {{{box[0] - margin} {box[1] - margin} {box[2] + margin} {box[3] + margin}}} "
+                       f"-output_file {report}\n")
+        subprocess.run(["openroad", "-no_init", "-exit", f"{report}.tcl"], check=True)
+        if not os.path.exists(report):
+            return []
+        with open(report) as file:
+            text = file.read()
+        found = []
+        for entry in re.split(r"^violation type: ", text, flags=re.M)[1:]:
+            kind = entry.split("\n", 1)[0].strip()
+            sources = re.search(r"srcs: (.*)", entry)
+            if sources is None:
+                raise SystemExit(f"eco: cannot read the marker '{entry[:80]}' in {report}")
+            found.append((kind, re.findall(r"net:(\S+)", sources.group(1))))
+        return found
 
     # TIMING
     def slacks(self):
@@ -96,6 +294,42 @@ class Session:
 
     def electrical_misses(self):
         return int(self.tcl("sta::max_slew_violation_count")) + int(self.tcl("sta::max_capacitance_violation_count"))
+
+
+# The held route's settings from the environment: nets with a wire on ECO_HOLD_LAYERS
+# within ECO_HOLD_HALO um of a new cell are routed again, in ECO_HOLD_ROUNDS rounds at most.
+def hold_settings(cells, prefix, top_layer):
+    return {"cells": cells, "prefix": prefix, "halo": float(os.environ["ECO_HOLD_HALO"]),
+            "layers": set(os.environ["ECO_HOLD_LAYERS"].split()), "rounds": int(os.environ["ECO_HOLD_ROUNDS"]),
+            "setup": [f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}"]}
+
+
+# Each shape of a routed wire as (layer, via, via origin, box); a via's layer is its lowest.
+def wire_shapes(wire):
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                found.append((via.getBottomLayer(), via, tuple(shape.getViaXY()), box))
+            else:
+                found.append((shape.getTechLayer(), None, None, box))
+    return found
+
+
+def near(boxes, grid, rect):
+    for i in range(rect[0] // grid, rect[2] // grid + 1):
+        for j in range(rect[1] // grid, rect[3] // grid + 1):
+            for box in boxes.get((i, j), ()):
+                if rect[0] < box[2] and box[0] < rect[2] and rect[1] < box[3] and box[1] < rect[3]:
+                    return True
+    return False
 
 
 def pin_names(net):

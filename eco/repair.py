@@ -113,7 +113,8 @@ if moved:
 # ROUTE
 rerouted = session.reroute(pins)
 arguments = f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -output_drc {build}/5_2_route_drc.rpt -verbose 1"
-violations, antennas = session.route(arguments, f"{build}/5_2_route_antennas.rpt")
+violations, antennas = session.route(arguments, f"{build}/5_2_route_antennas.rpt",
+                                     incremental.hold_settings(added, f"{build}/5_2_held", top_layer))
 
 # The database is written before extraction, which drops the router's patches.
 tcl(f"write_db {build}/5_2_route.odb")

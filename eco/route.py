@@ -153,7 +153,9 @@ rerouted = session.reroute(pins)
 patch.destroy_dead_nets()
 elapsed("global route")
 arguments = f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -output_drc {build}/5_1_patch_drc.rpt -verbose 1"
-violations, antennas = session.route(arguments, f"{build}/5_1_patch_antennas.rpt")
+new_cells = [inst for inst in block.getInsts() if inst.getName() not in places and not eco.is_fill(inst)]
+violations, antennas = session.route(arguments, f"{build}/5_1_patch_antennas.rpt",
+                                     incremental.hold_settings(new_cells, f"{build}/5_1_held", top_layer))
 elapsed("detailed route")
 
 # The database is written before extraction, which drops the router's patches.
