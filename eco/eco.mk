@@ -83,19 +83,17 @@ ECO_LEAF_ADDED = 8
 # The new cones are repaired on placement estimates before the route, with this setup
 # margin for the difference to extracted wires, and the top's hold margin.
 ECO_PLACE_SETUP_MARGIN = 30
-# The detailed route holds every net that the ECO leaves alone and that has no wire on M1 to
-# M3 within a micron of a new cell, so that the router works only on the patch (in E1 it
-# reroutes the whole top, and did not settle by the AHB slave). Markers that the held
-# route leaves are freed for a second round, and the router then mends what remains on the
-# whole database.
+# The detailed route first holds every net that the ECO leaves alone and that has no wire
+# on M1 to M3 within a micron of a new cell, so that the router works only on the patch (in
+# E1 it took up the whole top, and did not settle by the AHB slave). The router then mends
+# on the whole database what it could not see against the held wires.
 ECO_HOLD_HALO = 1.0
 ECO_HOLD_LAYERS = M1 M2 M3
-ECO_HOLD_ROUNDS = 2
 ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
-  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_HOLD_ROUNDS \
+  ECO_HOLD_HALO ECO_HOLD_LAYERS \
   SCAN_CHAINS SCAN_ENABLE TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC SDC_MODE
 ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE \
-  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_HOLD_ROUNDS,$(name)="$($(name))")
+  ECO_HOLD_HALO ECO_HOLD_LAYERS,$(name)="$($(name))")
 eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
 	  eco/route.py eco/patch_netlist.py eco/incremental.py eco/held_route.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \

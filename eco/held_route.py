@@ -1,6 +1,6 @@
-# One round of a detailed route that holds the nets away from the ECO (incremental.Session.
-# held_route), in an OpenROAD session of its own: the router keeps its design between runs
-# in one session. Reads the round's settings from the JSON file named on the command line.
+# The detailed route that holds the nets away from the ECO (incremental.Session.held_route),
+# in an OpenROAD session of its own: the router keeps its design between runs in one
+# session. Reads its settings from the JSON file named on the command line.
 import json
 import os
 import sys
@@ -30,8 +30,8 @@ for command in params["setup"]:
 cells = [block.findInst(name) for name in params["cells"]]
 if None in cells:
     raise SystemExit("held_route: a new cell of the round is not in the database")
-session.hold(cells, params["halo"], set(params["layers"]), params["input"], set(params["free"]))
-result = {"held": len(session.held), "access": [], "violations": -1, "routed": [], "markers": []}
+session.hold(cells, params["halo"], set(params["layers"]), params["input"])
+result = {"held": len(session.held), "access": [], "violations": -1, "routed": []}
 try:
     result["violations"] = session.detailed_route(params["arguments"], retries=1)
 except incremental.AccessFailure as failure:
@@ -41,6 +41,5 @@ session.release_all()
 if not result["access"]:
     session.tcl(f"write_db {params['output']}")
     result["routed"] = [net.getName() for net in routed]
-    result["markers"] = session.markers(routed, params["report"], params["output"])
 with open(params["result"], "w") as file:
     json.dump(result, file)

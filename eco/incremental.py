@@ -21,6 +21,7 @@ class Session:
         self.log = log
         self.access_nets = []
         self.held = {}
+        self.held_figures = None
 
     def tcl(self, command):
         result = self.design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]; set ::eco_message")
@@ -95,7 +96,7 @@ class Session:
     # pins have room. The access points that the released route left on the pins are
     # cleared, since the router fails on writing its own over them. The database must be
     # written at copy_path as it stands.
-    def hold(self, new_insts, halo, layers, copy_path, free_names):
+    def hold(self, new_insts, halo, layers, copy_path):
         micron = self.block.getDbUnitsPerMicron()
         grid = 5 * micron
         margin = round(halo * micron)
@@ -116,8 +117,7 @@ class Session:
             if net.isSpecial() or wire is None:
                 continue
             found = wire_shapes(wire)
-            if net.getName() in free_names or \
-                    any(layer.getName() in layers and near(boxes, grid, box) for layer, _, _, box in found):
+            if any(layer.getName() in layers and near(boxes, grid, box) for layer, _, _, box in found):
                 if not list(net.getGuides()):
                     raise SystemExit(f"eco: {net.getName()} is near a new cell and has no global route")
                 odb.dbWire_destroy(wire)
@@ -141,7 +141,7 @@ class Session:
         for inst in self.block.getInsts():
             for iterm in inst.getITerms():
                 iterm.clearPrefAccessPoints()
-        self.log(f"{len(self.held)} nets held with {shapes} shapes, {freed} nets near new cells or markers freed")
+        self.log(f"{len(self.held)} nets held with {shapes} shapes, {freed} nets near new cells freed")
         return freed
 
     def release(self, net):
@@ -187,55 +187,42 @@ class Session:
         self.log(f"{violations} routing violations, {antennas} antenna violations")
         return violations, antennas
 
-    # Each round runs in an OpenROAD session of its own (eco/held_route.py) on a copy of the
-    # database, because the router keeps its design from one run to the next in a session,
-    # and this session takes the wires of the rerouted nets from the copy. The router does
-    # not see every rule between its own wires and held ones (corner spacing, in a trial on a
-    # small block), so each round ends with the router's own check over the rerouted area,
-    # and the nets at each marker, held or not, are freed for the next round. In a trial
-    # each round halved the markers, as the router makes new ones at the new border.
+    # The held route runs in an OpenROAD session of its own (eco/held_route.py) on a copy of
+    # the database, because the router keeps its design from one run to the next in a
+    # session, and this session takes the wires of the rerouted nets from the copy. The
+    # router does not see every rule between its own wires and held ones: on a routed shard
+    # with 2,043 nets rerouted around 150 cells it reported none left, and its check then
+    # found 293 more markers than on the shard as released, 218 of them corner spacing. So
+    # the router then runs on the whole database in this session, where it sees every rule
+    # and, on a routed database, takes up only the nets at markers.
     def held_route(self, arguments, hold):
         if hold is None:
             return self.detailed_route(arguments)
-        free = set()
         prefix = hold["prefix"]
-        result = {"access": []}
-        for round_ in range(1, hold["rounds"] + 1):
-            self.tcl(f"write_db {prefix}_in.odb")
-            params = {"input": f"{prefix}_in.odb", "output": f"{prefix}_out.odb", "result": f"{prefix}_round.json",
-                      "arguments": arguments, "threads": self.tcl("thread_count"), "setup": hold["setup"],
-                      "cells": [inst.getName() for inst in hold["cells"]] if round_ == 1 or result["access"] else [],
-                      "halo": hold["halo"],
-                      "layers": sorted(hold["layers"]), "free": sorted(free),
-                      "report": f"{prefix}_markers_{round_}.rpt"}
-            with open(f"{prefix}_round_in.json", "w") as file:
-                json.dump(params, file)
-            if os.path.exists(params["result"]):
-                os.remove(params["result"])
-            subprocess.run(["openroad", "-python", "-exit", "-no_init",
-                            os.path.join(os.path.dirname(os.path.abspath(__file__)), "held_route.py"),
-                            f"{prefix}_round_in.json"], check=True)
-            with open(params["result"]) as file:
-                result = json.load(file)
-            if result["access"]:
-                self.access_nets += result["access"]
-                free |= set(result["access"])
-                self.log(f"round {round_}: DRT-1231 on {', '.join(result['access'])}, freed for the next round")
-                continue
-            self.take_wires(params["output"], result["routed"])
-            markers = result["markers"]
-            self.log(f"round {round_}: {result['held']} nets held, {len(result['routed'])} routed; the router left "
-                     f"{result['violations']} violations, its check over the rerouted area finds {len(markers)}")
-            if not markers:
-                return result["violations"]
-            free |= {name for _, names in markers for name in names
-                     if self.block.findNet(name) is not None and not self.block.findNet(name).isSpecial()}
-        # The markers left are mended by the router on the whole database in this session,
-        # which sees every rule; on a routed database it takes up only the nets at markers.
-        self.log(f"the router runs on the whole database for the {len(markers) if not result['access'] else 'DRT-1231'} "
-                 f"markers left")
-        for name in result["access"]:
-            odb.dbWire_destroy(self.block.findNet(name).getWire())
+        self.tcl(f"write_db {prefix}_in.odb")
+        params = {"input": f"{prefix}_in.odb", "output": f"{prefix}_out.odb", "result": f"{prefix}_round.json",
+                  "arguments": arguments, "threads": self.tcl("thread_count"), "setup": hold["setup"],
+                  "cells": [inst.getName() for inst in hold["cells"]], "halo": hold["halo"],
+                  "layers": sorted(hold["layers"])}
+        with open(f"{prefix}_round_in.json", "w") as file:
+            json.dump(params, file)
+        if os.path.exists(params["result"]):
+            os.remove(params["result"])
+        subprocess.run(["openroad", "-python", "-exit", "-no_init",
+                        os.path.join(os.path.dirname(os.path.abspath(__file__)), "held_route.py"),
+                        f"{prefix}_round_in.json"], check=True)
+        with open(params["result"]) as file:
+            result = json.load(file)
+        if result["access"]:
+            self.access_nets += result["access"]
+            self.log(f"held route: DRT-1231 on {', '.join(result['access'])}; the whole database is routed instead")
+            return self.detailed_route(arguments)
+        self.take_wires(params["output"], result["routed"])
+        for extension in ("in.odb", "out.odb"):
+            os.remove(f"{prefix}_{extension}")
+        self.log(f"held route: {result['held']} nets held, {len(result['routed'])} routed, "
+                 f"{result['violations']} violations left that the router sees")
+        self.held_figures = result
         return self.detailed_route(arguments)
 
     def take_wires(self, path, names):
@@ -253,36 +240,6 @@ class Session:
                 raise SystemExit(f"eco: {name} took {wire.getLength()} of its {source.getLength()} routed wire length")
         odb.dbDatabase.destroy(routed)
 
-    def markers(self, nets, report, path):
-        box = None
-        for rect in (shape[3] for net in nets for shape in wire_shapes(net.getWire())):
-            box = rect if box is None else (min(box[0], rect[0]), min(box[1], rect[1]),
-                                            max(box[2], rect[2]), max(box[3], rect[3]))
-        if os.path.exists(report):
-            os.remove(report)
-        if box is None:
-            return []
-        # The router keeps its own copy of the design from the route, with the held nets
-        # special, so the check runs in a session of its own on the written database.
-        margin = self.block.getDbUnitsPerMicron()
-        with open(f"{report}.tcl", "w") as file:
-            file.write(f"read_db {path}\nset_thread_count {self.tcl('thread_count')}\n"
-                       f"drt::check_drc -box {{{box[0] - margin} {box[1] - margin} {box[2] + margin} {box[3] + margin}}} "
-                       f"-output_file {report}\n")
-        subprocess.run(["openroad", "-no_init", "-exit", f"{report}.tcl"], check=True)
-        if not os.path.exists(report):
-            return []
-        with open(report) as file:
-            text = file.read()
-        found = []
-        for entry in re.split(r"^violation type: ", text, flags=re.M)[1:]:
-            kind = entry.split("\n", 1)[0].strip()
-            sources = re.search(r"srcs: (.*)", entry)
-            if sources is None:
-                raise SystemExit(f"eco: cannot read the marker '{entry[:80]}' in {report}")
-            found.append((kind, re.findall(r"net:(\S+)", sources.group(1))))
-        return found
-
     # TIMING
     def slacks(self):
         figures = {}
@@ -297,10 +254,10 @@ class Session:
 
 
 # The held route's settings from the environment: nets with a wire on ECO_HOLD_LAYERS
-# within ECO_HOLD_HALO um of a new cell are routed again, in ECO_HOLD_ROUNDS rounds at most.
+# within ECO_HOLD_HALO um of a new cell are routed again.
 def hold_settings(cells, prefix, top_layer):
     return {"cells": cells, "prefix": prefix, "halo": float(os.environ["ECO_HOLD_HALO"]),
-            "layers": set(os.environ["ECO_HOLD_LAYERS"].split()), "rounds": int(os.environ["ECO_HOLD_ROUNDS"]),
+            "layers": set(os.environ["ECO_HOLD_LAYERS"].split()),
             "setup": [f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}"]}
 
 
