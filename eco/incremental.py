@@ -262,6 +262,10 @@ def hold_settings(cells, prefix, top_layer):
 
 
 # Each shape of a routed wire as (layer, via, via origin, box); a via's layer is its lowest.
+# The path iterator leaves out the small patches (RECT) that the router adds for minimum
+# area and spacing: on the released top 12,828 nets carry 30,521 of them. Each is read as
+# its offsets from the wire's raw data, in the order that the decoder meets them, at the
+# decoder's point and layer.
 def wire_shapes(wire):
     found = []
     paths = odb.dbWirePathItr()
@@ -277,7 +281,34 @@ def wire_shapes(wire):
                 found.append((via.getBottomLayer(), via, tuple(shape.getViaXY()), box))
             else:
                 found.append((shape.getTechLayer(), None, None, box))
+    offsets = [tuple(wire.getData(index + k) for k in range(4))
+               for index in range(wire.length()) if wire.getOpcode(index) & WOP_OPCODE_MASK == WOP_RECT]
+    if offsets:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        point = None
+        taken = 0
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode == odb.dbWireDecoder.POINT:
+                point = decoder.getPoint()
+            elif opcode == odb.dbWireDecoder.POINT_EXT:
+                point = decoder.getPoint_ext()
+            elif opcode == odb.dbWireDecoder.RECT:
+                x1, y1, x2, y2 = offsets[taken]
+                taken += 1
+                found.append((decoder.getLayer(), None, None,
+                              (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)))
+            opcode = decoder.next()
+        if taken != len(offsets):
+            raise SystemExit(f"eco: {wire.getNet().getName()} has {len(offsets)} patches in its data, "
+                             f"the decoder met {taken}")
     return found
+
+
+# Raw opcodes of a wire (OpenDB's dbWireOpcode.h).
+WOP_OPCODE_MASK = 0x1F
+WOP_RECT = 14
 
 
 def near(boxes, grid, rect):
