@@ -1,9 +1,11 @@
-ECO of the hit statistics (E1)
-==============================
+ECO of the hit statistics (E1, E2)
+==================================
 
 Release 1.1 adds the hit statistics to the routed top of release 1.0 as an ECO.
 This record covers what ran of it. The ECO's sign-off was not reached: the
-detailed route of the patched top did not converge (below).
+detailed route of the patched top did not converge in E1, and in E2 the held
+route of the patch converged but left markers against the released wires that
+the router on the whole top did not mend (below).
 
 Patched design
 --------------
@@ -139,6 +141,63 @@ from that patch stage's database by the rule of ``eco/report.py``; the ECO's
 final stage compares it with what ``eco/report.py`` writes from a finished
 build and says so where they differ.
 
+Held route and a release build from empty (E2)
+----------------------------------------------
+
+The build folder of E1 was gone on this machine, so ``make signoff`` ran on a
+clean checkout of 94ec189 from an empty build (started 21:47, 15 cores, nothing
+else running at first). Release 1.0's part passed every step in 185 minutes:
+
+* the shard to its hand-off views in 3,284 s (detailed route 0 violations after
+  its passes), its sign-off in 390 s (SIGNOFF PASS, 28 checks, +5.8 ps setup,
+  +2.6 ps hold, the figures of S11) and its checks in under a minute;
+* the top to its views in 4,758 s, with the detailed route on 14 threads going
+  7,284, 1,065, 817, ... 0 violations, as T13's;
+* the top's sign-off in 1,460 s (SIGNOFF PASS, 29 checks, +17.5 ps setup,
+  +3.7 ps hold, the figures of T13), scan 550 s, flat timing 760 s (all four
+  mode and corner runs pass), IR study 234 s (worst 2.463% on VDD, as before),
+  feed points, SLVT share and hand-off under a minute each.
+
+The ECO step that ``make signoff`` started at 00:01 with the route of 94ec189
+was stopped by hand at 00:13, before its detailed route, and the ECO was run
+again by ``make LEVEL=jhelum_flc eco-design eco-abstract`` in the same checkout
+on c9e1f75, whose route holds the released wires:
+
+* Before it, trials on routed blocks. On a small routed block (the flow
+  scripts' ``gcd`` example on this kit), with 22 nets rerouted and three cells
+  taken as new, every held net's wires came back unchanged, the router's check
+  found 7 corner spacing markers between new and held wires, and the router on
+  the whole database mended them (no marker in its check afterwards). On the routed shard of this
+  build, with 150 cells near its centre taken as new (2,043 nets rerouted), the
+  held route ended with no marker that the router saw, but the router's own
+  check (``drt::check_drc``) then found 583 markers against 290 on the shard as
+  released, 218 of the new ones corner spacing (some of them may come from the
+  patches that the hold then left out, below); that check took 29 GB for the
+  shard, too much beside the top's sign-off, so the route now ends with the
+  router on the whole database, which sees every rule.
+* Patch stage: the same patch as on e8c3109 (261 removed, 1,679 added, 306
+  flops on 45 leaves, the largest 16 sinks), chains 8 to 11 longer by 89, 131,
+  83 and 3 flops; the pre-route repair took the new cones from -148.9 ps to
+  +29.4 ps at SS in three rounds (112 cells resized, 24 buffers), hold at FF
+  +18.1 ps; 2,506 nets to route again.
+* Held route (00:36 to 01:19, 12 threads): 13,905 released nets held as fixed
+  wires, 3,930 nets with a wire on M1 to M3 within a micron of a new cell
+  freed, 7,256 nets routed in all. The router's passes went 9,568, 2,692, 2,494,
+  555, 283, 137, 109, 40, 33, 33, 12, 7 and 4 violations (E1: 17,976 after the
+  first pass and 3,034 after twelve, in 4 h 16 min).
+* The router on the whole database then found 1,237 violations (Metal Spacing
+  196 on M1, 348 on M2, 151 on M3, 372 on M4; end-of-line keep-out 45) and the
+  same 1,237 after each of its next three passes, about 10 minutes a pass. The
+  cause, found in the released top's database: the path iterator that the hold
+  reads wires with leaves out the small patches (RECT) that the router adds to
+  wires, 30,521 of them on 12,828 released nets, so the held nets lost them for
+  the route and the new wires came too near them. The run was stopped at 02:01.
+  ``eco/incremental.py`` (10fa8c7) now reads each patch from the wire's raw
+  data; on the small block the held shapes grew from 2,224 to 2,486 and the
+  route again ended with no marker in the router's check.
+* The ECO was started again on 10fa8c7 at 02:01; see the README for how far it
+  came.
+
 Not run
 -------
 
@@ -146,4 +205,5 @@ A route of the patched top that ends without violations, and everything after
 it: the repair after routing, the final stage and GDS of the ECO'd top, the
 ECO's sign-off (also with ``--release``), the own checks on the ECO'd top, its
 hand-off views, and the count of hold buffers on it (the released top has 3,423
-from its tree stage). The route with the pin density limit has not run.
+from its tree stage). The held route with the router's patches kept (10fa8c7)
+has run only on the small block.

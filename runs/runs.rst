@@ -279,3 +279,13 @@ Area is standard cells without SRAMs.
      - n/a
      - n/a
      - `hit statistics ECO <eco_stats.rst>`_
+   * - E2
+     - jhelum_flc
+     - release build from empty on 94ec189 (both levels with the figures of S11 and T13, every release 1.0 step passing in 185 minutes), then the ECO with the held route (c9e1f75): same patch as E1 with the pin density limit (+29.4 ps at SS on placement estimates after repair), held route 9,568 to 4 violations in 12 passes; the router on the whole database then kept 1,237 spacing violations next to the router's patches that the hold had left out (mended in 10fa8c7); repair, final stage and sign-off not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `hit statistics ECO <eco_stats.rst>`_

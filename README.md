@@ -2,14 +2,14 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass. Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, but the detailed route of the patched top did not converge in run E1, so the ECO'd top and its sign-off do not exist yet (see Release 1.1 below).
+**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass; a `make signoff` from an empty build on 94ec189 rebuilt both levels to the same figures with every sign-off and own check of release 1.0 passing, in 185 minutes (run E2). Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, but no route of the patched top has yet ended clean, so the ECO'd top and its sign-off do not exist yet (see Release 1.1 below).
 
 ## Releases
 
 | Release | Commit | Content | Sign-off | How to build |
 |---|---|---|---|---|
 | 1.0 | 1e0ec8a | the flow cache: eight shards S11 and the top T13, RTL to GDS and hand-off views | SIGNOFF PASS at both levels, also with `--release` (`runs/signoff_runs.rst`) | `git checkout 1e0ec8a && make signoff`; on later commits `make signoff` still builds the same databases, because release 1.0's RTL and scripts are frozen |
-| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the patched top's detailed route ended with 3,034 violations (run E1), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
+| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: no route of the patched top has ended clean (runs E1 and E2), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -48,7 +48,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 
 Software reads three 48-bit counters of merged results by class (exact, wildcard, no hit) through a coherent snapshot: a `STATS_SNAP` write, a poll until bit 0 is 0, then six shadow words at 0x028 to 0x03C. The specification (Hit statistics, Engineering change) and the interface give the whole behaviour, including each reset in the middle of a snapshot. The design review's section on the hit statistics (DR-23 to DR-27) came before the RTL, and each row names the bench run that covers it.
 
-The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. Before the route, the new cones are repaired on placement estimates with every released cell held, because the detailed router reroutes the whole top and a repair after it would cost a second route. The top's own ECO and final stages then run on the result.
+The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. Before the route, the new cones are repaired on placement estimates with every released cell held, so that the top is routed once. The detailed route holds every released net away from the patch as fixed wires, in an OpenROAD session of its own, and routes only the changed nets and those with a wire within a micron of a new cell; the router then runs on the whole database to mend what it could not see against the held wires. The top's own ECO and final stages then run on the result.
 
 | Item | Result | Run |
 |---|---|---|
@@ -59,15 +59,16 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | Released top rebuilt from empty | same figures as T13: +20.5 ps setup at SS, +4.2 ps hold at FF after the final stage | `make signoff` from an empty build on 96421df |
 | Patch of the released routed top | 261 released cells removed, 1,679 added (306 flops on 45 leaf nets of the released tree, chains 8 to 11 longer by 84, 139, 80 and 3 flops), no released cell moved | E1, `make LEVEL=jhelum_flc eco-route` on 3e74a99 |
 | New cones before the route, placement estimates | setup at SS from -151.8 ps to +25.6 ps after repair (90 cells resized, 13 buffers), hold at FF +18.0 ps | E1 |
-| Detailed route of the patched top | open: does not converge; 3,034 violations after the last of 12 passes (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins; on those wires setup at SS -67.6 ps, hold at FF -4.2 ps | E1, `runs/eco_stats.rst` |
-| Patch with a pin density limit | busiest bin 349 pins, new cones +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); not yet routed | patch stage of e8c3109 |
+| Detailed route of the patched top, whole top (E1) | open: does not converge; 3,034 violations after the last of 12 passes (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins; on those wires setup at SS -67.6 ps, hold at FF -4.2 ps | E1, `runs/eco_stats.rst` |
+| Patch with a pin density limit | busiest bin 349 pins, new cones from -148.9 ps to +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); 2,506 nets to route again | E2 on c9e1f75 |
+| Held route of the patch (E2) | 13,905 released nets held, 7,256 routed; the router's passes went 9,568 to 4 violations in 43 minutes. The router on the whole database then found 1,237 spacing violations and mended none in three passes: the hold had left out the router's patches (RECT) on the held wires, and new wires came too near them. Patches are kept since 10fa8c7, which was tried on a small block only | E2, `runs/eco_stats.rst` |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
-What is open for release 1.1: a route of the patched top without violations (the next run is the one with the pin density limit of e8c3109), its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two.
+What is open for release 1.1: a route of the patched top without violations (the next run is the held route of 10fa8c7, which keeps the router's patches on the held wires), its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
 
 ## Build time
 
-A `make signoff` from an empty build on 96421df, on this 15-core machine beside other work, took 1 h 58 min for the shard to its hand-off views (detailed route 96 min on 10 threads) and then 2 h 56 min for the top to its views (detailed route 2 h 8 min on 14 threads, with the shard's sign-off and own checks, 14 minutes in all, beside the top's placement). The top's sign-off and own checks follow, beside the ECO. Both levels came out with the figures of S11 and T13. With every stage of release 1.0 up to date, `make signoff` on fd2ebdb ran release 1.0's sign-off and own checks again in 88 minutes, all passing (run E1). The ECO does not fit the six hours that a session allows for the whole run: its detailed route reroutes the whole top in every pass (about 25 minutes a pass on 12 threads, as long as T13's own route), and in E1 the incremental global route took 25 minutes and the detailed route 4 h 16 min, with two restarts, without converging. `make signoff` now starts the ECO as soon as the released top is built, beside the shard's sign-off and checks. An earlier from-empty run of the sequential `make signoff` on f0c7ca4 took 5 h 31 min, with the top's sign-off alone 51 minutes.
+A `make signoff` from an empty build on a clean checkout of 94ec189 (run E2, on this 15-core machine with nothing else running for its first hour) went through release 1.0 in 185 minutes with every step passing: the shard to its hand-off views in 55 minutes, then the top to its views in 79 minutes with the shard's sign-off (6.5 minutes) and own checks beside it, then the top's sign-off in 24 minutes and its own checks and hand-off in 27 more (scan 9 minutes, flat timing 13, IR study 4). Both levels came out with the figures of S11 and T13. Earlier from-empty runs took longer beside other work: 1 h 58 min for the shard and 2 h 56 min for the top on 96421df, and 5 h 31 min for the sequential `make signoff` on f0c7ca4. The ECO starts as soon as the released top is built (after 2 h 14 min in E2), beside release 1.0's sign-off: in E2 its patch stage and the incremental global route took 22 minutes and the held route 43 minutes, so the held route ends after about 3 h 20 min. The router's passes over the whole database (about 10 minutes each in E2), the ECO's final stage and views, its sign-off (the top's took 24 minutes) and its own checks (27 minutes for the top's) come on top. A whole `make signoff` with the ECO has not yet gone through, so its time is not known; from E2's parts it would be about 5 to 5.5 hours if the route ends clean in a few passes, an estimate that no run has confirmed. In E1 the ECO's detailed route over the whole top took 4 h 16 min without converging.
 
 ## What is closed and what is open
 
@@ -81,7 +82,7 @@ Closed:
 - the project's own checks on the final levels, each seen to fail on a bad input: scan shift through every chain (`make scan`), flat timing of the top with all eight shards (`make flat`), the shard's clock share (`make clock-share`), the floorplans (`make check`), the feed points (`make sources`), the eight-position IR study (`make ir-study`), the four-state reset run (`make xcheck`) and the SLVT share (`make slvt`).
 
 Open:
-- the release run did not go through in one piece: the top's sign-off found a crossing that DR-22 added (`hresp_reg` from `hresetn`, now listed with `hreadyout_reg`) and the stale pending rows, and the top's floorplan check did not know the scan tail flops. Both were fixed, and sign-off, the floorplan check, the IR study and the hand-off were run again by hand on the same databases. A last `make signoff` over the same build on 1e0ec8a, with every stage up to date, then went through without a break and ended with exit status 0. A run from an empty build on that commit has not been made;
+- the release run did not go through in one piece: the top's sign-off found a crossing that DR-22 added (`hresp_reg` from `hresetn`, now listed with `hreadyout_reg`) and the stale pending rows, and the top's floorplan check did not know the scan tail flops. Both were fixed, and sign-off, the floorplan check, the IR study and the hand-off were run again by hand on the same databases. A last `make signoff` over the same build on 1e0ec8a, with every stage up to date, then went through without a break and ended with exit status 0. A run from an empty build on that commit has not been made; one on 94ec189, whose release 1.0 stages are the same, passed every release 1.0 step in 185 minutes (E2);
 - every figure of IR drop and power rests on estimated SRAM loads and typical-only views;
 - `signoff/pending` is empty.
 
