@@ -195,8 +195,14 @@ on c9e1f75, whose route holds the released wires:
   ``eco/incremental.py`` (10fa8c7) now reads each patch from the wire's raw
   data; on the small block the held shapes grew from 2,224 to 2,486 and the
   route again ended with no marker in the router's check.
-* The ECO was started again on 10fa8c7 at 02:01; see the README for how far it
-  came.
+* The ECO was started again on 10fa8c7 at 02:01. The same patch stage; the
+  held nets now carry 254,187 shapes against 235,353 (the patches), and 3,932
+  nets were freed. The held route went 9,550, 2,779, 2,404, 643, 234, 96, 69, 51
+  and 51 violations after its first nine passes (02:29 to 03:05); its tenth
+  pass had run for over 13 minutes at 03:18, when this record was written, and
+  the run ends with the session, before the router's pass over the whole
+  database. Whether keeping the patches removes E2's 1,237 violations is
+  therefore not yet known.
 
 Not run
 -------

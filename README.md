@@ -61,7 +61,7 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | New cones before the route, placement estimates | setup at SS from -151.8 ps to +25.6 ps after repair (90 cells resized, 13 buffers), hold at FF +18.0 ps | E1 |
 | Detailed route of the patched top, whole top (E1) | open: does not converge; 3,034 violations after the last of 12 passes (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins; on those wires setup at SS -67.6 ps, hold at FF -4.2 ps | E1, `runs/eco_stats.rst` |
 | Patch with a pin density limit | busiest bin 349 pins, new cones from -148.9 ps to +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); 2,506 nets to route again | E2 on c9e1f75 |
-| Held route of the patch (E2) | 13,905 released nets held, 7,256 routed; the router's passes went 9,568 to 4 violations in 43 minutes. The router on the whole database then found 1,237 spacing violations and mended none in three passes: the hold had left out the router's patches (RECT) on the held wires, and new wires came too near them. Patches are kept since 10fa8c7, which was tried on a small block only | E2, `runs/eco_stats.rst` |
+| Held route of the patch (E2) | 13,905 released nets held, 7,256 routed; the router's passes went 9,568 to 4 violations in 43 minutes. The router on the whole database then found 1,237 spacing violations and mended none in three passes: the hold had left out the router's patches (RECT) on the held wires, and new wires came too near them. Patches are kept since 10fa8c7: its held route on the top went 9,550 to 51 violations in nine passes before the run ended with the session, so its result over the whole database is not known | E2, `runs/eco_stats.rst` |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
 What is open for release 1.1: a route of the patched top without violations (the next run is the held route of 10fa8c7, which keeps the router's patches on the held wires), its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
