@@ -89,11 +89,15 @@ ECO_PLACE_SETUP_MARGIN = 30
 # on the whole database what it could not see against the held wires.
 ECO_HOLD_HALO = 1.0
 ECO_HOLD_LAYERS = M1 M2 M3
+# A held clock net keeps its rule's doubled spacing on the layers above the pins' own. On
+# M1 and M2 the released route left the clock nets' pin vias at the rails' spacing, so a
+# wider keep-out there could close a new pin's access.
+ECO_RULE_LAYERS = M3 M4 M5 M6 M7
 ECO_ROUTE_SETTINGS = ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_THREADS ECO_PLACE_SETUP_MARGIN DONT_USE HOLD_MARGIN \
-  ECO_HOLD_HALO ECO_HOLD_LAYERS \
+  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_RULE_LAYERS \
   SCAN_CHAINS SCAN_ENABLE TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC SDC_MODE
 ECO_PLACE_ENV = $(foreach name,ECO_PLACE ECO_DENSITY ECO_PIN_DENSITY ECO_BIN ECO_REACH ECO_LEAF_ADDED ECO_PLACE_SETUP_MARGIN DONT_USE \
-  ECO_HOLD_HALO ECO_HOLD_LAYERS,$(name)="$($(name))")
+  ECO_HOLD_HALO ECO_HOLD_LAYERS ECO_RULE_LAYERS,$(name)="$($(name))")
 eco-route: eco-diff
 	@$(STAGE) $(ECO_BUILD)/5_1_patch.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS))" \
 	  eco/route.py eco/patch_netlist.py eco/incremental.py eco/held_route.py $(ROUTE_INPUTS) $(RELEASE_BUILD)/6_final.odb \

@@ -30,7 +30,7 @@ for command in params["setup"]:
 cells = [block.findInst(name) for name in params["cells"]]
 if None in cells:
     raise SystemExit("held_route: a new cell of the round is not in the database")
-session.hold(cells, params["halo"], set(params["layers"]), params["input"])
+session.hold(cells, params["halo"], set(params["layers"]), params["input"], set(params["keep_layers"]))
 result = {"held": len(session.held), "access": [], "violations": -1, "routed": []}
 try:
     result["violations"] = session.detailed_route(params["arguments"], retries=1)
