@@ -1,5 +1,5 @@
-ECO of the hit statistics (E1, E2)
-==================================
+ECO of the hit statistics (E1 to E3)
+====================================
 
 Release 1.1 adds the hit statistics to the routed top of release 1.0 as an ECO.
 This record covers what ran of it. The ECO's sign-off was not reached: the
@@ -187,8 +187,9 @@ on c9e1f75, whose route holds the released wires:
   first pass and 3,034 after twelve, in 4 h 16 min).
 * The router on the whole database then found 1,237 violations (Metal Spacing
   196 on M1, 348 on M2, 151 on M3, 372 on M4; end-of-line keep-out 45) and the
-  same 1,237 after each of its next three passes, about 10 minutes a pass. The
-  cause, found in the released top's database: the path iterator that the hold
+  same 1,237 after each of its next three passes, about 10 minutes a pass. A
+  cause, found in the released top's database (E3 showed that it explains the
+  end-of-line markers only, and the spacing markers have another): the path iterator that the hold
   reads wires with leaves out the small patches (RECT) that the router adds to
   wires, 30,521 of them on 12,828 released nets, so the held nets lost them for
   the route and the new wires came too near them. The run was stopped at 02:01.
@@ -203,6 +204,49 @@ on c9e1f75, whose route holds the released wires:
   the run ends with the session, before the router's pass over the whole
   database. Whether keeping the patches removes E2's 1,237 violations is
   therefore not yet known.
+
+Clock rules at the held wires (E3)
+----------------------------------
+
+The ECO ran again from its patch stage by ``make LEVEL=jhelum_flc eco-design
+eco-abstract`` on bce8510 (the scripts of 10fa8c7) in E2's build, from 03:36,
+with nothing else running:
+
+* The patch stage and the held route repeated E2's second run exactly: 13,903
+  nets held, 3,932 freed, 7,258 routed; 9,550, 2,779, 2,404, 643, 234, 96, 69,
+  51 and 51 violations after passes 0 to 8, then 6, 5, 3 and 3 after passes 9
+  to 12 (04:02 to 05:14). Passes 7 to 12 ran on few tiles and took 4 to 15
+  minutes each, mostly on one thread.
+* The router on the whole database then found 1,174 violations in its first
+  pass (16 minutes): Metal Spacing 197 on M1, 342 on M2, 142 on M3, 394 on M4,
+  48 on M5 and 49 on M6, and two shorts. Its second pass still had 1,174 at
+  90%. The end-of-line markers of E2 were gone, so the router's patches had
+  been their cause, but the spacing markers were not. The run was stopped at
+  05:45, since the router would have run all twelve passes without mending them.
+* The same router on the released top alone (``6_final.odb`` of E2, access
+  points cleared as in the hold, 12 threads, ``-droute_end_iter 1``): it first
+  stopped with DRT-1231 on ``u_command_queue.entry[307]_reg/SE`` as in E1;
+  with that net's wires removed it found 529 violations in pass 0 and 511 after
+  pass 1, all Metal Spacing (193 on M1, 316 on M2, 2 on M3). Every one of the
+  511 markers names a net with a non-default rule (the clock tree's, which
+  doubles the spacing on every layer), mostly against VDD or VSS at the clock
+  nets' pin vias. The released route ended with no violation and the top
+  passed sign-off's DRC, so these are the rule's spacing, which the router
+  checks on a database that it reads back and cannot mend at a pin.
+* So E3's markers on M1 and M2 are mostly the released top's own, and the 633
+  on M3 to M6 (4 on the released top) come from the ECO. Of the 187 nets with a
+  clock rule, 162 were held: as special wires they lose the rule, and the held
+  route put new wires at the layers' own spacing beside them.
+
+``eco/incremental.py`` (c54ed25) now gives each held net with a non-default
+rule obstructions around its shapes on M3 to M7 (``ECO_RULE_LAYERS``), wider by
+the rule's spacing less the layer's, for the held route, and takes them away
+afterwards. On M1 and M2 it gives none, since the released clock nets' pin vias
+stand at the rails' own spacing there and a wider keep-out could close a new
+pin's access. The pass over the whole database then runs with the non-default
+rules taken off the nets and put back after it, so that it judges the layers'
+own rules, which sign-off's DRC checks. The database after the held route is
+kept (``5_1_held_routed.odb``) so that this pass can be tried again alone.
 
 Not run
 -------

@@ -281,7 +281,7 @@ Area is standard cells without SRAMs.
      - `hit statistics ECO <eco_stats.rst>`_
    * - E2
      - jhelum_flc
-     - release build from empty on 94ec189 (both levels with the figures of S11 and T13, every release 1.0 step passing in 185 minutes), then the ECO with the held route (c9e1f75): same patch as E1 with the pin density limit (+29.4 ps at SS on placement estimates after repair), held route 9,568 to 4 violations in 12 passes; the router on the whole database then kept 1,237 spacing violations next to the router's patches that the hold had left out (mended in 10fa8c7); repair, final stage and sign-off not reached
+     - release build from empty on 94ec189 (both levels with the figures of S11 and T13, every release 1.0 step passing in 185 minutes), then the ECO with the held route (c9e1f75): same patch as E1 with the pin density limit (+29.4 ps at SS on placement estimates after repair), held route 9,568 to 4 violations in 12 passes; the router on the whole database then kept 1,237 violations: its end-of-line markers came from the router's patches, which the hold had left out (mended in 10fa8c7), its spacing markers from the clock rule (E3); repair, final stage and sign-off not reached
      - n/a
      - n/a
      - n/a
