@@ -108,13 +108,13 @@ eco-route: eco-diff
 	@cat $(ECO_BUILD)/5_1_patch.rpt | grep -v '^ \|^-\|^$$' | head -n 6
 
 # REPAIR
-# Timing misses that the patch leaves are mended here, with every cell of the patched top
-# held, so that only buffers are added and no released cell changes. The top's ECO stage
-# after it would resize and move released cells.
+# Timing misses that the patch leaves are mended here, with every released cell held, so
+# that only the patch's cells are sized and buffered and no released cell changes. The
+# top's ECO stage after it would resize and move released cells.
 eco-repair: eco-route
 	@$(STAGE) $(ECO_BUILD)/5_2_route.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_ROUTE_SETTINGS) DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN)" \
 	  eco/repair.py eco/patch_netlist.py eco/incremental.py eco/held_route.py $(ROUTE_INPUTS) $(ECO_BUILD)/5_1_patch.odb \
-	  $(ECO_BUILD)/5_1_patch.spef -- \
+	  $(ECO_BUILD)/5_1_patch.spef $(ECO_BUILD)/eco_patch.json -- \
 	  eco/timed.sh $(ECO_BUILD)/5_2_route.seconds $(ROUTE_ENV) BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) $(ECO_PLACE_ENV) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) eco/repair.py
