@@ -1,4 +1,4 @@
-ECO of the hit statistics (E1 to E3)
+ECO of the hit statistics (E1 to E4)
 ====================================
 
 Release 1.1 adds the hit statistics to the routed top of release 1.0 as an ECO.
@@ -247,6 +247,40 @@ pin's access. The pass over the whole database then runs with the non-default
 rules taken off the nets and put back after it, so that it judges the layers'
 own rules, which sign-off's DRC checks. The database after the held route is
 kept (``5_1_held_routed.odb``) so that this pass can be tried again alone.
+
+Route of the patch with the clock rule kept (E4)
+------------------------------------------------
+
+``make LEVEL=jhelum_flc eco-design eco-abstract`` on c54ed25 in the same build,
+from 06:36, with nothing else running but one CI run:
+
+* The same patch stage (261 removed, 1,679 added, 306 flops on 45 leaves,
+  +29.4 ps at SS on placement estimates after three rounds of repair, 2,506
+  nets to route again). The hold kept 13,903 nets with 254,187 shapes, freed
+  3,932, and put 4,513 obstructions around the held clock nets' shapes on M3
+  to M7.
+* Held route, 07:00 to 07:50 on 12 threads: 10,125, 2,889, 2,591, 608, 287,
+  135, 112, 83, 64, 54, 33, 18 and 18 violations after passes 0 to 12.
+* The router on the whole database, with the 187 non-default rules taken off,
+  stopped once with DRT-1231 on ``u_command_queue.entry[307]_reg/SE`` (that
+  net lost its wires and the router ran again), then went 60, 19, 16, 15, 15,
+  2, 2, 2, 2 and 2 violations in 11 minutes, its first pass 3 minutes. The two
+  left are corner spacing on M3 (``_06460_`` against ``net10037`` at
+  (175.09, 170.78) um, ``_00408_`` against ``net10944`` at (185.81, 163.95)
+  um); no antenna violation. The whole stage took 5,208 s.
+* Timing on the extracted wires (``5_1_patch.rpt``): setup at SS -88.2 ps
+  (TNS -1,589 ps), on ``hrdata`` through the new read mux (``hrdata[8]``
+  -88.2 ps, ``hrdata[14]`` -74.3 ps) and on the shadow copies in ``clk``
+  (``u_stats.miss_shadow[18]`` -40.8 ps); hold at FF -19.3 ps (TNS -93.3 ps)
+  and at SS -12.3 ps, at the released ``u_result.wildcard_hold_action``
+  registers (E1: -4.2 ps at the same place); setup at FF +164.0 ps; 33 slew
+  and capacitance misses.
+* The repair after routing (``eco/repair.py``) then stopped at once: it held
+  every cell of the patched top, and ``repair_design`` failed with RSZ-3006 on
+  a buffer before a held load pin (``u_stats.wildcard_shadow[47]_reg/D``). It
+  now holds the released cells and the nets without a pin on a patch cell, as
+  the repair before the route does, and places resized and added cells into
+  the fill again (d2fd23e; its run follows).
 
 Not run
 -------

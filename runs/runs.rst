@@ -289,3 +289,23 @@ Area is standard cells without SRAMs.
      - n/a
      - n/a
      - `hit statistics ECO <eco_stats.rst>`_
+   * - E3
+     - jhelum_flc
+     - ECO again on bce8510 in E2's build: held route as E2's second run, 9,550 to 3 violations; the router on the whole database kept 1,174 spacing markers; on the released top alone it reports 511, all at nets of the clock rule, and the 633 on M3 to M6 came from held clock nets that lost the rule's doubled spacing; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `hit statistics ECO <eco_stats.rst>`_
+   * - E4
+     - jhelum_flc
+     - ECO on c54ed25 (held clock nets keep their rule's spacing by obstructions; the pass over the whole database without the rules): held route 10,125 to 18 violations in 50 minutes, whole-database pass 60 to 2 (corner spacing on M3) in 11 minutes, no antenna violation; on extracted wires before repair, setup at SS -88.2 ps (hrdata through the new read mux), hold -19.3 ps at FF (released u_result.wildcard_hold_action); the repair after routing stopped on RSZ-3006 (mended in d2fd23e)
+     - -88.2
+     - -1,589.1
+     - -19.3
+     - n/a
+     - 2
+     - n/a
+     - `hit statistics ECO <eco_stats.rst>`_

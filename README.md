@@ -2,14 +2,14 @@
 
 Jhelum-FLC is the exact-match flow cache of a 2x400GbE SmartNIC: the on-die cache of its 8,192 hottest flows, in front of the DRAM flow table. Each 128-bit key from the parser is hashed by two H3 functions to one of eight shards and a bucket in each of two ways. A shard is a cuckoo table of 2 ways x 256 buckets x 2 slots in six SRAMs, with a 12-entry flop stash and an insert engine that software drives over a 32-bit AHB-Lite port. The top merges the exact result with the wildcard classifier's result and returns results in packet order, one lookup per cycle at 1.25 GHz in ASAP7.
 
-**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass; a `make signoff` from an empty build on 94ec189 rebuilt both levels to the same figures with every sign-off and own check of release 1.0 passing, in 185 minutes (run E2). Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, but no route of the patched top has yet ended clean, so the ECO'd top and its sign-off do not exist yet (see Release 1.1 below).
+**Status: release 1.0, at commit 1e0ec8a, is the signed-off release.** Both levels give SIGNOFF PASS, also with `signoff run --release` (shard 29 checks, top 30), and the project's own checks pass; a `make signoff` from an empty build on 94ec189 rebuilt both levels to the same figures with every sign-off and own check of release 1.0 passing, in 185 minutes (run E2). Release 1.1, the hit statistics added as an ECO on the routed top of release 1.0, is under way and is not declared: its RTL, bench, review and ECO stages are in, and the route of the patched top now ends with 2 of the router's markers (run E4), but its repair after routing, final stage and sign-off have not yet run through, so the ECO'd top and its sign-off do not exist yet (see Release 1.1 below).
 
 ## Releases
 
 | Release | Commit | Content | Sign-off | How to build |
 |---|---|---|---|---|
 | 1.0 | 1e0ec8a | the flow cache: eight shards S11 and the top T13, RTL to GDS and hand-off views | SIGNOFF PASS at both levels, also with `--release` (`runs/signoff_runs.rst`) | `git checkout 1e0ec8a && make signoff`; on later commits `make signoff` still builds the same databases, because release 1.0's RTL and scripts are frozen |
-| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: no route of the patched top has ended clean (runs E1 and E2), so the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) has not been run | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
+| 1.1 | not declared | hit statistics over AHB-Lite (`STATS_SNAP` and six shadow words), ID revision 0x02, as an ECO on T13 | open: the patched top routes to 2 markers (E4), but the repair after routing, final stage and the ECO's sign-off (`signoff/jhelum_flc_eco.toml`) have not run through | `make signoff` builds release 1.0 and then the ECO; the ECO alone: `make LEVEL=jhelum_flc eco-final eco-abstract`, then `signoff run signoff/jhelum_flc_eco.toml` |
 
 ![top with its shards](runs/pictures/jhelum_flc_routed.png)
 
@@ -48,7 +48,7 @@ Each figure names the run that made it; `runs/runs.rst` lists the runs, and thei
 
 Software reads three 48-bit counters of merged results by class (exact, wildcard, no hit) through a coherent snapshot: a `STATS_SNAP` write, a poll until bit 0 is 0, then six shadow words at 0x028 to 0x03C. The specification (Hit statistics, Engineering change) and the interface give the whole behaviour, including each reset in the middle of a snapshot. The design review's section on the hit statistics (DR-23 to DR-27) came before the RTL, and each row names the bench run that covers it.
 
-The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. Before the route, the new cones are repaired on placement estimates with every released cell held, so that the top is routed once. The detailed route holds every released net away from the patch as fixed wires, in an OpenROAD session of its own, and routes only the changed nets and those with a wire within a micron of a new cell; the router then runs on the whole database to mend what it could not see against the held wires. The top's own ECO and final stages then run on the result.
+The change is built the way an ECO is: the RTL and scripts of release 1.0 stay as they are, and `eco/stats.patch` (RTL, bench and the counter proof) is applied by make to a copy under `build/eco/source`. The copy is synthesized with the top's own script and settings, `eco/netlist_diff.py` proves every register's next state of the released synthesis against the new one, and `eco/route.py` patches the routed top of release 1.0 without moving a released cell, stitches the new flops into the chains of their clock, hangs them on leaf nets of the released tree, places them, and routes incrementally. Before the route, the new cones are repaired on placement estimates with every released cell held, so that the top is routed once. The detailed route holds every released net away from the patch as fixed wires, in an OpenROAD session of its own, and routes only the changed nets and those with a wire within a micron of a new cell; a held clock net keeps its non-default rule's doubled spacing by obstructions around its shapes on M3 to M7. The router then runs on the whole database, with the non-default rules taken off for that pass, to mend what it could not see against the held wires. The top's own ECO and final stages then run on the result.
 
 | Item | Result | Run |
 |---|---|---|
@@ -61,10 +61,13 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | New cones before the route, placement estimates | setup at SS from -151.8 ps to +25.6 ps after repair (90 cells resized, 13 buffers), hold at FF +18.0 ps | E1 |
 | Detailed route of the patched top, whole top (E1) | open: does not converge; 3,034 violations after the last of 12 passes (T13: 0 after the seventh), mostly M2 shorts where the read mux packed bins by the AHB slave to 571 signal pins; on those wires setup at SS -67.6 ps, hold at FF -4.2 ps | E1, `runs/eco_stats.rst` |
 | Patch with a pin density limit | busiest bin 349 pins, new cones from -148.9 ps to +29.4 ps at SS and +18.1 ps hold at FF after three rounds of repair (estimates); 2,506 nets to route again | E2 on c9e1f75 |
-| Held route of the patch (E2) | 13,905 released nets held, 7,256 routed; the router's passes went 9,568 to 4 violations in 43 minutes. The router on the whole database then found 1,237 spacing violations and mended none in three passes: the hold had left out the router's patches (RECT) on the held wires, and new wires came too near them. Patches are kept since 10fa8c7: its held route on the top went 9,550 to 51 violations in nine passes before the run ended with the session, so its result over the whole database is not known | E2, `runs/eco_stats.rst` |
+| Held route of the patch (E2) | 13,905 released nets held, 7,256 routed; the router's passes went 9,568 to 4 violations in 43 minutes. The router on the whole database then found 1,237 violations and mended none in three passes: its end-of-line markers came from the router's patches (RECT), which the hold had left out on the held wires (kept since 10fa8c7), its spacing markers from the clock rule (E3) | E2, `runs/eco_stats.rst` |
+| Held route with patches kept (E3) | as E2's second run, 9,550 to 3 violations; the router on the whole database then kept 1,174 spacing markers. On the released top alone that router reports 511, every one at a net of the clock's non-default rule; the 633 on M3 to M6 came from held clock nets, which as fixed wires had lost the rule's doubled spacing | E3, `runs/eco_stats.rst` |
+| Held route with the clock rule kept (E4) | held route 10,125 to 18 violations in 50 minutes; the whole-database pass 60 to 2 in 11 minutes (two corner spacing markers on M3), no antenna violation; stage 5,208 s | E4 on c54ed25 |
+| Patched top on extracted wires, before repair | setup at SS -88.2 ps (`hrdata` through the new read mux; shadow copies -40.8 ps), hold at FF -19.3 ps and at SS -12.3 ps at the released `u_result.wildcard_hold_action` registers, 33 slew and capacitance misses | E4, `5_1_patch.rpt` |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
-What is open for release 1.1: a route of the patched top without violations (the next run is the held route of 10fa8c7, which keeps the router's patches on the held wires), its repair, final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
+What is open for release 1.1: the repair after routing (its first run stopped with RSZ-3006 and is mended in d2fd23e), whether sign-off's DRC accepts the two corner spacing markers that the route leaves, the final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
 
 ## Build time
 
