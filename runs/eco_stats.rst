@@ -282,12 +282,26 @@ from 06:36, with nothing else running but one CI run:
   the repair before the route does, and places resized and added cells into
   the fill again (d2fd23e; its run follows).
 
+Repair after routing (E4, continued)
+------------------------------------
+
+``make`` went on in the same build on d2fd23e from 08:17: ``eco/repair.py``
+resized 81 cells of the patch and added 12 buffers, with no released cell
+changed; 22 nets changed their pins, and the nets of the resized cells, which
+were placed again into the fill, lost their wires. Its held route held 18,814
+nets (254,187 shapes before, 416,748 now, since the patch's own nets are held
+too) with 5,540 obstructions for the clock rule, and freed 1,533. Its passes
+went 8,791, 3,376, 3,011, 1,640, 1,378, 1,151, 1,027 and 840 violations by
+09:12 (mostly M2 shorts and end-of-line keep-outs), far more than the 93
+cells would suggest; the cause was not looked into before this record. The run
+ends with the session, before its timing after repair is known.
+
 Not run
 -------
 
-A route of the patched top that ends without violations, and everything after
-it: the repair after routing, the final stage and GDS of the ECO'd top, the
+A route of the repaired top, and everything after it (the patched top's own
+route ended with two corner spacing markers in E4): the repair's route, the final stage and GDS of the ECO'd top, the
 ECO's sign-off (also with ``--release``), the own checks on the ECO'd top, its
 hand-off views, and the count of hold buffers on it (the released top has 3,423
-from its tree stage). The held route with the router's patches kept (10fa8c7)
-has run only on the small block.
+from its tree stage). Whether sign-off's DRC accepts the two corner spacing
+markers is not known.

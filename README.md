@@ -67,7 +67,7 @@ The change is built the way an ECO is: the RTL and scripts of release 1.0 stay a
 | Patched top on extracted wires, before repair | setup at SS -88.2 ps (`hrdata` through the new read mux; shadow copies -40.8 ps), hold at FF -19.3 ps and at SS -12.3 ps at the released `u_result.wildcard_hold_action` registers, 33 slew and capacitance misses | E4, `5_1_patch.rpt` |
 | ECO sign-off | not run | `signoff/jhelum_flc_eco.toml` |
 
-What is open for release 1.1: the repair after routing (its first run stopped with RSZ-3006 and is mended in d2fd23e), whether sign-off's DRC accepts the two corner spacing markers that the route leaves, the final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
+What is open for release 1.1: the route after the repair (on d2fd23e the repair resized 81 patch cells and added 12 buffers, and its held route still had 840 violations after eight passes when the session ended; the cause is not known), whether sign-off's DRC accepts the two corner spacing markers that the route leaves, the final stage and GDS, the ECO's sign-off with its `[frozen]` exceptions (written by `make eco-frozen` from the ECO's own patch), the own checks on the ECO'd top (`eco-check`, `eco-scan`, `eco-flat`, `eco-ir-study`, `eco-xcheck`, `eco-slvt`), its hand-off (`eco-handoff`) and the hold-buffer count of the ECO'd top. The frozen list in `signoff/jhelum_flc_eco.frozen.toml` was computed from the patch stage of e8c3109 by the rule of `eco/report.py`, and the ECO's final stage compares the two; E2's patch stage added the same 1,703 cells.
 
 ## Build time
 
