@@ -421,3 +421,35 @@ patched top testbench.
        since it would add logic to the ECO, so the high counter bits are
        reached by no run and their mutants can survive.
      - every run that moves results; ``ahb`` for the register map and errors
+
+Response after a short fabric reset
+===================================
+
+A directed case of a one-cycle ``hresetn`` pulse during a ``CMD_GO`` wait
+state, worked through the RTL of release 1.0 edge by edge, showed that the
+forced OKAY of DR-22 covered the outputs but not the response state behind
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-28
+     - moderate
+     - A ``CMD_GO`` with opcode 0 is in its wait state when a one-cycle
+       ``hresetn`` pulse comes. It ends with the forced OKAY at edge 2, but
+       the response state has moved to the first ERROR cycle at edge 1, so an
+       IDLE at edge 2 ends with ERROR at edge 3. The same happens after any
+       transfer that gets ERROR at edge 1, for pulses of one or two cycles,
+       and a ``CMD_INFO`` read waiting for the handshake gives the IDLE after
+       a second pulse a wait state. A transfer instead of the IDLE is held
+       and hides the fault.
+     - The edge after each edge that samples ``hresetn`` low treats the
+       response state as idle, so the next data phase starts clean. The held
+       transfers are served as before.
+     - ``fabric_reset_transfer``, and the bus monitor in every run

@@ -383,11 +383,15 @@ reset or about to enter it. Such a transfer is held with ``hreadyout`` low and
 served once the reset is over.
 
 * ``hreadyout`` is 1 and ``hresp`` is 0 after every edge that samples
-  ``hresetn`` low.
+  ``hresetn`` low. A wait state or an ERROR under way at such an edge ends
+  with this OKAY, and the next data phase starts from an idle slave, so an
+  IDLE or BUSY transfer then gets OKAY without wait states.
 * A transfer whose data phase is under way at edge 1, or whose address phase
   is at edge 1, meets the slave before its reset. It ends by edge 2 at the
-  latest and is served with the values from before the reset. The reset then
-  clears its write. A ``CMD_GO`` among these transfers may still be queued,
+  latest and is served with the values from before the reset. A transfer that
+  still waits for the reset handshake of an earlier pulse ends with OKAY
+  instead, has no effect, and a read then returns 0. The reset then clears
+  its write. A ``CMD_GO`` among these transfers may still be queued,
   and then counts as queued at the reset.
 * A transfer whose address phase is at an edge that samples ``hresetn`` low,
   from edge 2 on, ends with OKAY at the next edge and has no effect. A master

@@ -459,8 +459,12 @@ sample is low, or while the slave is in reset, with ``hreadyout`` low, and
 serves it from the held address phase once the reset is over (DR-17). AHB-Lite
 asserts ``hresetn`` asynchronously and releases it after a rising ``hclk``
 edge, so the sampled rise agrees with the synchronizer's. The fall can leave
-the sampling flop metastable, so that flop feeds only flops that the rest of
-the slave reads one edge later.
+the sampling flop metastable, so that flop feeds only the held flag, the
+response state and the response outputs, which give it an ``hclk`` period to
+settle, and the rest of the slave reads the held flag one edge later. After
+every edge that samples ``hresetn`` low the slave answers OKAY, and at the next
+edge it drops the response state of the data phase that this OKAY ended, so
+the next data phase starts from an idle slave (DR-28).
 
 Each side holds an indication of its reset until the other side has
 acknowledged it, and both directions pass through ``flc_sync``. The core holds
@@ -734,7 +738,12 @@ Top run                      Checks
 ``fabric_reset``             ``hresetn`` alone in the same way, also during a long INSERT
 ``fabric_reset_transfer``    a write, a ``CMD_INFO`` read and a ``CMD_GO`` in the first
                              cycle after ``hresetn`` rises, for a one-cycle and a long
-                             pulse, each held with a wait state and then served
+                             pulse, each held with a wait state and then served; then
+                             each transfer that gets ERROR, with its address phase at
+                             edge 1 or its response under way there, for pulses of one
+                             to three cycles, and a second pulse while a ``CMD_GO`` or
+                             a ``CMD_INFO`` read waits for the handshake, each followed
+                             at edge n + 1 by IDLE, BUSY or a transfer (DR-28)
 ``ahb``                      register map, reset values and every error response
 ``backpressure``             stalls on every handshake
 ``commands``                 eight back-to-back commands to eight shards with late status
@@ -756,11 +765,16 @@ Top run                      Checks
 ``random``                   random traffic and commands against the reference model
 ===========================  ==========================================================
 
+A bus monitor in every top run checks that IDLE and BUSY get OKAY without wait
+states, that each ERROR takes its two cycles, that the slave answers OKAY after
+every edge that samples ``hresetn`` low, and that a transfer at edge n + 1 or
+n + 2 is held.
+
 The shard testbench has the runs ``workload``, ``lookup``, ``commands``,
 ``stash``, ``reprobe``, ``reset`` and ``random``.
 
 Sign-off reads ``lookups_per_kcycle`` and ``latency_cycles`` as its goals.
-Both benches pass every run. Sign-off's mutant draw catches 29 of 30 and 16 of
+Both benches pass every run. Sign-off's mutant draw catches 29 of 30 and 17 of
 20 in control logic at the top, and 28 of 30 and 19 of 20 at the shard. No
 survivor changes a result, a status or the table contents:
 
@@ -773,8 +787,9 @@ survivor changes a result, a status or the table contents:
   walk has a free slot. A walk starts only when the probe has found both
   buckets full, and the engine, their only writer, has not changed them since,
   so that read never finds a free slot.
-* The top's survivor 104 steps the address of the clear after reset without
-  waiting for its SRAM cycle. Nothing else uses a shard's memories during the
+* Sign-off sets the top's mutant 104 aside by its rule for memory pins. It
+  steps the address of the clear after reset without waiting for its SRAM
+  cycle. Nothing else uses a shard's memories during the
   clear, because the top sends no key, command or grant until every shard has
   finished it, so the cycle is always granted.
 * The top's survivor 14 inverts the clock of the gate that stores the exact

@@ -85,10 +85,14 @@ module flc_ahb_slave
   // hreadyout is high and hresp low, so a master that ignores the reset sees OKAY and has no
   // effect. This also covers an ERROR started before the reset bridge acts, for instance
   // by a replay from the state at power-up.
+  // The response state of the data phase that such an OKAY ended is dropped at the next edge, so
+  // the outputs after it come from an idle slave.
   // hresetn rises just after an hclk edge, so these samples see the rise at the same edge as the
   // bridge. Its fall is asynchronous and may leave hresetn_high metastable, so hresetn_high feeds
-  // only parked, hreadyout and hresp, and the rest of the slave reads parked one edge later.
+  // only parked, the response state, hreadyout and hresp, which all give it an hclk period to
+  // settle, and the rest of the slave reads parked one edge later.
   logic       hresetn_high;            // hresetn at the last edge
+  phase_t     phase_now;               // phase, unless the last edge forced OKAY
   logic       ready;
   logic       parked;
   logic       parked_next;
@@ -115,7 +119,8 @@ module flc_ahb_slave
   end
 
   assign ready = hresetn_high & ~reset;
-  assign idle = (phase == PHASE_IDLE) | (phase == PHASE_ERROR2);
+  assign phase_now = hresetn_high ? phase : PHASE_IDLE;
+  assign idle = (phase_now == PHASE_IDLE) | (phase_now == PHASE_ERROR2);
   assign take = idle & address_phase & ~reset;
   assign replay = idle & parked & ~reset;
   assign start = take | replay;
@@ -172,14 +177,14 @@ module flc_ahb_slave
   assign go_ok = ((hwdata[1:0] == OP_INSERT) | (hwdata[1:0] == OP_DELETE)) & (free_entries != '0);
 
   always_comb begin
-    phase_next = phase;
+    phase_next = phase_now;
     read_start = 1'b0;
     write_next = 1'b0;
     command_push = 1'b0;
     if (reset) begin
-      phase_next = phase_t'((phase == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE);
+      phase_next = phase_t'((phase_now == PHASE_ERROR1) ? PHASE_ERROR2 : PHASE_IDLE);
     end else begin
-      case (phase)
+      case (phase_now)
         PHASE_IDLE, PHASE_ERROR2: begin
           phase_next = PHASE_IDLE;
           if (start & bad) begin
@@ -278,7 +283,7 @@ module flc_ahb_slave
   logic [2:0]  aborted_pick;
   logic        any_aborted;
 
-  assign read_index = (phase == PHASE_HOLD) ? data_index : index;
+  assign read_index = (phase_now == PHASE_HOLD) ? data_index : index;
   assign forward = write_end & (data_index == read_index);
   assign any_aborted = (table_aborted != '0);
   assign aborted_first = table_aborted & ~(table_aborted - 1'b1);

@@ -661,13 +661,25 @@ module flc_tb;
   logic other_ready = 1'b1;
   logic fabric_reset_reported = 1'b0;
   longint fabric_release = -100;       // hclk edge at which hresetn was last released
+  logic through_reset = 1'b0;          // the master runs on through hresetn, driving what is queued
+  int pulse_request = -1;              // hresetn falls after the edge that drives this request
+  longint pulse_edge = -1;             // or after this hclk edge
+  int pulse_width = 1;
 
   assign hready = data_ours ? hreadyout : other_ready;
+
+  function automatic void start_pulse();
+    hresetn <= 1'b0;
+    fabric_reset_cycles = pulse_width - 1;
+    pulse_request = -1;
+    pulse_edge = -1;
+  endfunction
 
   function automatic void drive_address();
     if (ahb_queue.size() != 0 && !(ahb_hold_for_core && !rst_n)) begin
       address_request = ahb_queue.pop_front();
       ahb_driven.push_back(hcycle);
+      if (through_reset && ahb_driven.size() - 1 == pulse_request) start_pulse();
       address_active = 1'b1;
       address_sel = address_request.sel;
       hsel <= address_request.sel;
@@ -728,7 +740,12 @@ module flc_tb;
     end
 
     hresetn <= fabric_reset_cycles == 0;
-    if (fabric_reset_cycles > 0) begin
+    if (through_reset) begin
+      if (fabric_reset_cycles > 0) fabric_reset_cycles--;
+      if (hcycle == pulse_edge) start_pulse();
+    end
+
+    if (fabric_reset_cycles > 0 && !through_reset) begin
       fabric_reset_cycles--;
       // an address phase in the cycle that takes hresetn low would be lost, so none is started
       if (data_active) complete_transfer('x, 1'b1, idle_request);
@@ -753,7 +770,7 @@ module flc_tb;
         hsel <= 1'b0;
         htrans <= TRANS_IDLE;
       end
-    end else if (!hresetn) begin
+    end else if (!hresetn && !through_reset) begin
       // hresetn rises after this edge, so the first transfer takes the first cycle out of reset
       data_active = 1'b0;
       data_idle = 1'b0;
@@ -774,15 +791,19 @@ module flc_tb;
           go_write = data_request.write && data_request.trans[1] && data_request.addr[11:2] == ADDR_CMD_GO[11:2];
           settling = hcycle <= fabric_release + RELEASE_EDGES;
           normal = go_write && data_request.size == SIZE_WORD ? 1 : 0;
-          if (hresp && !error_first) fail($sformatf("one-cycle ERROR response at %03h", data_request.addr));
-          if (!hresp && error_first) fail($sformatf("ERROR response at %03h not completed", data_request.addr));
-          if (!hresp && (settling ? data_waits < normal : data_waits != normal))
-            fail($sformatf("OKAY at %03h after %0d wait states, ending %0d cycles after hresetn rose",
-                           data_request.addr, data_waits, hcycle - fabric_release));
-          if (hresp && !settling && data_waits - 1 > (go_write ? 1 : 0))
-            fail($sformatf("ERROR at %03h after %0d wait states", data_request.addr, data_waits - 1));
-          if (data_request.trans inside {TRANS_IDLE, TRANS_BUSY} && hresp)
-            fail($sformatf("ERROR for an %s transfer", data_request.trans == TRANS_IDLE ? "IDLE" : "BUSY"));
+          // These checks assume a master that stops at hresetn. A master that runs through it is
+          // left to the response monitor and to the run's own checks.
+          if (!through_reset) begin
+            if (hresp && !error_first) fail($sformatf("one-cycle ERROR response at %03h", data_request.addr));
+            if (!hresp && error_first) fail($sformatf("ERROR response at %03h not completed", data_request.addr));
+            if (!hresp && (settling ? data_waits < normal : data_waits != normal))
+              fail($sformatf("OKAY at %03h after %0d wait states, ending %0d cycles after hresetn rose",
+                             data_request.addr, data_waits, hcycle - fabric_release));
+            if (hresp && !settling && data_waits - 1 > (go_write ? 1 : 0))
+              fail($sformatf("ERROR at %03h after %0d wait states", data_request.addr, data_waits - 1));
+            if (data_request.trans inside {TRANS_IDLE, TRANS_BUSY} && hresp)
+              fail($sformatf("ERROR for an %s transfer", data_request.trans == TRANS_IDLE ? "IDLE" : "BUSY"));
+          end
           complete_transfer(hrdata, hresp, data_request);
         end else begin
           complete_transfer('0, 1'b0, idle_request);
@@ -815,6 +836,83 @@ module flc_tb;
       if (data_waits == 64) fail("hreadyout stuck low");
     end
     other_ready <= other_waits == 0;
+  end
+
+  // RESPONSE MONITOR
+  // Follows the slave's data phases at its own hreadyout, because around hresetn the master above may
+  // stop waiting for them.
+  string response_case = "";           // named in the monitor's failures
+  longint monitor_edge = 0;
+  longint low_edge = -100;             // last hclk edge that sampled hresetn low
+  int low_count = 0;                   // edges of the last hresetn pulse
+  logic monitor_open = 1'b0;
+  logic monitor_idle = 1'b0;
+  logic monitor_error = 1'b0;          // first ERROR cycle seen
+  longint monitor_held = -1;           // the data phase must stay in wait states up to this edge
+  string monitor_what;
+  string monitor_from;
+
+  // the current edge, from edge 1 of the pulse, from its edge n, or from the start
+  function automatic string edge_name(logic full);
+    string text;
+    if (!hresetn) return $sformatf("edge %0d of hresetn low", monitor_edge == low_edge + 1 ? low_count + 1 : 1);
+    if (monitor_edge - low_edge > 24) return $sformatf("hclk edge %0d", monitor_edge);
+    text = $sformatf("edge n + %0d", monitor_edge - low_edge);
+    if (full) text = {text, $sformatf(" of a %0d-cycle hresetn", low_count)};
+    return text;
+  endfunction
+
+  function automatic void response_failure(string text);
+    if (response_case != "") text = {text, " (", response_case, ")"};
+    fail(text);
+  endfunction
+
+  always @(posedge hclk) begin : response_monitor
+    logic forced;
+    monitor_edge++;
+    forced = monitor_edge == low_edge + 1;
+    if (forced && (!hreadyout || hresp))
+      response_failure($sformatf("hreadyout %b hresp %b at %s, after an edge that sampled hresetn low", hreadyout, hresp,
+                                 edge_name(1'b1)));
+
+    // data phase under way
+    if (monitor_open) begin
+      if (monitor_idle) begin
+        if (!hreadyout || hresp)
+          response_failure($sformatf("%s at %s: hreadyout %b hresp %b at %s, not a zero-wait OKAY", monitor_what,
+                                     monitor_from, hreadyout, hresp, edge_name(1'b0)));
+      end else if (!forced) begin
+        if (monitor_edge <= monitor_held && (hreadyout || hresp))
+          response_failure($sformatf("%s at %s not held: hreadyout %b hresp %b at %s", monitor_what, monitor_from,
+                                     hreadyout, hresp, edge_name(1'b0)));
+        else if (monitor_error && !(hreadyout && hresp))
+          response_failure($sformatf("%s at %s: first ERROR cycle followed by hreadyout %b hresp %b at %s", monitor_what,
+                                     monitor_from, hreadyout, hresp, edge_name(1'b0)));
+        else if (!monitor_error && hreadyout && hresp)
+          response_failure($sformatf("%s at %s: one-cycle ERROR at %s", monitor_what, monitor_from, edge_name(1'b0)));
+      end
+      monitor_idle = 1'b0;
+      monitor_error = !hreadyout && hresp;
+      if (hreadyout) monitor_open = 1'b0;
+    end
+
+    // address phase
+    if (!monitor_open && hsel && hready) begin
+      monitor_open = 1'b1;
+      monitor_idle = !htrans[1];
+      monitor_error = 1'b0;
+      monitor_from = edge_name(1'b1);
+      if (!htrans[1]) monitor_what = htrans == TRANS_IDLE ? "IDLE" : "BUSY";
+      else if (hwrite) monitor_what = $sformatf("write of %03h", haddr);
+      else monitor_what = $sformatf("read of %03h", haddr);
+      // a transfer at edge n + 1 or n + 2 is served as if it came at n + 3
+      monitor_held = htrans[1] && hresetn && monitor_edge - low_edge <= 2 ? low_edge + 3 : -1;
+    end
+
+    if (!hresetn) begin
+      low_count = forced ? low_count + 1 : 1;
+      low_edge = monitor_edge;
+    end
   end
 
   // BUS REQUESTS AND COMMAND RECORDS
@@ -2696,6 +2794,234 @@ module flc_tb;
     sweep(pool, "end of fabric reset transfer");
   endtask
 
+  // RESPONSES AROUND HRESETN
+  // The master runs on through each pulse here. A transfer that would get ERROR, or a CMD_GO in its wait
+  // state, meets edge 1, IDLE fills the edges up to n, and edge n + 1 carries an IDLE, a BUSY or a
+  // transfer. The response monitor checks every data phase, and the tasks below where each one ends.
+  localparam int HOLD_GAP = 4;             // the second pulse starts after edge n + 4 of the first
+  localparam int RELEASE_EDGES_AGAIN = 16; // bound on a held transfer when an earlier hresetn was close
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h100;
+  localparam logic [31:0] KEY1_WORD = 32'h5A17_C3E1;
+
+  logic [31:0] fill_words[8];              // CMD_KEY0 of a key in each shard, with the other words 0
+  int response_cases = 0;
+
+  function automatic string refused_name(int kind);
+    case (kind)
+      0: return "CMD_GO with opcode 0";
+      1: return "CMD_GO with no free entry";
+      2: return "read of 100";
+      default: return "write to ID";
+    endcase
+  endfunction
+
+  function automatic ahb_request_t refused_transfer(int kind);
+    case (kind)
+      0: return request(ADDR_CMD_GO, 1'b1, {30'd0, OP_LOOKUP});
+      1: return request(ADDR_CMD_GO, 1'b1, {30'd0, OP_INSERT});
+      2: return request(ADDR_UNMAPPED, 1'b0, '0);
+      default: return request(ADDR_ID, 1'b1, 32'h0BAD_1D1D);
+    endcase
+  endfunction
+
+  // IDLE and BUSY with the address and control of a CMD_GO
+  function automatic ahb_request_t idle_transfer(logic [1:0] trans);
+    ahb_request_t value;
+    value = request(ADDR_CMD_GO, 1'b1, {30'd0, OP_INSERT});
+    value.trans = trans;
+    value.burst = trans == TRANS_BUSY ? BURST_INCR : BURST_SINGLE;
+    return value;
+  endfunction
+
+  function automatic string follower_name(int follower);
+    case (follower)
+      0: return "IDLE";
+      1: return "BUSY";
+      2: return "write of CMD_KEY1";
+      3: return "read of ID";
+      default: return "read of 100";
+    endcase
+  endfunction
+
+  function automatic ahb_request_t follower_transfer(int follower);
+    case (follower)
+      0: return idle_transfer(TRANS_IDLE);
+      1: return idle_transfer(TRANS_BUSY);
+      2: return request(ADDR_CMD_KEY1, 1'b1, KEY1_WORD);
+      3: return request(ADDR_ID, 1'b0, '0);
+      default: return request(ADDR_UNMAPPED, 1'b0, '0);
+    endcase
+  endfunction
+
+  function automatic string response_name(logic error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // Transfers of a case are queued together, so the address phase of each is at the edge that ends the
+  // one before.
+  function automatic longint address_edge(int id);
+    return ahb_edge[id - 1];
+  endfunction
+
+  // A transfer at n + 1 is held and served as if it came at n + 3, so it ends at n + 4, or at n + 5 with
+  // ERROR.
+  function automatic void check_follower(int id, int follower, string what);
+    longint due;
+    logic refused;
+    refused = follower == 4;
+    due = fabric_release + (refused ? 5 : 4);
+    if (address_edge(id) != fabric_release + 1) begin
+      fail($sformatf("%s: %s came at hclk edge n + %0d, not n + 1", what, follower_name(follower),
+                     address_edge(id) - fabric_release));
+      return;
+    end
+    // the monitor checks IDLE and BUSY
+    if (follower >= 2 && (ahb_error[id] != refused || ahb_edge[id] != due))
+      fail($sformatf("%s: %s at n + 1 ended with %s at hclk edge n + %0d, expected %s at n + %0d", what,
+                     follower_name(follower), response_name(ahb_error[id]), ahb_edge[id] - fabric_release,
+                     response_name(refused), due - fabric_release));
+    if (follower == 3 && ahb_rdata[id] != ID_VALUE)
+      fail($sformatf("%s: ID at n + 1 reads %08h", what, ahb_rdata[id]));
+  endfunction
+
+  function automatic void check_after(int info, int readback, int follower, int bound, string what);
+    if (ahb_error[info] || ahb_rdata[info] != 32'h0001_0400)
+      fail($sformatf("%s: CMD_INFO then reads %08h with %s, expected 00010400", what, ahb_rdata[info],
+                     response_name(ahb_error[info])));
+    if (ahb_edge[info] > fabric_release + bound)
+      fail($sformatf("%s: CMD_INFO read ended at hclk edge n + %0d, later than n + %0d", what,
+                     ahb_edge[info] - fabric_release, bound));
+    if (follower == 2 && ahb_rdata[readback] != KEY1_WORD)
+      fail($sformatf("%s: CMD_KEY1 then reads %08h, expected %08h", what, ahb_rdata[readback], KEY1_WORD));
+  endfunction
+
+  // Eight INSERTs to eight shards, with no status read, leave no free entry.
+  task automatic fill_entries(string what);
+    logic [31:0] info;
+    int go;
+    write_ok(ADDR_CMD_KEY1, 32'd0);
+    foreach (fill_words[s]) begin
+      for (int attempt = 0; attempt < 10; attempt++) begin
+        void'(ahb_push(request(ADDR_CMD_KEY0, 1'b1, fill_words[s])));
+        go = ahb_push(command_request(OP_INSERT, {96'd0, fill_words[s]}, '0, CODE_ANY));
+        ahb_wait(go);
+        if (ahb_seq[go] >= 0) break;
+        wait_cycles(20);
+      end
+    end
+    read_ok(ADDR_CMD_INFO, info);
+    if (info[10:8] != 0) fail($sformatf("%s: CMD_INFO %08h shows free entries with eight commands outstanding", what, info));
+  endtask
+
+  // The pulse starts as the master drives the refused transfer, or the transfer after it when the refused
+  // one is to be in its data phase at edge 1.
+  task automatic refused_at_reset(int kind, logic under_way, int width, int follower);
+    string what;
+    string place;
+    longint first;
+    int refused;
+    int probe;
+    int info;
+    int readback;
+
+    place = under_way ? "in its data phase at edge 1" : "at edge 1";
+    what = $sformatf("%s %s, %0d-cycle hresetn, %s at n + 1", refused_name(kind), place, width, follower_name(follower));
+    response_case = what;
+    if (kind == 1) fill_entries(what);
+
+    void'(ahb_push(idle_transfer(TRANS_IDLE)));
+    pulse_width = width;
+    pulse_request = ahb_pushed + (under_way ? 1 : 0);
+    refused = ahb_push(refused_transfer(kind));
+    repeat (width - 1) void'(ahb_push(idle_transfer(TRANS_IDLE)));
+    probe = ahb_push(follower_transfer(follower));
+    info = ahb_push(request(ADDR_CMD_INFO, 1'b0, '0));
+    readback = ahb_push(request(ADDR_CMD_KEY1, 1'b0, '0));
+    ahb_wait(readback);
+
+    // edge 1 is n - width + 1
+    first = fabric_release - width + 1;
+    if (address_edge(refused) != first - (under_way ? 1 : 0))
+      fail($sformatf("%s: came at hclk edge %0d, not %0d", what, address_edge(refused) - first + 1, under_way ? 0 : 1));
+    else if (ahb_error[refused] || ahb_edge[refused] != first + 1)
+      fail($sformatf("%s: ended with %s at hclk edge %0d, expected OKAY at edge 2", what, response_name(ahb_error[refused]),
+                     ahb_edge[refused] - first + 1));
+    if (kind == 2 && ahb_rdata[refused] != 0) fail($sformatf("%s: the read returned %08h, not 0", what, ahb_rdata[refused]));
+    check_follower(probe, follower, what);
+    check_after(info, readback, follower, RELEASE_EDGES, what);
+    response_cases++;
+    response_case = "";
+    wait_cycles(8);
+  endtask
+
+  // A CMD_GO or CMD_INFO read at edge n + 1 of a one-cycle pulse waits for the reset handshake, and a
+  // second pulse comes while it waits.
+  task automatic held_at_second_reset(logic command, int width, int follower);
+    string what;
+    string held_name;
+    longint second;
+    int held;
+    int probe;
+    int info;
+    int readback;
+
+    held_name = command ? "CMD_GO" : "read of CMD_INFO";
+    what = $sformatf("%s held after a 1-cycle hresetn, %0d-cycle hresetn from edge n + %0d, %s at n + 1 of the second",
+                     held_name, width, HOLD_GAP + 1, follower_name(follower));
+    response_case = what;
+    void'(ahb_push(idle_transfer(TRANS_IDLE)));
+    pulse_width = 1;
+    pulse_request = ahb_push(idle_transfer(TRANS_IDLE));
+    held = ahb_push(command ? request(ADDR_CMD_GO, 1'b1, {30'd0, OP_INSERT}) : request(ADDR_CMD_INFO, 1'b0, '0));
+    repeat (width - 1) void'(ahb_push(idle_transfer(TRANS_IDLE)));
+    probe = ahb_push(follower_transfer(follower));
+    info = ahb_push(request(ADDR_CMD_INFO, 1'b0, '0));
+    readback = ahb_push(request(ADDR_CMD_KEY1, 1'b0, '0));
+
+    wait (!hresetn);
+    wait (hresetn);
+    pulse_width = width;
+    pulse_edge = fabric_release + HOLD_GAP;
+    second = pulse_edge + 1;
+    ahb_wait(held);
+    if (address_edge(held) != second - HOLD_GAP)
+      fail($sformatf("%s: came at hclk edge n + %0d of the first hresetn, not n + 1", what,
+                     address_edge(held) - second + HOLD_GAP + 1));
+    ahb_wait(readback);
+
+    // It must still wait at edge 1 of the second pulse, which ends it with OKAY.
+    if (ahb_error[held] || ahb_edge[held] != second + 1)
+      fail($sformatf("%s: the held transfer ended with %s at hclk edge %0d of the second hresetn, expected OKAY at edge 2",
+                     what, response_name(ahb_error[held]), ahb_edge[held] - second + 1));
+    check_follower(probe, follower, what);
+    check_after(info, readback, follower, RELEASE_EDGES_AGAIN, what);
+    response_cases++;
+    response_case = "";
+    wait_cycles(8);
+  endtask
+
+  task automatic run_fabric_reset_response();
+    watchdog_cycles = 20000;
+    foreach (fill_words[s])
+      do fill_words[s] = random_word(STREAM_SOFT); while (shard_of({96'd0, fill_words[s]}) != s);
+
+    // the transfer at n + 1 is a register write, a read or an ERROR in turn
+    through_reset = 1'b1;
+    for (int width = 1; width <= 3; width++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int position = 0; position < 2; position++)
+          for (int follower = 0; follower < 3; follower++)
+            refused_at_reset(kind, position == 1, width, follower < 2 ? follower : 2 + (kind + width) % 3);
+
+    for (int width = 1; width <= 2; width++)
+      for (int command = 0; command < 2; command++)
+        for (int follower = 0; follower < 3; follower++)
+          held_at_second_reset(command == 1, width, follower < 2 ? follower : 2 + (command + width) % 3);
+    through_reset = 1'b0;
+    note($sformatf("%0d cases of a transfer cut by hresetn", response_cases));
+  endtask
+
   task automatic run_random();
     logic [127:0] keys[$];
     longint start;
@@ -2802,6 +3128,7 @@ module flc_tb;
     wait (run_started);
     if (test_name == "fabric_reset_transfer") begin
       run_fabric_reset_transfer();
+      run_fabric_reset_response();
       run_finished = 1'b1;
     end
   end
