@@ -142,9 +142,9 @@ and 2.0 ns). ``rst_n`` may be asynchronous. ``hresetn`` must be deasserted
 synchronously to ``hclk``, as AHB-Lite requires. At power-up both are
 asserted.
 
-Core reset alone. ``key_ready``, ``wc_ready`` and ``res_valid`` fall at the
-fourth ``clk`` edge that samples ``rst_n`` low and stay low until the clear
-after reset is done, at least 256 ``clk`` cycles after ``rst_n`` rises.
+Core reset alone. ``key_ready``, ``wc_ready`` and ``res_valid`` are low at the
+fourth ``clk`` edge that samples ``rst_n`` low and after it, and stay low until
+the clear after reset is done, at least 256 ``clk`` cycles after ``rst_n`` rises.
 Transfers at the first three edges are discarded with every packet in flight.
 A key offered in the first cycle in which ``key_ready`` is high again is
 accepted. The AHB side keeps working. ``CMD_GO`` gets ERROR while the fabric
@@ -171,7 +171,7 @@ is held with ``hreadyout`` low and then served as if its address phase came at
 the third edge after ``hresetn`` rises, with the values after the reset. After
 every edge that samples ``hresetn`` low the port shows ``hreadyout`` 1 and
 ``hresp`` 0, whatever state the slave powered up in (DR-22). After
-the reset, ``CMD_GO`` and reads of ``CMD_INFO`` may wait for the reset
+the reset, ``CMD_GO`` writes and reads of ``CMD_INFO`` may wait for the reset
 handshake with the core, at most 9 ``hclk`` plus 5 ``clk`` periods after the
 last edge that samples ``hresetn`` low, or 12 ``hclk`` plus 10 ``clk`` periods
 while the handshake of an earlier pulse is still running. Sequence numbers

@@ -27,7 +27,9 @@ Port         Width  Dir  Clock   Meaning
                                  synchronously to ``hclk`` as in AHB-Lite
 ===========  =====  ===  ======  ==============================================
 
-The clocks and resets enter at the centre of the south edge.
+The clocks and resets enter at the centre of the south edge. The two clocks
+may have any ratio, and every bound in this document is given in periods of
+both.
 
 Lookup ports
 ------------
@@ -116,7 +118,8 @@ not depend on the partner's signal in the same cycle.
 * AHB-Lite. A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are
   high at a rising ``hclk`` edge. Reads and register writes get OKAY without
   wait states. A ``CMD_GO`` write takes one wait state, because its opcode
-  arrives with the write data and decides between OKAY and ERROR. An ERROR
+  arrives with the write data and decides between OKAY and ERROR. A ``CMD_GO``
+  that gets ERROR takes its wait state and then the two ERROR cycles. An ERROR
   response takes two cycles, the first with ``hreadyout`` 0 and ``hresp`` 1,
   the second with both 1. IDLE and BUSY transfers get OKAY and have no effect.
   Around ``hresetn`` the slave differs from these rules as given under Fabric
@@ -219,7 +222,7 @@ Code  Name           Meaning
 1     UPDATED        INSERT found the key, in a slot or the stash, and replaced
                      its action
 2     STASHED        INSERT placed the key, and the last victim of its walk
-                     went to the stash
+                     went to the lowest free stash entry
 3     FULL           INSERT found no place and changed nothing
 4     DELETED        DELETE removed the key
 5     NOT_FOUND      DELETE found no such key
@@ -334,10 +337,11 @@ Core reset alone
 * The lookup ports can still transfer a key, a wildcard result or a merged
   result at ``clk`` edges 1 to 3. ``key_ready``, ``wc_ready`` and ``res_valid``
   are low from edge 4 until the clear after reset is done, which takes at least
-  256 cycles after ``rst_n`` rises. The logic behind the ports enters reset at
-  edge 4, so the transfers at edges 1 to 3 are discarded with every other
-  packet in flight. A key offered in the first cycle with ``key_ready`` high
-  after the clear is accepted.
+  256 cycles after ``rst_n`` rises and ends within 262 cycles of the first
+  ``clk`` edge that samples ``rst_n`` high. The logic behind the ports enters
+  reset at edge 4, so the transfers at edges 1 to 3 are discarded with every
+  other packet in flight. A key offered in the first cycle with ``key_ready``
+  high after the clear is accepted.
 * Results of keys accepted up to edge 3 are never returned, and a result
   waiting on the result port is dropped.
 * The block takes no wildcard result until the issue stage has taken a new
@@ -360,12 +364,14 @@ Core reset alone
   ``hclk`` cycles after ``rst_n`` falls and ends a few ``hclk`` cycles after
   the clear after reset is done.
 * Every command accepted before the window whose status has not been read
-  returns exactly once through ``STATUS``, in any order. A status already held
-  on the fabric side (at most one) returns as it is. All others read back as
-  ABORTED with shard field 0, and can be read from the start of the window.
+  returns exactly once through ``STATUS``, in any order. Every such status
+  reads back as ABORTED with shard field 0, also one that ``CMD_INFO[17]``
+  showed before the reset, and can be read from the start of the window.
   This includes commands accepted between the fall of ``rst_n`` and the start
   of the window, commands still queued or in flight, and statuses still in the
-  status queue. The clear after reset empties the table, so none of these
+  status queue. Between the fall of ``rst_n`` and the window, ``STATUS`` may
+  return a status as it is, or 0 while the status is on its way to ABORTED.
+  The clear after reset empties the table, so none of these
   commands has an effect that survives.
 
 Upstream rule. After ``rst_n``, the parser, classifier and action engine must
@@ -388,11 +394,11 @@ served once the reset is over.
   IDLE or BUSY transfer then gets OKAY without wait states.
 * A transfer whose data phase is under way at edge 1, or whose address phase
   is at edge 1, meets the slave before its reset. It ends by edge 2 at the
-  latest and is served with the values from before the reset. A transfer that
-  still waits for the reset handshake of an earlier pulse ends with OKAY
-  instead, has no effect, and a read then returns 0. The reset then clears
-  its write. A ``CMD_GO`` among these transfers may still be queued,
-  and then counts as queued at the reset.
+  latest and is served with the values from before the reset. Such a transfer
+  that would get ERROR ends with OKAY instead, has no effect, and a read then
+  returns 0. So does a transfer that still waits for the reset handshake of an
+  earlier pulse. The reset then clears its write. A ``CMD_GO`` among these
+  transfers may still be queued, and then counts as queued at the reset.
 * A transfer whose address phase is at an edge that samples ``hresetn`` low,
   from edge 2 on, ends with OKAY at the next edge and has no effect. A master
   in reset drives IDLE, as AHB-Lite requires, so only a master that ignores
@@ -400,9 +406,10 @@ served once the reset is over.
 * A transfer whose address phase is at edge n + 1 or n + 2 is held with
   ``hreadyout`` low and ``hresp`` 0. At edge n + 3 it is served as if its
   address phase came then, so a read or register write ends at edge n + 4
-  with the values after the reset. ``CMD_GO``, reads of ``CMD_INFO`` and
-  accesses to ``STATS_SNAP`` and the shadows then wait as described below. Note that edge n + 1 of a one-cycle pulse is
-  edge 2, the first cycle after ``hresetn`` rises.
+  with the values after the reset. ``CMD_GO`` writes, reads of ``CMD_INFO``
+  and accesses to ``STATS_SNAP`` and the shadows then wait as described
+  below. Note that edge n + 1 of a one-cycle pulse is edge 2, the first cycle
+  after ``hresetn`` rises.
 * Every register returns to its reset value. Sequence numbers restart at 0,
   and ``STATUS`` reads 0 until a new command ends.
 * A pending snapshot is dropped, whatever the state of the core, and
@@ -411,19 +418,20 @@ served once the reset is over.
   over before the wait ends, so the shadows then hold either the snapshot
   before the reset or that copy. The shadows are not reset.
 * The lookup path runs on without a break.
-* A command that was queued or in flight may still take effect. No status is
+* A command that was queued or in flight may still take effect. Such a
+  command ends before any later command to its shard starts. No status is
   returned for it, and its late status is never matched to a new sequence
   number.
-* From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``,
-  reads of ``CMD_INFO`` and every access to ``STATS_SNAP`` and the shadows wait
-  (``hreadyout`` low) until the reset handshake with the core has ended. If
-  the fabric side sees the core in reset, ``CMD_GO`` and ``CMD_INFO`` are
-  served at once, and an access to ``STATS_SNAP`` or a shadow gets ERROR,
-  because the snapshot handshake may still be settling. After the wait,
-  ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules, an accepted
-  command runs normally and an accepted snapshot is taken. A transfer that
-  gets ERROR for its address, its size or a write to a read-only register
-  (a shadow write, for example) gets it at once and does not wait.
+* From edge n + 3 on, transfers are served as usual, except that ``CMD_GO``
+  writes, reads of ``CMD_INFO`` and every access to ``STATS_SNAP`` and the
+  shadows wait (``hreadyout`` low) until the reset handshake with the core has
+  ended. If the fabric side sees the core in reset, ``CMD_GO`` writes and reads
+  of ``CMD_INFO`` are served at once, and an access to ``STATS_SNAP`` or a
+  shadow gets ERROR, because the snapshot handshake may still be settling.
+  After the wait, ``CMD_GO`` and a ``STATS_SNAP`` write follow the usual rules,
+  an accepted command runs normally and an accepted snapshot is taken. A
+  transfer that gets ERROR for its address, its size or a write to a read-only
+  register (a shadow write, for example) gets it at once and does not wait.
 
 A transfer held by that wait ends no later than 9 ``hclk`` periods plus 5
 ``clk`` periods after edge n, which is the 11th ``hclk`` edge after edge n at
@@ -468,10 +476,11 @@ or on the stash                                new state of the table, never a
                                                probed again and returns the new
                                                state.
 a lookup and an INSERT or DELETE of the        A key accepted before the
-same key                                       ``CMD_GO`` transfer ends gets the
-                                               old result. A key accepted after
-                                               the status can be read gets the
-                                               new result. In between, either.
+same key                                       ``CMD_GO``'s wait state ends gets
+                                               the old result. A key accepted
+                                               after the status can be read gets
+                                               the new result. In between,
+                                               either.
                                                In packet order the results of one
                                                key never go back to the old
                                                result once the new one has been
@@ -555,7 +564,8 @@ Port                 Width  Dir  Meaning
 ``eng_done``         1      out  one-cycle pulse, command ended
 ``eng_status``       4      out  status code (0 to 5) with ``eng_done``
 ``eng_slot_req``     1      out  the engine has a step waiting and has found no
-                                 free SRAM cycle for 4 cycles (level)
+                                 SRAM cycle that it may use for 4 cycles
+                                 (level)
 ``reprobe_req``      1      out  the re-probe queue is not empty (level)
 ===================  =====  ===  ================================================
 

@@ -24,9 +24,12 @@ H3 function is the parity of the key ANDed with mask j. Both buckets of a key
 lie in the same shard, which lets a shard relocate entries without the top.
 
 The masks are constants in ``flc_h3_pkg``, written by ``scripts/gen_h3.py``
-from the seed 0x4A484C4D. We keep them fixed because each shard needs the
-bucket functions again to move victims, and eight copies of a programmable 128
-x 16 bucket matrix would cost about 16,000 flops.
+from the seed 0x4A484C4D. Row i of each matrix belongs to key bit i. ``H3_0``
+takes 128 draws of ``getrandbits(11)`` from Python's
+``random.Random(0x4A484C4D)``, for key bits 0 to 127, and ``H3_1`` the next 128
+draws of ``getrandbits(8)``. Mask j is bit j of every row. We keep them fixed
+because each shard needs the bucket functions again to move victims, and eight
+copies of a programmable 128 x 16 bucket matrix would cost about 16,000 flops.
 
 A lookup flows through the block as follows:
 
@@ -154,12 +157,13 @@ A due key delays a re-probe by at most two slots. The re-probe is still never
 stale, because the engine makes no write while the queue holds an entry.
 
 With a key always waiting, each slot taken ahead of a key costs a token and
-tokens arrive once per 24 slots. At least 23/24 of the slots therefore carry
-lookups, which is 958 per 1000 cycles against the 952 needed, a margin of 6
-slots per 1000 cycles. In a hot shard each engine step needs a paid grant. The
-re-probes that one engine write can cause (at most four, the queue depth) are
-borrowed and must be repaid before the next grant, which keeps the debt within
-the floor. The workload run measures the rate.
+tokens arrive once per 24 slots. Over a long run at least 23/24 of the slots
+carry lookups (958 per 1000 cycles), and any W consecutive slots carry at least
+23W/24 - 8. Against the 952 needed that is a margin of 6 slots per 1000 cycles.
+In a hot shard each engine step needs a paid grant. The re-probes that one
+engine write can cause (at most four, the queue depth) are borrowed and must be
+repaid before the next grant, which keeps the debt within the floor. The
+workload run measures the rate.
 
 A grant (``req_grant``) gives one shard one slot, for a re-probe or for one
 SRAM step of its engine. Inside the shard the re-probe queue head takes the
@@ -239,9 +243,9 @@ INSERT of key N with action A goes through these steps:
    way 0 slot 1, way 1 slot 0, way 1 slot 1 (INSERTED).
 3. Otherwise the engine walks the cuckoo path, reading only.
 4. If the walk ends at a free slot, the path is moved and N goes into the first
-   path slot (INSERTED). If it does not, the last victim goes to a free stash
-   entry and the path is moved the same way (STASHED). If the stash is full as
-   well, the command ends with FULL and nothing is changed.
+   path slot (INSERTED). If it does not, the last victim goes to the lowest
+   free stash entry and the path is moved the same way (STASHED). If the
+   stash is full as well, the command ends with FULL and nothing is changed.
 
 The walk starts at way 0, bucket ``H3_0[7:0]`` of N. At each step it picks a
 victim slot in the current bucket and records bucket and slot on its path. The
@@ -283,16 +287,19 @@ Stash and drain
 ===============
 
 When no command is waiting or running, the engine re-inserts a valid stash
-entry by the same walk. The table copy is written first, and the stash entry is
-cleared at a later edge (at least one edge after the table write). Every lookup
-in flight sees at least one of the two copies. A drain walk that fails changes
-nothing and sets the entry's blocked bit. A DELETE of a table slot clears every
-blocked bit, and a new stash entry starts unblocked. The engine drains the
-lowest valid entry that is not blocked. A command that
-arrives during a drain waits in the command register and starts when the drain
-ends, after at most one drain sequence. It then probes again, because the read
-from its own slot may predate the drain's writes (the message model shows an
-UPDATED status for a stash entry that the drain had just cleared otherwise).
+entry by the same walk. A drain places the entry as INSERT does from step 2 on,
+a free slot in either bucket first. The table copy is written first, and the
+stash entry is cleared at a later edge (at least one edge after the table
+write). Every lookup in flight sees at least one of the two copies. A drain
+walk that fails changes nothing and sets the entry's blocked bit. A DELETE of a
+table slot clears every blocked bit, and a new stash entry starts unblocked.
+The engine drains the lowest valid entry that is not blocked. How many drains
+run between two commands of a shard, and when, is free. A shard with no command
+drains until every valid stash entry is blocked. A command that arrives during
+a drain waits in the command register and starts when the drain ends, after at
+most one drain sequence. It then probes again, because the read from its own
+slot may predate the drain's writes (the message model shows an UPDATED status
+for a stash entry that the drain had just cleared otherwise).
 
 The stash depth sets only the table load at which INSERT starts to fail. The
 lookup rate does not depend on it.
@@ -474,10 +481,11 @@ shorter than a period of the other clock therefore still clears both halves of
 both queues. The effect of each reset alone at the ports, including the aborted
 commands, is given in the interface document.
 
-After a fabric reset, ``CMD_GO`` and ``CMD_INFO`` wait for the handshake, so
-that they see settled queues. ``STATS_SNAP`` and the shadows wait as well, so
-that they see the snapshot handshake idle. The wait is bounded as follows, counting from
-edge n, the last ``hclk`` edge that samples ``hresetn`` low:
+After a fabric reset, ``CMD_GO`` writes and reads of ``CMD_INFO`` wait for the
+handshake, so that they see settled queues. ``STATS_SNAP`` and the shadows wait
+as well, so that they see the snapshot handshake idle. The wait is bounded as
+follows, counting from edge n, the last ``hclk`` edge that samples ``hresetn``
+low:
 
 * the fabric raises its indication when its synchronized reset acts, two edges
   after the first edge that samples ``hresetn`` low and so at most 2 ``hclk``
@@ -644,7 +652,7 @@ Timing margins:
 
 * Latency is 11 cycles against the limit of 13.
 * Clock insertion is planned at 250 + 300 = 550 ps against 600 ps.
-* The lookup rate is at least 958 per 1000 cycles against 952.
+* Over a long run the lookup rate is at least 958 per 1000 cycles against 952.
 
 The top port budgets give the outside share of a cycle. The inside share is the
 period less 25 ps of uncertainty and the outside share. The budgets are taken
