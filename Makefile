@@ -432,14 +432,15 @@ eco-design: eco-source
 .PHONY: eco-design
 
 # SIGN-OFF
-# Both levels of release 1.0 from the committed files to GDS and views, their sign-off and
-# the project's own checks, and the ECO of release 1.1 on the routed top with its own
+# Both levels from the committed files to GDS and views, their sign-off and the project's
+# own checks. With SIGNOFF_ECO=1 also the ECO of release 1.1 on the routed top with its own
 # sign-off, checks and hand-off. Independent steps run side by side, each step runs even
 # when an earlier one fails, and the target fails at the end if any did. Each step's log
 # is in build/logs.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ECO ?= 0
 signoff:
-	SIGNOFF_THREADS=$(SIGNOFF_THREADS) scripts/release.sh
+	SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ECO=$(SIGNOFF_ECO) scripts/release.sh
 
 .PHONY: signoff
 

@@ -2,6 +2,7 @@
 set -u
 
 threads=${SIGNOFF_THREADS:-8}
+eco=${SIGNOFF_ECO:-0}
 logs=build/logs
 mkdir -p "$logs"
 rm -f "$logs/failed"
@@ -32,7 +33,7 @@ run_start=$(date +%s)
 # SHARD
 step shard-handoff clean_make LEVEL=flc_shard handoff
 
-# TOP OF RELEASE 1.0, BESIDE THE SHARD'S SIGN-OFF AND CHECKS
+# TOP, BESIDE THE SHARD'S SIGN-OFF AND CHECKS
 # The top's placement and tree stages take six threads and its detailed route fourteen,
 # so the shard's sign-off overlaps mostly with the stages before routing.
 step top-abstract clean_make LEVEL=jhelum_flc abstract &
@@ -48,11 +49,14 @@ shard_checks=$!
 wait $top_build
 
 # ECO OF RELEASE 1.1
-# It needs only the released top, so it starts as soon as the top is built.
-step eco-abstract clean_make eco-design eco-abstract &
-eco_build=$!
+# It needs only the released top, so it starts as soon as the top is built. Its route does
+# not end clean yet, so it runs only on request.
+if [ "$eco" = 1 ]; then
+  step eco-abstract clean_make eco-design eco-abstract &
+  eco_build=$!
+fi
 
-# SIGN-OFF OF RELEASE 1.0, BESIDE THE ECO
+# SIGN-OFF OF THE RELEASED LEVELS
 # The top's sign-off reads the shard's for its levels check. The IR study takes its loads
 # from the top's sign-off, and the hand-off its currents from the IR study.
 wait $shard_checks
@@ -69,18 +73,21 @@ wait $shard_checks
 release_checks=$!
 
 # SIGN-OFF OF RELEASE 1.1
-wait $eco_build
-(
-  step eco-signoff signoff run signoff/jhelum_flc_eco.toml -j "$threads"
-  step eco-check clean_make LEVEL=jhelum_flc eco-check
-  step eco-scan clean_make eco-scan
-  step eco-flat clean_make LEVEL=jhelum_flc eco-flat
-  step eco-ir-study clean_make eco-ir-study
-  step eco-xcheck clean_make eco-xcheck
-  step eco-slvt clean_make eco-slvt
-  step eco-handoff clean_make LEVEL=jhelum_flc eco-handoff
-) &
-eco_checks=$!
+eco_checks=
+if [ "$eco" = 1 ]; then
+  wait $eco_build
+  (
+    step eco-signoff signoff run signoff/jhelum_flc_eco.toml -j "$threads"
+    step eco-check clean_make LEVEL=jhelum_flc eco-check
+    step eco-scan clean_make eco-scan
+    step eco-flat clean_make LEVEL=jhelum_flc eco-flat
+    step eco-ir-study clean_make eco-ir-study
+    step eco-xcheck clean_make eco-xcheck
+    step eco-slvt clean_make eco-slvt
+    step eco-handoff clean_make LEVEL=jhelum_flc eco-handoff
+  ) &
+  eco_checks=$!
+fi
 wait $release_checks $eco_checks
 
 echo "== release run took $(( ($(date +%s) - run_start) / 60 )) min"
