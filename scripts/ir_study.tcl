@@ -27,7 +27,8 @@ set top_signoff [setting TOP_SIGNOFF build/signoff/jhelum_flc]
 set top_database [setting TOP_DATABASE $database]
 set shard_signoff [setting SHARD_SIGNOFF build/signoff/flc_shard]
 set shard_database [setting SHARD_DATABASE build/flc_shard/6_final.odb]
-foreach path [list $database $sources $top_database $shard_database scripts/ir_signoff_figures.py \
+set shard_config [setting SHARD_CONFIG signoff/flc_shard.toml]
+foreach path [list $database $sources $top_database $shard_database $shard_config scripts/ir_signoff_figures.py \
     $top_signoff/report.json $top_signoff/power/instances.tsv \
     $shard_signoff/report.json $shard_signoff/power/instances.tsv] {
   if {![file readable $path]} {
@@ -81,10 +82,31 @@ if {![info exists signoff_drop(shard,VDD)] || ![info exists signoff_drop(shard,V
   utl::error FLW 24 "ir_study: $shard_signoff/report.json gave no shard drop"
 }
 
+# SRAM POWER ADDED BY THE SHARD'S SIGN-OFF
+# Its power table gives each SRAM's Liberty power, and its total adds power.macro_mw of the
+# configuration to each SRAM.
+set read_added {
+import sys, tomllib
+with open(sys.argv[1], "rb") as file:
+    config = tomllib.load(file)
+for cell, value in config.get("power", {}).get("macro_mw", {}).items():
+    print(cell, float(value))
+}
+if {[catch {exec python3 -c $read_added $shard_config} added_text]} {
+  utl::error FLW 41 "ir_study: cannot read power.macro_mw of $shard_config: $added_text"
+}
+set added_mw [dict create fakeram_256x128 0.0 fakeram_256x64 0.0]
+foreach line [split $added_text \n] {
+  if {![regexp {^(fakeram_256x128|fakeram_256x64) ([0-9.e+-]+)$} $line -> cell value]} {
+    utl::error FLW 42 "ir_study: unread power.macro_mw line of $shard_config: $line"
+  }
+  dict set added_mw $cell $value
+}
+
 # SHARD LOAD
 # The shard's own sign-off run is peak load for one shard: line-rate lookups while its
-# engine runs kickouts. The SRAMs are raised to the requirements' 5 mW (256x128) and
-# 3 mW (256x64) where their typical-only Liberty view gives less. The other seven shards get
+# engine runs kickouts. The SRAMs count at their Liberty power with the added power, and at
+# least at the requirements' 5 mW (256x128) and 3 mW (256x64). The other seven shards get
 # no lookups then, so their SRAMs leak and nothing more, and the hot shard's logic power
 # stands as a bound for theirs.
 set sram_floor_mw [dict create fakeram_256x128 5.0 fakeram_256x64 3.0]
@@ -98,7 +120,9 @@ foreach row [power_rows $shard_signoff/power/instances.tsv] {
   set shard_tsv_mw [expr {$shard_tsv_mw + 1e3 * $total}]
   if {[dict exists $sram_floor_mw $cell]} {
     lappend srams $cell
-    set sram_mw [expr {$sram_mw + max(1e3 * $total, [dict get $sram_floor_mw $cell])}]
+    set counted [expr {1e3 * $total + [dict get $added_mw $cell]}]
+    set shard_tsv_mw [expr {$shard_tsv_mw + [dict get $added_mw $cell]}]
+    set sram_mw [expr {$sram_mw + max($counted, [dict get $sram_floor_mw $cell])}]
     set sram_leakage_mw [expr {$sram_leakage_mw + 1e3 * $leakage}]
   } else {
     set logic_mw [expr {$logic_mw + 1e3 * $total}]
@@ -108,7 +132,8 @@ if {[lsort $srams] ne {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_2
   utl::error FLW 26 "ir_study: the shard's power lists the SRAMs {$srams}, not four 256x128 and two 256x64"
 }
 if {abs($shard_tsv_mw - $run_mw(shard)) > 1e-3 * $run_mw(shard)} {
-  utl::error FLW 27 "ir_study: the shard's instances add up to [format %.3f $shard_tsv_mw] mW, its report to $run_mw(shard) mW"
+  utl::error FLW 27 "ir_study: the shard's instances and added SRAM power add up to [format %.3f $shard_tsv_mw] mW,\
+    its report to $run_mw(shard) mW"
 }
 set hot_mw [expr {$load_factor * ($logic_mw + $sram_mw)}]
 set idle_mw [expr {$load_factor * ($logic_mw + $sram_leakage_mw)}]
@@ -349,8 +374,8 @@ set vdd_inst [lindex $signoff_worst(shard,VDD) 0]
 set vss_inst [lindex $signoff_worst(shard,VSS) 0]
 puts $file [format "The shard's own drop (Shard %%) is an estimate. It is the drop of the shard's sign-off run\
   on %s, %s%% on VDD at %s and %s%% on VSS at %s with %.2f mW, scaled by %.3f to the hot shard's power.\
-  That run counts the SRAMs by their typical-only Liberty view, and the hot shard's load raises them to 5 mW\
-  and 3 mW.\n" $shard_database $signoff_drop(shard,VDD) $vdd_inst $signoff_drop(shard,VSS) $vss_inst \
+  That run counts each SRAM at its typical-only Liberty power with the configuration's power.macro_mw\
+  added, at least 5 mW (256x128) and 3 mW (256x64).\n" $shard_database $signoff_drop(shard,VDD) $vdd_inst $signoff_drop(shard,VSS) $vss_inst \
   $run_mw(shard) $shard_scale]
 puts $file "The sum adds the worst drop anywhere in the top to the hot shard's own worst drop. A cooler\
   shard has less of its own, so the sum covers it too. The limit is 3% per rail.\n"
