@@ -119,7 +119,7 @@ module flc_ahb_slave
   end
 
   assign ready = hresetn_high & ~reset;
-  assign phase_now = hresetn_high ? phase : PHASE_IDLE;
+  assign phase_now = phase_t'(hresetn_high ? phase : PHASE_IDLE);
   assign idle = (phase_now == PHASE_IDLE) | (phase_now == PHASE_ERROR2);
   assign take = idle & address_phase & ~reset;
   assign replay = idle & parked & ~reset;

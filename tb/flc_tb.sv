@@ -2896,6 +2896,14 @@ module flc_tb;
       fail($sformatf("%s: CMD_KEY1 then reads %08h, expected %08h", what, ahb_rdata[readback], KEY1_WORD));
   endfunction
 
+  task automatic close_case(int probe, int info, int readback, int follower, int bound, string what);
+    check_follower(probe, follower, what);
+    check_after(info, readback, follower, bound, what);
+    response_cases++;
+    response_case = "";
+    wait_cycles(8);
+  endtask
+
   // Eight INSERTs to eight shards, with no status read, leave no free entry.
   task automatic fill_entries(string what);
     logic [31:0] info;
@@ -2948,11 +2956,7 @@ module flc_tb;
       fail($sformatf("%s: ended with %s at hclk edge %0d, expected OKAY at edge 2", what, response_name(ahb_error[refused]),
                      ahb_edge[refused] - first + 1));
     if (kind == 2 && ahb_rdata[refused] != 0) fail($sformatf("%s: the read returned %08h, not 0", what, ahb_rdata[refused]));
-    check_follower(probe, follower, what);
-    check_after(info, readback, follower, RELEASE_EDGES, what);
-    response_cases++;
-    response_case = "";
-    wait_cycles(8);
+    close_case(probe, info, readback, follower, RELEASE_EDGES, what);
   endtask
 
   // A CMD_GO or CMD_INFO read at edge n + 1 of a one-cycle pulse waits for the reset handshake, and a
@@ -2994,11 +2998,7 @@ module flc_tb;
     if (ahb_error[held] || ahb_edge[held] != second + 1)
       fail($sformatf("%s: the held transfer ended with %s at hclk edge %0d of the second hresetn, expected OKAY at edge 2",
                      what, response_name(ahb_error[held]), ahb_edge[held] - second + 1));
-    check_follower(probe, follower, what);
-    check_after(info, readback, follower, RELEASE_EDGES_AGAIN, what);
-    response_cases++;
-    response_case = "";
-    wait_cycles(8);
+    close_case(probe, info, readback, follower, RELEASE_EDGES_AGAIN, what);
   endtask
 
   task automatic run_fabric_reset_response();
