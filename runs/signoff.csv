@@ -9,7 +9,7 @@ flc_shard,excepted_endpoints,0
 flc_shard,exceptions,2
 flc_shard,hold_slack_ns,0.002578
 flc_shard,period_ns,0.8
-flc_shard,power_mw,22.782
+flc_shard,power_mw,35.662
 flc_shard,setup_slack_ns,0.00577
 flc_shard,synth_cells,15271
 flc_shard,timed_endpoints,18810
