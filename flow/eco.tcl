@@ -356,6 +356,84 @@ proc hold_by_threshold {hold_margin setup_margin} {
   utl::info FLW 46 "$swapped threshold swaps for hold"
 }
 
+# SETUP BY THRESHOLD SWAP
+# A setup miss is first mended in the same way, by giving cells on its data path their
+# lower-threshold twin (R to L, L to SL). On T14's routed top the one miss (-1.0 ps at SS
+# into issue_key[102]) went to repair_timing, which sized one cell up, and the detailed
+# route over the whole top that this brought was stopped after ten minutes of its first
+# pass. A swap stands only if the endpoint gains, FF hold stays at its margin or above
+# (or no worse than before), and no slew or capacitance miss is added.
+proc faster_twin {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name match base flavor]} {
+    return ""
+  }
+  set twin $base[dict get {R L L SL} $flavor]
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {![llength [get_lib_cells -quiet */$twin]]} {
+    return ""
+  }
+  return $twin
+}
+
+# An endpoint can sit in several path groups, so the worst of them is taken.
+proc endpoint_setup {pin} {
+  set ends [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 100]
+  if {![llength $ends]} {
+    utl::error FLW 47 "no setup path to [get_full_name $pin]"
+  }
+  set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+  foreach end $ends {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $worst
+}
+
+proc setup_by_threshold {setup_margin hold_margin} {
+  set fast [sta::find_scene fast]
+  set swapped 0
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $setup_margin] {
+    set drivers {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      lappend drivers [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend paths [get_full_name [$end pin]] $drivers
+  }
+  foreach {endpoint_name drivers} $paths {
+    set endpoint [get_pins $endpoint_name]
+    foreach inst_name $drivers {
+      if {[endpoint_setup $endpoint] >= $setup_margin} break
+      set inst [get_cells $inst_name]
+      while {[endpoint_setup $endpoint] < $setup_margin} {
+        set master [get_property $inst ref_name]
+        set twin [faster_twin $master]
+        if {$twin eq ""} break
+        set setup [endpoint_setup $endpoint]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+        set slews [sta::max_slew_violation_count]
+        set caps [sta::max_capacitance_violation_count]
+        replace_cell $inst $twin
+        set hold_after [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+        if {[endpoint_setup $endpoint] <= $setup || $hold_after < min($hold, $hold_margin) || \
+          [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $caps} {
+          replace_cell $inst $master
+          break
+        }
+        incr swapped
+      }
+    }
+    utl::info FLW 48 "setup at [get_full_name $endpoint]: [format %.1f [endpoint_setup $endpoint]] ps\
+      after threshold swaps"
+  }
+  utl::info FLW 49 "$swapped threshold swaps for setup"
+}
+
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -372,6 +450,7 @@ foreach inst [$block getInsts] {
 # The swaps run before the incremental global route, while every net is timed on its
 # extracted parasitics, which a swap leaves valid. Run after repair, inside the
 # incremental global route, they crashed OpenROAD (signal 11) twice on T12's top.
+setup_by_threshold $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 hold_by_threshold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 remove_fillers
 global_route -start_incremental
