@@ -177,6 +177,7 @@ ROUTE_ITERATIONS ?= 64
 # the 6 ps by which flat timing of the top reads hold inside a shard worse.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 6
+ECO_PORT_SKEW ?= 0
 # Decaps and fillers are placed ahead of detailed routing. The filler placement takes the
 # flavour of each gap's neighbours, so every flavour in use is listed.
 DECAP_CELLS ?= $(foreach vt,$(ALL_VT),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(subst VT,,$(vt))))
@@ -186,7 +187,7 @@ ROUTE_SETTINGS = SDC_MODE THREADS DONT_USE TOP_ROUTING_LAYER SETUP_MARGIN HOLD_M
   POWER_LAYER_RC $(ROUTE_LEVEL_SETTINGS)
 ROUTE_THREADS ?= 12
 DETAIL_ROUTE_SETTINGS = SDC_MODE ROUTE_THREADS TOP_ROUTING_LAYER ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS POWER_LAYER_RC
-ECO_SETTINGS = $(DETAIL_ROUTE_SETTINGS) DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SETTINGS = $(DETAIL_ROUTE_SETTINGS) DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_SKEW
 ROUTE_ENV = env FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FAST_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) \
   CLOCK_TRUNK_NETS="$(CLOCK_TRUNK_NETS)" BALANCE_LIMIT=$(BALANCE_LIMIT) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) POWER_LAYER_RC="$(POWER_LAYER_RC)" \
@@ -205,7 +206,7 @@ route: cts
 	  $(ROUTE_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
 	@$(STAGE) $(BUILD)/5_3_eco.odb "$(OPENROAD_VERSION) $(call settings,$(ECO_SETTINGS))" \
 	  flow/eco.tcl flow/eco_markers.tcl $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef -- \
-	  $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ROUTE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl
 	@cat $(BUILD)/5_1_grt.rpt $(BUILD)/5_2_route.rpt $(BUILD)/5_3_eco.rpt | grep -v '^ \|^-\|^$$' | head -n 30
 

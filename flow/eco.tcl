@@ -242,17 +242,6 @@ proc keep_input {input markers_path reason} {
   utl::info FLW 41 $reason
 }
 
-# NOTHING TO MEND
-# With timing met at both corners and no slew or capacitance miss, the ECO has no work
-# that sign-off would see. It is not run, because its incremental route is judged by
-# markers, and the router already counts 290 on the detailed route of the shard of run
-# S11 once it is read again, where the routing stage and sign-off's DRC counted none.
-if {$round == 1 && [timing_met [dict get $history before]] && [sta::max_slew_violation_count] == 0 && \
-  [sta::max_capacitance_violation_count] == 0} {
-  keep_input $input $markers_path "ECO not run: timing met and no slew or capacitance miss at its input"
-  exit
-}
-
 # MARKERS AS READ
 # The router's own check of a database read again, in a session of its own. The ECO's
 # route is judged against this count, taken the same way on its input, and not against
@@ -434,6 +423,169 @@ proc setup_by_threshold {setup_margin hold_margin} {
   utl::info FLW 49 "$swapped threshold swaps for setup"
 }
 
+# PORT REGISTERS BY THRESHOLD SWAP
+# Sign-off holds every register on a port path within 40 ps of the mean clk register
+# arrival at SS. The balance stage of the top sets this at global route, and on T14's
+# extracted layout the eight scan tail flops came out 42.3 ps after the mean. A tap
+# whose port registers lie more than ECO_PORT_SKEW ps after the mean gets the
+# lower-threshold twin of the clock buffers between its route buffer and those
+# registers, which keeps every wire. A swap stands only if the latest port register
+# gains, no port register falls more than ECO_PORT_SKEW ps before the mean, setup at SS
+# and hold at FF stay at their margins or no worse, and no slew or capacitance miss is
+# added. The port registers and arrivals are found as in the balance stage.
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return {}
+  }
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] ne "slow" || ![string match "*clock prop*" [$path tag]]} continue
+    lappend found [sta::time_sta_ui [$path arrival]]
+  }
+  $paths finish
+  if {$found eq {}} {
+    return {}
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+
+proc clk_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_in|scan_en|test_mode)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] > 0} {
+      dict set names [string range $name 0 [expr {[string last / $name] - 1}]] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# {mean latest earliest register} of the port registers' arrivals against the mean of
+# every clk register.
+proc port_deviation {ports} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  set port_arrivals {}
+  foreach cell [all_registers -clock clk -cells] {
+    set name [get_full_name $cell]
+    set arrival [clock_arrival $name/CLK]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[dict exists $ports $name]} {
+      dict set port_arrivals $name $arrival
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set latest -1e9
+  set earliest 1e9
+  set worst ""
+  dict for {name arrival} $port_arrivals {
+    if {$arrival - $mean > $latest} {
+      set latest [expr {$arrival - $mean}]
+      set worst $name
+    }
+    set earliest [expr {min($earliest, $arrival - $mean)}]
+  }
+  return [list $mean $latest $earliest $worst]
+}
+
+# Clock buffers from a register's clock pin up to and including its tap's route buffer.
+proc clock_buffers {inst_name} {
+  set buffers {}
+  set net [get_nets -of_objects [get_pins $inst_name/CLK]]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set input [get_pins -quiet $name/A]
+    if {$input eq ""} break
+    lappend buffers $name
+    if {[string match clock_tap_* $name]} break
+    set net [get_nets -of_objects $input]
+  }
+  return $buffers
+}
+
+proc port_skew_by_threshold {limit setup_margin hold_margin} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set ports {}
+  foreach name [clk_port_registers] {
+    dict set ports $name 1
+  }
+  lassign [port_deviation $ports] mean latest earliest worst
+  utl::info FLW 50 [format "port registers: latest %.1f ps after the mean (%s), earliest %.1f ps" \
+    $latest $worst $earliest]
+  set swapped 0
+  set tried {}
+  while {$latest > $limit} {
+    set gained 0
+    foreach inst_name [lreverse [clock_buffers $worst]] {
+      if {[dict exists $tried $inst_name]} continue
+      dict set tried $inst_name 1
+      set inst [get_cells $inst_name]
+      set master [get_property $inst ref_name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} continue
+      set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+      set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+      set slews [sta::max_slew_violation_count]
+      set caps [sta::max_capacitance_violation_count]
+      replace_cell $inst $twin
+      lassign [port_deviation $ports] mean_after latest_after earliest_after worst_after
+      if {$latest_after >= $latest || $earliest_after < -$limit || \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] < min($setup, $setup_margin) || \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] < min($hold, $hold_margin) || \
+        [sta::max_slew_violation_count] > $slews || [sta::max_capacitance_violation_count] > $caps} {
+        replace_cell $inst $master
+        continue
+      }
+      incr swapped
+      set gained 1
+      lassign [list $mean_after $latest_after $earliest_after $worst_after] mean latest earliest worst
+      break
+    }
+    if {!$gained} break
+  }
+  utl::info FLW 51 [format "%d threshold swaps for port registers, latest %.1f ps after the mean (%s)" \
+    $swapped $latest $worst]
+  return $latest
+}
+
+# NOTHING TO MEND
+# With timing met at both corners and no slew or capacitance miss, the ECO has no work
+# that sign-off would see. It is not run, because its incremental route is judged by
+# markers, and the router already counts 290 on the detailed route of the shard of run
+# S11 once it is read again, where the routing stage and sign-off's DRC counted none.
+# Port registers count only where ECO_PORT_SKEW is set.
+set port_skew_met 1
+if {$::env(ECO_PORT_SKEW) > 0} {
+  set ports {}
+  foreach name [clk_port_registers] {
+    dict set ports $name 1
+  }
+  set port_skew_met [expr {[lindex [port_deviation $ports] 1] <= $::env(ECO_PORT_SKEW)}]
+}
+if {$round == 1 && [timing_met [dict get $history before]] && [sta::max_slew_violation_count] == 0 && \
+  [sta::max_capacitance_violation_count] == 0 && $port_skew_met} {
+  keep_input $input $markers_path "ECO not run: timing met, port registers within their limit and no\
+    slew or capacitance miss at its input"
+  exit
+}
+
 set places [cell_places $block]
 set pins [net_pins $block]
 
@@ -451,6 +603,9 @@ foreach inst [$block getInsts] {
 # extracted parasitics, which a swap leaves valid. Run after repair, inside the
 # incremental global route, they crashed OpenROAD (signal 11) twice on T12's top.
 setup_by_threshold $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_PORT_SKEW) > 0} {
+  port_skew_by_threshold $::env(ECO_PORT_SKEW) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
 hold_by_threshold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 remove_fillers
 global_route -start_incremental

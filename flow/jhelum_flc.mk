@@ -155,6 +155,9 @@ HOLD_MARGIN = 15
 # wildcard_hold_action registers fed from the wc_action ports, and one hold buffer there
 # costs a detailed route over the whole top.
 ECO_HOLD_MARGIN = 2
+# Sign-off allows port registers 40 ps after the mean clk register arrival. On T14 the
+# ECO's reading of the scan tails was 1.3 ps under sign-off's, so it keeps 4 ps below.
+ECO_PORT_SKEW = 36
 CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_SHARD_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
