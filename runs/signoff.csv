@@ -18,16 +18,16 @@ jhelum_flc,bench_latency_cycles,11
 jhelum_flc,bench_lookups_per_kcycle,957.6
 jhelum_flc,bench_window_end_ns,5763.4
 jhelum_flc,bench_window_start_ns,3177.2
-jhelum_flc,cell_area_um2,3150.69
+jhelum_flc,cell_area_um2,3136.93
 jhelum_flc,core_area_um2,165828
 jhelum_flc,die_area_um2,166365
 jhelum_flc,excepted_endpoints,1092
 jhelum_flc,exceptions,10
-jhelum_flc,hold_slack_ns,0.003658
+jhelum_flc,hold_slack_ns,0.004522
 jhelum_flc,max_delays_ns,12.8
 jhelum_flc,period_ns,0.8
-jhelum_flc,power_mw,192.565
-jhelum_flc,setup_slack_ns,0.017541
-jhelum_flc,synth_cells,11869
+jhelum_flc,power_mw,295.638
+jhelum_flc,setup_slack_ns,0.007275
+jhelum_flc,synth_cells,11848
 jhelum_flc,timed_endpoints,18786
-jhelum_flc,wire_length_um,302903
+jhelum_flc,wire_length_um,303152
