@@ -11,8 +11,8 @@ and reset behaviour. These notes give what the chip owner must provide and what
 is handed over.
 
 Every figure below names the run that made it. The views come from the
-release run: the shard S11 and the top T13 on it, both built by ``make signoff``
-from the committed files and both with SIGNOFF PASS. The grid figures that no
+release run of release 1.2: the shard S11 and the top T14 on it, both built by
+``make signoff`` from the committed files and both with SIGNOFF PASS. The grid figures that no
 later run measured again are those of T6, whose grid is the same.
 
 Hand-off views
@@ -61,7 +61,7 @@ How the views are made:
   is nearest the mean of its clock (``-reference_pin``), so these files serve
   timing with the netlists and parasitics. Read that way, the ``func`` files
   give the sign-off setup figures again (checked on T6 and S10, not repeated
-  on T13).
+  on T14).
   The Liberty model's arcs already hold the block's own clock latency, and the
   chip's constraints apply to them.
 * The hand-off checks that each shard cell in ``jhelum_flc.gds`` holds exactly
@@ -74,8 +74,8 @@ Clocks
 =========  ==========  ===================  ===================  ======
 Pin        Period      Insertion, skew, SS  Insertion, skew, FF  Run
 =========  ==========  ===================  ===================  ======
-``clk``    800 ps      481.3 ps, 80.4 ps    341.5 ps, 84.7 ps    T13/S11
-``hclk``   2.0 ns      339.5 ps, 45.5 ps    222.1 ps, 32.2 ps    T13/S11
+``clk``    800 ps      475.7 ps, 78.6 ps    335.0 ps, 85.5 ps    T14/S11
+``hclk``   2.0 ns      317.6 ps, 42.6 ps    206.7 ps, 32.3 ps    T14/S11
 =========  ==========  ===================  ===================  ======
 
 The figures are the late rising edge from the pin to every flop and SRAM clock
@@ -87,9 +87,9 @@ hold.
 
 The port budgets are taken against the clock at the neighbours' flops, so the
 chip's tree must deliver ``clk`` to the parser, classifier and action engine
-with the block's insertion (about 480 ps at SS). Note that the clock tree
+with the block's insertion (about 476 ps at SS). Note that the clock tree
 path in the Liberty model ends at the shard clock pins (205 to 218 ps for
-``clk`` at SS in T6, not measured again on T13), since the model sees a shard as one cell. Use the flat figures
+``clk`` at SS in T6, not measured again on T14), since the model sees a shard as one cell. Use the flat figures
 above to balance the chip's tree.
 
 Fabric clock and crossings
@@ -198,7 +198,7 @@ Chain  Clock  Content                                                 Flops
 11     hclk   top ``hclk`` flops                                      970
 =====  =====  ======================================================  ======
 
-The lengths are those of T13 on S11, shifted through by ``make LEVEL=jhelum_flc
+The lengths are those of T14 on S11, shifted through by ``make LEVEL=jhelum_flc
 scan``, which found chains 0 to 7 inverted from ``scan_in`` to ``scan_out``
 and chains 8 to 11 not inverted. Each of chains 0 to 7 ends at a flop next to its
 ``scan_out`` port, so that the last stage before the port does not lie inside a
@@ -266,12 +266,14 @@ and the supply current.
 ===============================================  ========================  ==========
 Figure                                           Value                     Run
 ===============================================  ========================  ==========
-Drop at the workload's 192.6 mW (sign-off)       1.07% VDD, 1.05% VSS      T13
-Load assumed by the IR study, every position     146.5 mW, 209 mA per      T13
+Drop at the workload's 295.6 mW (sign-off),      1.67% VDD, 1.64% VSS      T14
+each shard at its peak 35.66 mW
+Shard's own drop at its peak 35.66 mW            0.26% VDD, 0.19% VSS      S11
+Load assumed by the IR study, every position     146.8 mW, 210 mA per      T14
                                                  rail at 0.70 V
-Hot shard in that load                           44.3 mW                   T13
-Top and hot-shard drop with the hot shard at     VDD 1.56% to 2.46%,       T13
-each position                                    VSS 1.59% to 2.18%
+Hot shard in that load                           44.6 mW                   T14
+Top and hot-shard drop with the hot shard at     VDD 1.39% to 2.30%,       T14
+each position                                    VSS 1.46% to 2.06%
 ===============================================  ========================  ==========
 
 All of these rest on estimated loads. The table of every position and rail is
@@ -307,9 +309,10 @@ The following rest on estimates and will move once real views exist:
   that touch an SRAM are estimates.
 * SRAM clock pins. The flat insertion and skew use the typical view's clock pin
   capacitance at SS and FF.
-* Power and drop. The SRAMs count at the requirement's 5 mW (256x128) and 3 mW
-  (256x64) when accessed every cycle, and the shard logic at an estimated
-  figure, so every drop figure and the supply current are estimates.
+* Power and drop. The SRAMs count at least at the requirement's 5 mW (256x128)
+  and 3 mW (256x64) when accessed every cycle, their typical Liberty power with
+  ``power.macro_mw`` added, and the shard logic at an estimated figure, so every
+  drop figure and the supply current are estimates.
 * The GDS holds the SRAMs as empty cells of the kit's names, since the kit has
   no layout for them.
 
@@ -317,6 +320,6 @@ Open items
 ==========
 
 Both levels are signed off (SIGNOFF PASS, also with ``signoff run --release``)
-on the release run's S11 and T13, release 1.0. Every power and drop figure
+on the release run's S11 and T14, release 1.2. Every power and drop figure
 rests on estimated SRAM loads, and every SRAM path on the typical-only view
 (see Estimates).

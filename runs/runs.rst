@@ -267,7 +267,7 @@ Area is standard cells without SRAMs.
      - +4.2 (FF)
      - 0
      - 0
-     - CELLAREA
+     - 3,150.7 (sign-off)
      - `top routing <top_route.rst>`_
    * - E1
      - jhelum_flc
@@ -309,3 +309,13 @@ Area is standard cells without SRAMs.
      - 2
      - n/a
      - `hit statistics ECO <eco_stats.rst>`_
+   * - T14
+     - jhelum_flc
+     - final, release build of release 1.2 on the AHB slave of DR-28 and the S11 views (global route: +12.6 ps, +12.6 ps FF hold, overflow 0; routed -1.0 ps at SS); the ECO stage swapped one data cell and three clock buffers of the scan tails to lower thresholds, with no route; sign-off +7.3 ps setup, +4.5 ps FF hold, port registers 37.6 ps after the mean
+     - +7.3
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 3,136.9 (sign-off)
+     - `top routing <top_route.rst>`_, `sign-off runs <signoff_runs.rst>`_

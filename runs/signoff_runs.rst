@@ -1,6 +1,104 @@
 Sign-off runs
 =============
 
+Release run of 1.2: S11 and T14
+-------------------------------
+
+``make signoff`` ran in one build folder beside the lock and was started again as
+fixes landed, each stage kept by its digests where its inputs had not changed. The
+shard was built from empty on 1a203d1; its inputs did not change after that, so it
+is S11 again (+5.8 ps setup at SS, +2.6 ps hold at FF). The top was built from
+synthesis on a017ca5 (T14). The starts:
+
+* a017ca5: the top's detailed route left -1.0 ps at SS, and the ECO stage's route over
+  the whole top was stopped (see the top routing record);
+* 0d5a664: setup met by one threshold swap, and the top's sign-off failed only the
+  port skew of the scan tails (43.6 ps after the mean, 40 ps allowed);
+* 6ff36ca: three threshold swaps on the scan tails' clock path, then the final stage,
+  views and sign-off of both levels, and the own checks.
+
+The power and drop of the shard at peak SRAM load (below) and the new top moved
+recorded figures, which were renewed with ``--record`` (f498a94 and 460b5d4). The
+runs on 6ff36ca::
+
+    signoff run signoff/flc_shard.toml -j 8
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/jhelum_flc.toml -j 8
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 1513 s
+    SIGNOFF PASS jhelum_flc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars, each in a folder of its own::
+
+    signoff run signoff/flc_shard.toml --release
+    SIGNOFF PASS flc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/jhelum_flc.toml --release
+    SIGNOFF PASS jhelum_flc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================================  =======================  =======================
+Figure                                 T13 (release 1.0)        T14 (release 1.2)
+=====================================  =======================  =======================
+setup at SS                            +17.5 ps                 +7.3 ps
+hold at FF                             +3.7 ps                  +4.5 ps
+port registers after the mean, SS      within 40 ps             37.6 ps
+power (workload, shards as counted)    192.6 mW (22.78 each)    295.6 mW (35.66 each)
+drop on VDD, VSS                       1.07%, 1.05%             1.67%, 1.64%
+synthesized cells                      11,869                   11,848
+cell area                              3,150.7 um2              3,136.9 um2
+=====================================  =======================  =======================
+
+Own checks in the same run, all passing: the shard's floorplan check, scan shift
+(4 chains), clock share and the four-state reset run; the top's floorplan check,
+scan shift (12 chains, 579 s), flat timing (func SS setup +0.3 ps inside shard 3 at
+``rsp_action[11]``, hold +22.5 ps; func FF hold +2.6 ps), feed points, the IR
+study (worst 2.297% on VDD with the hot shard at south 4, against 3%), the SLVT
+share (6.08%) and the hand-off. The IR study's new reading of ``power.macro_mw`` was
+seen to stop on a configuration that names a macro it does not know (FLW-0042).
+
+Shard drop at peak SRAM load
+----------------------------
+
+The shard's sign-off configuration had no ``power.macro_mw``, so its drop was
+judged at the power that the fakerams' typical Liberty gives in the workload
+(2.14 to 2.19 mW for each 256x128, 2.29 to 2.40 mW for each 256x64), below the
+5 mW and 3 mW that the requirements count at peak load. ``macro_mw`` now adds
+2.86 mW and 0.72 mW, which raises the lowest of each to the requirement. Both
+runs below are ``signoff run signoff/flc_shard.toml --only power,ir`` on the S11
+layout, rebuilt from empty on 1a203d1 with the figures of S11 (+5.8 ps setup at
+SS, +2.6 ps hold at FF).
+
+=======================  ===============================  ===============================
+Figure                   Liberty SRAM power               with ``macro_mw``
+=======================  ===============================  ===============================
+``power_mw``             22.782                           35.662
+drop on VDD              0.26014 % at clkbuf_1_1__f_clk   0.26014 % at clkbuf_1_1__f_clk
+drop on VSS              0.19471 % at                     0.19471 % at
+                         clkbuf_2_3_0_clk_regs            clkbuf_2_3_0_clk_regs
+worst SRAM pin, VDD      0.669 mV (way 0 action)          0.870 mV (way 0 action)
+worst SRAM pin, VSS      0.654 mV (way 0 action)          0.850 mV (way 0 action)
+=======================  ===============================  ===============================
+
+The drop is fed at the 84 M6 pin shapes of each net, and the SRAMs draw their
+current through the M5 straps to their M4 bars, which share no resistance with
+the rails of the leaf clock buffers below the M6 straps. So the worst node and
+its drop do not move, and the shard meets its 0.4% share at peak load with the
+grid of S11.
+
+Before the sign-off figure was known, a grid with the M5 pairs at half pitch
+over each SRAM (one macro grid for each SRAM, its pairs on the core straps' M3
+tracks) was tried as an estimate: the grid was built again on the placed
+database of that build, cells at 10% activity, the SRAMs at 5 mW and 3 mW, fed
+over the whole of M6. The worst SRAM pin dropped 0.98 mV instead of 1.46 mV on
+VDD and 0.99 mV instead of 1.43 mV on VSS. The grid built again there read
+0.48% at a standard cell also without the change, so only the SRAM pins were
+compared. Since the SRAMs do not set the shard's drop, the grid stayed as it
+was. The routed build of that grid was stopped in its detailed route (1,169
+violations after the first pass, against 870 for the grid of S11).
+
 Release run: S11 and T13
 ------------------------
 

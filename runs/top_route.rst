@@ -171,7 +171,7 @@ south hclk tap, which arrives about 50 ps ahead of the hclk mean arrival that th
 budgets count from.
 
 Placement regions for the hclk logic (trials on T6's placement)
---------------------------------------------------------------
+---------------------------------------------------------------
 
 The hclk logic is the fan-in of every hclk register and of the AHB outputs, found by
 query in the placed netlist. ``flow/jhelum_flc_regions.tcl`` moves it after the first
@@ -769,3 +769,70 @@ On this build global route read setup 4.6 ps pessimistic and FF hold 1.1 ps
 pessimistic against the extracted layout, where T12 read them 15.0 and 16.1 ps
 optimistic. The difference between the two builds lies in placement, and it was not
 studied further.
+
+T14: the release build of release 1.2
+-------------------------------------
+
+T14 is the top built again from synthesis on the AHB slave of DR-28 (a017ca5),
+with the flow of T13 and the shard S11 as it was, by ``make signoff``. The slave
+change is a few gates, and the top kept T13's shape: 2,832 hold buffers at the
+tree (margin 15 ps), 503.6 ps of flat ``clk`` insertion with 49.9 ps of skew on
+placement parasitics, and four delay buffers taken out of the port register taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T14
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Markers
+   * - after the tree (placement parasitics)
+     - +7.9
+     - +28.2
+     - +11.3
+     - n/a
+   * - global route
+     - +12.6
+     - +28.5
+     - +12.6
+     - overflow 0
+   * - detailed route, extracted
+     - -1.0
+     - +22.1
+     - +7.4
+     - 0
+   * - after the ECO stage (1 threshold swap)
+     - +7.3
+     - +22.1
+     - +7.4
+     - 0
+
+Detailed routing on twelve threads ran 6,990, 972, 753, 42, 5, 4 and 0 markers in
+66 minutes. It left one setup miss, -1.0 ps at SS into ``issue_key[102]``, where
+global route had read +12.6 ps. The ECO stage then sized one cell up, and the
+detailed route over the whole top that the new footprint brought had 430 markers at
+70% of its first pass after ten minutes, so it was stopped. The stage now tries the
+lower-threshold twin of each cell on such a path first (0d5a664), as it already did
+the higher-threshold twin for hold::
+
+    [INFO FLW-0048] setup at issue_key[102]_reg/D: 7.3 ps after threshold swaps
+    [INFO FLW-0049] 1 threshold swaps for setup
+    [INFO FLW-0039] ECO round 1 changed no wire and no fill cell; detailed route skipped
+
+Sign-off of that database then failed one clock item::
+
+    FAIL  clocks       15 of 16 items passed
+          fail port_skew/func/SS/clk: 0.043573 ns (at most 0.04), scan_tail_5/CLK at 0.4468,
+          mean 0.4032; 8 of 395 port registers over
+
+The eight scan tail flops by the south pins, which the balance stage had put 21.5 ps
+after the mean at global route, were 43.6 ps after it on the extracted layout (T13:
+within 40 ps). The ECO stage now reads the port registers against the mean as the
+balance stage does, and where a tap lies more than 36 ps after it, gives the clock
+buffers between its route buffer and the latest register their lower-threshold twin
+(6ff36ca). Its reading of the scan tails was 42.3 ps, 1.3 ps under sign-off's::
+
+    [INFO FLW-0050] port registers: latest 42.3 ps after the mean (scan_tail_5), earliest -17.4 ps
+    [INFO FLW-0051] 3 threshold swaps for port registers, latest 35.9 ps after the mean (scan_tail_6)
+    [INFO FLW-0039] ECO round 1 changed no wire and no fill cell; detailed route skipped
